@@ -90,8 +90,11 @@ increments exactly one counter.
 
 1. Type 2 or 3 drops the beat (RESERVED_COUNT).
 2. A step parity that differs from the current step's drops the beat as late
-   (LATE_COUNT). An impedance beat that arrives after the step's solve has
-   started is also dropped as late.
+   (LATE_COUNT). A beat sampled in the same cycle as step_start belongs to the
+   new step. An impedance beat that arrives after the step's last needed
+   voltage beat is also dropped as late. For an impedance beat in the four
+   cycles after that voltage beat the order is free: it is either stored or
+   dropped as late.
 3. A voltage beat with odd p drops the beat (ODD_PORT_COUNT).
 4. Each present value is then judged alone. A value for an unmapped port
    (voltage beats) or for an entry whose row port p or column port q is
@@ -100,9 +103,9 @@ increments exactly one counter.
    (REPEAT_COUNT). Every other value is stored. An impedance entry that
    arrives twice in a step is overwritten, and nothing is counted.
 
-A late impedance beat, and an impedance beat that arrives after the solve has
-started, clear the *complete* bit of its tile (below) although nothing is
-stored.
+A late impedance beat clears the mask of its tile (below) although nothing
+is stored. EVENTS.DROPPED is set by every dropped beat or value, also when
+its counter is saturated.
 
 Tile blocks
 ~~~~~~~~~~~
@@ -150,13 +153,20 @@ for each tile t and even port p at which port p or port p+1 is mapped, in
 order of t and then p, both ascending. A value is present when its port is
 mapped, and an absent value is 0. The beat carries the step's parity. The
 cycles between beats are free. step_done pulses in the cycle after the last
-beat, and STEP_COUNT then increments.
+beat, and STEP_COUNT then increments. A step that sends no beat (no mapped
+port, or no solution) pulses step_done once its solve has ended and does not
+count in STEP_COUNT. A step with no solution pulses step_done within 16
+cycles of its solve start.
 
 A step_start that arrives before step_done of the step in progress is an
-overrun. The old step is abandoned at once, with no further beats and no
-step_done, an unfinished factor is discarded, and EVENTS.OVERRUN is set. The
-new step starts in the same cycle. An overrun during a switching factor leaves
-the factor not current, so the next step assembles and factors again.
+overrun. The old step is abandoned, an unfinished factor is discarded, and
+EVENTS.OVERRUN is set. Beats already in the output pipeline may still leave
+in the four cycles after step_start, and no later beat or step_done of the
+old step does. Every bank write of the abandoned step is cancelled, so
+nothing of it meets the new step. A step_start in the four cycles before the
+step's step_done may find the step either ended or in progress (the order is
+free). An overrun during a switching factor leaves the factor not current,
+so the next step assembles and factors again.
 
 Factor flags
 ~~~~~~~~~~~~
@@ -250,9 +260,11 @@ Registers
 ---------
 
 The AXI4-Lite slave has a 16-bit byte address and 32-bit data. Only whole
-words are written: a write whose wstrb is not 1111 returns SLVERR and changes
-nothing. awprot and arprot are not used. Reserved bits read 0 and ignore
-writes.
+aligned words are accessed: an address whose two low bits are not 0, or a
+write whose wstrb is not 1111, returns SLVERR and changes nothing. awprot and
+arprot are not used. Reserved bits read 0 and ignore writes, except in
+LINK_COUNT, whose whole word is the value. CONTROL.ENABLE is a level:
+writing 1 while it is 1 changes nothing.
 
 =========  ==============  ======  ======  ===========================================
 address    name            access  reset   contents
@@ -279,9 +291,9 @@ address    name            access  reset   contents
 
 - EVENTS.DROPPED is set whenever any drop counter increments. irq is 1 while
   any bit of EVENTS & IRQ_ENABLE is 1.
-- BUSY is 1 from the start of a step's solve until its drain has ended, and
-  after a disable or an overrun until every pipeline of the abandoned step is
-  empty.
+- BUSY is 1 from the start of a step's solve until its step_done, and after
+  a disable or an overrun until every pipeline of the abandoned step is
+  empty (at most 32 cycles).
 - The base and tile-block windows are SRAM. Their contents are not reset, and
   only entries with i and j below n are ever read by the solver. A tile-block
   entry that was never stored reads as whatever the SRAM holds.
@@ -297,15 +309,15 @@ An access returns SLVERR, with no effect and read data 0, when:
 - it writes a read-only register or the TILE window;
 - it writes LINK_COUNT, INCIDENCE or BASE, or reads BASE or TILE, while ENABLE
   or BUSY is 1;
-- it writes LINK_COUNT with 0 or a value above 32;
+- it writes LINK_COUNT with 0 or a value above 32 (the whole word);
 - it writes an incidence entry valid with a link that already has two other
   valid entries. The block keeps at most two ends for each link, whatever n
   is.
 
-CONTROL, EVENTS, IRQ_ENABLE, the counters and the read-only registers can be
-accessed whenever the core is out of reset. Writing ENABLE = 0 abandons the
-step in progress at once, with no further beats and no step_done, and
-discards an unfinished factor. Writing ENABLE = 1 makes the block wait for
+CONTROL, EVENTS, IRQ_ENABLE, the counters, ID, STATUS, STEP_COUNT and
+PIVOT_ROW can be accessed whenever the core is out of reset. Writing ENABLE = 0 abandons the
+step in progress as an overrun does (no step_done, and no beat after the
+four cycles of the output pipeline) and discards an unfinished factor. Writing ENABLE = 1 makes the block wait for
 the next step_start.
 
 Ordering
@@ -315,6 +327,13 @@ The slave serves one access at a time. When a write (both its address and
 data) and a read are waiting in the same cycle, the write is served first.
 Each access is handed to the core's register file and completes there before
 its response is sent, so a write's effect is visible to every later access.
+A write takes effect in the core at some cycle between its W handshake and
+its bvalid, and what the core does in those cycles (a beat, a drop, an
+event) may fall before or after it. When a write clears a counter or an
+EVENTS bit in the same cycle as a new drop or event, the new one is kept
+(the counter reads its increment, the bit stays 1). Writing ENABLE = 0
+during a drain stops the beats within four cycles of the write taking
+effect.
 
 Where requests meet on one resource:
 
@@ -331,15 +350,20 @@ Where requests meet on one resource:
 Resets
 ------
 
-rst_n and aresetn are asynchronous at the pins. Each is synchronized by two
-flops in its own domain and applied synchronously.
+rst_n and aresetn are asynchronous at the pins and must stay low for at
+least four cycles of their own clock. Each is synchronized by two flops in
+the clk domain (rst_n) or the aclk domain (aresetn). The core's reset takes
+effect 10 or 11 clk cycles after rst_n falls and ends 10 or 11 cycles after
+it rises. A beat, step_start or output in those windows may fall either way.
 
 - rst_n alone returns the core, its configuration, its counters and both
   factor flags to their reset values. While the core is in reset, exchange
   beats and step_start are ignored, and xout_valid and step_done stay 0. The
   AXI slave holds awready, wready and arready at 0 from at least one aclk
   cycle before the core's reset is applied until the core is out of reset, so
-  an access that arrives meanwhile waits and completes afterwards. An access
+  an access that arrives meanwhile waits and completes afterwards. The slave
+  learns of the reset from the core's own synchronizer, on a timed path,
+  so the two never disagree. An access
   that the slave has taken but not answered when it sees the reset is ended
   with SLVERR and is never repeated; its effect on the core, if any, is wiped
   by the reset.
