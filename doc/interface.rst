@@ -155,8 +155,8 @@ mapped, and an absent value is 0. The beat carries the step's parity. The
 cycles between beats are free. step_done pulses in the cycle after the last
 beat, and STEP_COUNT then increments. A step that sends no beat (no mapped
 port, or no solution) pulses step_done once its solve has ended and does not
-count in STEP_COUNT. A step with no solution pulses step_done within 16
-cycles of its solve start.
+count in STEP_COUNT. A step whose mapped tile has an incomplete block pulses
+step_done within 16 cycles of its solve start.
 
 A step_start that arrives before step_done of the step in progress is an
 overrun. The old step is abandoned, an unfinished factor is discarded, and

@@ -255,8 +255,8 @@ class IfsModel:
     """The block at its ports and registers, one event at a time.
 
     Time is not modelled. A step's outcome is fixed when its solve starts,
-    and its effects on registers land when finish() says that its drain has
-    ended. step_start() before that is an overrun.
+    and its effects on registers land when finish() says that its step_done
+    has come. step_start() before that is an overrun.
     """
 
     def __init__(self):
@@ -319,7 +319,7 @@ class IfsModel:
         self._try_solve()
 
     def finish(self):
-        """The step's drain has ended (the bench saw its queue empty)."""
+        """The step's step_done has come (the bench saw its queue empty)."""
         if self.phase != "solve":
             return
         step = self.step
@@ -346,7 +346,7 @@ class IfsModel:
     def _count(self, name):
         if self.counters[name] < 0xFFFF:
             self.counters[name] += 1
-            self.events |= DROPPED
+        self.events |= DROPPED
 
     def _mapped(self, tile, port):
         return mapped_link(self.incidence, self.link_count, tile, port)
@@ -484,10 +484,9 @@ class IfsModel:
             self.counters[COUNTER_NAMES[address]] = 0
             return OKAY
         if address == LINK_COUNT:
-            value = data & 0x3F
-            if self._config_locked() or not 1 <= value <= LINKS:
+            if self._config_locked() or not 1 <= data <= LINKS:
                 return SLVERR
-            self.link_count = value
+            self.link_count = data
             self._config_changed()
             return OKAY
         if INCIDENCE <= address < INCIDENCE + 4 * TILES * PORTS:

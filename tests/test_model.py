@@ -341,7 +341,19 @@ def test_register_rules():
     assert model.read(ifs.LINK_COUNT) == (32, ifs.OKAY)
     assert model.write(ifs.LINK_COUNT, 0) == ifs.SLVERR
     assert model.write(ifs.LINK_COUNT, 33) == ifs.SLVERR
+    # the whole word is the link count
+    assert model.write(ifs.LINK_COUNT, 0x41) == ifs.SLVERR
+    assert model.write(ifs.LINK_COUNT, 0x80000010) == ifs.SLVERR
+    assert model.read(ifs.LINK_COUNT) == (32, ifs.OKAY)
     assert model.write(ifs.LINK_COUNT, 32, strobe=0x7) == ifs.SLVERR
+    assert model.write(ifs.IRQ_ENABLE, 0xF, strobe=0xE) == ifs.SLVERR
+    # unaligned addresses
+    assert model.write(ifs.LINK_COUNT + 1, 5) == ifs.SLVERR
+    assert model.write(ifs.IRQ_ENABLE + 2, 0xF) == ifs.SLVERR
+    assert model.read(ifs.ID + 3) == (0, ifs.SLVERR)
+    assert model.read(ifs.incidence_address(0, 0) + 1) == (0, ifs.SLVERR)
+    assert model.read(ifs.LINK_COUNT) == (32, ifs.OKAY)
+    assert model.read(ifs.IRQ_ENABLE) == (0, ifs.OKAY)
     assert model.write(ifs.STATUS, 0) == ifs.SLVERR
     assert model.write(ifs.tile_address(0, 0, 0), 0) == ifs.SLVERR
     assert model.read(0x0034) == (0, ifs.SLVERR)
@@ -411,6 +423,48 @@ def test_incomplete_block_gives_no_solution():
     assert model.events == ifs.NO_SOLUTION and model.step_count == 0
 
 
+def test_step_without_mapped_port():
+    model = ifs.IfsModel()
+    model.write(ifs.LINK_COUNT, 1)
+    model.write(ifs.base_address(0, 0), F(2.0))
+    model.write(ifs.CONTROL, 1)
+    solved = []
+    model.listeners.append(lambda kind, detail: solved.append((kind, detail)))
+    model.step_start(0)
+    step = solved[-1][1]
+    assert step.switching and not step.no_solution and step.beats == []
+    assert model.busy()
+    model.finish()
+    assert model.step_count == 0 and model.events == 0
+    assert model.read(ifs.STATUS)[0] == ifs.VALID | ifs.CURRENT_FLAG
+
+
+def test_dropped_when_saturated():
+    model, _ = one_link_model()
+    model.step_start(0)
+    model.counters["late"] = 0xFFFF
+    model.beat(ifs.make_beat(ifs.VOLTAGE, 0, 0, 1, F(1.0)))
+    assert model.counters["late"] == 0xFFFF and model.events == ifs.DROPPED
+    model.write(ifs.EVENTS, ifs.DROPPED)
+    model.beat(ifs.make_beat(ifs.VOLTAGE, 0, 0, 1, F(1.0)))
+    assert model.counters["late"] == 0xFFFF and model.events == ifs.DROPPED
+    model.write(ifs.LATE_COUNT, 0)
+    assert model.read(ifs.LATE_COUNT) == (0, ifs.OKAY)
+
+
+def test_enable_is_a_level():
+    model, solved = one_link_model()
+    model.step_start(1)
+    assert model.write(ifs.CONTROL, 1) == ifs.OKAY
+    model.beat(ifs.make_beat(ifs.VOLTAGE, 0, 0, 1, F(8.0)))
+    assert solved[-1][0] == "solve" and solved[-1][1].parity == 1
+    model.finish()
+    assert model.write(ifs.CONTROL, 0) == ifs.OKAY
+    assert model.write(ifs.CONTROL, 1) == ifs.OKAY
+    model.beat(ifs.make_beat(ifs.VOLTAGE, 0, 0, 1, F(8.0)))
+    assert model.counters == dict.fromkeys(ifs.COUNTER_NAMES.values(), 0)
+
+
 # GENERATED CASES
 
 def test_cases_are_current():
@@ -424,11 +478,12 @@ def test_cases_are_current():
 FORMS = {
     "reset_core": "n", "reset_axi": "n", "reset_both": "n", "idle": "n", "wait_done": "n",
     "step": "p", "beat": "h", "expect": "h", "w": "adr", "r": "adr", "wnb": "adr",
-    "rm": "addr", "poll": "addn", "mark": "k", "join": "", "expect_done": "", "end": "",
+    "ws": "adsr", "rm": "addr", "poll": "addn", "mark": "k", "join": "", "expect_done": "",
+    "end": "",
 }
 PATTERNS = {
     "n": r"[0-9]{1,9}", "p": r"[01]", "h": r"[0-3]?[0-9a-f]{1,19}", "a": r"[0-9a-f]{1,4}",
-    "d": r"[0-9a-f]{1,8}", "r": r"[02]", "k": r"solve|switch",
+    "d": r"[0-9a-f]{1,8}", "r": r"[02]", "k": r"solve|switch", "s": r"[0-9a-f]",
 }
 
 
@@ -463,6 +518,65 @@ def test_case_format():
     raise AssertionError("a beat wider than 78 bits was accepted")
 
 
+def refused(build):
+    try:
+        build()
+    except AssertionError:
+        return True
+    return False
+
+
+def one_link_case():
+    import gen_cases
+    case = gen_cases.Case("guard", 1)
+    case.configure(1, {(0, 0): (0, False)}, [[F(2.5)]])
+    case.write(ifs.CONTROL, 1)
+    block = [[None] * 8 for _ in range(8)]
+    block[0][0] = F(4.0)
+    case.run_step({0: block}, wait=None)
+    return case, block
+
+
+def test_case_windows_are_guarded():
+    import gen_cases
+
+    def late_overrun():
+        case, _ = one_link_case()
+        case.idle(100)
+        case.step()
+
+    def early_overrun():
+        case, _ = one_link_case()
+        case.idle(4)
+        case.step()
+
+    def impedance_after_voltage(cycles):
+        case, block = one_link_case()
+        case.idle(cycles)
+        case.send(case.block_beats(0, block))
+
+    def beat_after_reset():
+        case, _ = one_link_case()
+        case.wait_done(8000)
+        case.reset_core(16)
+        case.step()
+
+    def clear_after_settle():
+        case, _ = one_link_case()
+        case.wait_done(8000)
+        case.step()
+        case.beat(ifs.make_beat(ifs.RESERVED, 0, 0, 0, F(1.0)))
+        case.write(ifs.RESERVED_COUNT, 0)
+        assert case.lines[-2][0] == "idle %d" % gen_cases.SETTLE
+
+    assert refused(late_overrun)
+    assert not refused(early_overrun)
+    assert refused(lambda: impedance_after_voltage(4))
+    assert not refused(lambda: impedance_after_voltage(16))
+    assert refused(beat_after_reset)
+    assert not refused(clear_after_settle)
+
+
 def run_all():
     failed = 0
     names = sorted(name for name in globals() if name.startswith("test_"))
@@ -473,7 +587,7 @@ def run_all():
         except AssertionError as error:
             failed += 1
             print("FAIL", name, error)
-    print("%d of %d tests passed" % (len(names) - failed, len(names)))
+    print("%d passed, %d failed" % (len(names) - failed, failed))
     return failed == 0
 
 
