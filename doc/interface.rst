@@ -365,8 +365,9 @@ it rises. A beat, step_start or output in those windows may fall either way.
   learns of the reset from the core's own synchronizer, on a timed path,
   so the two never disagree. An access
   that the slave has taken but not answered when it sees the reset is ended
-  with SLVERR and is never repeated; its effect on the core, if any, is wiped
-  by the reset.
+  with SLVERR and is never repeated. Its effect on the core, if any, is wiped
+  by the reset, except that a base-matrix write may or may not have reached
+  its SRAM, which the reset does not clear.
 - aresetn alone resets only the AXI slave and irq's register, and the core
   keeps solving. An access already handed to the core completes there, and
   its response is dropped. The slave takes no new access until the core has
