@@ -133,21 +133,25 @@ module ifs_regs (
   logic [31:0]      read_q;
 
   // Address decode
+  // An unaligned address selects nothing, so it is refused like a hole.
+  logic             aligned;
   logic [WORDS-1:0] select;
   logic             incidence;
   logic             base;
   logic             tile;
 
+  assign aligned = req_addr[1:0] == 2'b00;
+
   always_comb begin
     select = '0;
-    if (req_addr[15:6] == '0 && req_addr[5:2] < 4'(WORDS)) begin
+    if (aligned && req_addr[15:6] == '0 && req_addr[5:2] < 4'(WORDS)) begin
       select[req_addr[5:2]] = 1'b1;
     end
   end
 
-  assign incidence = req_addr[15:10] == '0 && (req_addr[9:8] == 2'b01 || req_addr[9:8] == 2'b10);
-  assign base = req_addr[15:12] == 4'h1;
-  assign tile = req_addr[15:12] == 4'h2;
+  assign incidence = aligned && req_addr[15:10] == '0 && (req_addr[9:8] == 2'b01 || req_addr[9:8] == 2'b10);
+  assign base = aligned && req_addr[15:12] == 4'h1;
+  assign tile = aligned && req_addr[15:12] == 4'h2;
 
   // Check rules that need no look-up
   logic read_only;

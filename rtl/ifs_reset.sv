@@ -12,28 +12,45 @@ module ifs_reset (
   localparam int CORE_DELAY = 8;
 
   // CORE RESET
-  logic core_sync_n;
+  // rst_n has this one synchronizer. The AXI slave learns of the reset from
+  // its request and delay line, so the slave and the core never disagree.
+  logic request_n;
+  logic request;
   logic [CORE_DELAY-1:0] core_delay;
 
   ifs_sync u_core_sync (
     .clk (clk),
     .d   (rst_n),
-    .q   (core_sync_n)
+    .q   (request_n)
   );
 
-  // The delay line lets the AXI slave close its ready outputs before the core
-  // resets. Counted in clk cycles from the edge c at which the core synchronizer
-  // first takes rst_n low, the aclk synchronizer takes it by c + 2 at the latest
-  // (c even, its first stage resolving late), core_reset_pending rises after
-  // c + 6 and the ready flops fall after c + 8. core_rst rises after c + 9, so
-  // the first edge that resets the core is c + 10, one aclk cycle after the
-  // last edge at which an AXI transfer can be taken. rst_n must therefore stay
-  // low for at least three aclk cycles.
+  assign request = ~request_n;
+
   always_ff @(posedge clk) begin
-    core_delay <= {core_delay[CORE_DELAY-2:0], ~core_sync_n};
+    core_delay <= {core_delay[CORE_DELAY-2:0], request};
   end
 
   assign core_rst = core_delay[CORE_DELAY-1];
+
+  // CORE RESET SEEN FROM ACLK
+  // A timed clk to aclk path. Counted in clk edges from the edge c at which the
+  // synchronizer's first flop takes rst_n low (the first or second edge after
+  // the fall): request rises after c + 1, core_reset_pending after c + 2 or
+  // c + 3 (the next aclk edge), and the ready flops fall after c + 4 or c + 5,
+  // the last edge at which an AXI transfer can be taken. core_rst rises after
+  // c + 9, so c + 10 is the first edge that resets the core, at least two aclk
+  // cycles later. With r the edge at which the first flop takes rst_n high,
+  // core_rst falls after r + 9, the OR below after r + 9 too, so
+  // core_reset_pending falls after r + 10 or r + 11 and the readies rise two
+  // clk edges later. The OR stays high while any flop holds the request, so
+  // even a one-cycle request reaches both the core and the slave.
+  logic reset_seen;
+
+  assign reset_seen = request | (|core_delay);
+
+  always_ff @(posedge aclk) begin
+    core_reset_pending <= reset_seen;
+  end
 
   // AXI RESET
   logic axi_sync_n;
@@ -45,22 +62,5 @@ module ifs_reset (
   );
 
   assign axi_rst = ~axi_sync_n;
-
-  // CORE RESET SEEN FROM ACLK
-  logic pending_sync_n;
-  logic core_rst_seen;
-
-  ifs_sync u_pending_sync (
-    .clk (aclk),
-    .d   (rst_n),
-    .q   (pending_sync_n)
-  );
-
-  // core_reset_pending falls only once an aclk flop has seen core_rst low, at
-  // most two aclk cycles after the core leaves reset.
-  always_ff @(posedge aclk) begin
-    core_rst_seen <= core_rst;
-    core_reset_pending <= ~pending_sync_n | core_rst_seen;
-  end
 
 endmodule

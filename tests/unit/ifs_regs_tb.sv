@@ -376,11 +376,31 @@ module ifs_regs_tb;
   time last_ready = 0;
   int core_resets = 0;
   int ack_falls = 0;
+  logic reset_in_pending = 1'b0;
+  logic prev_pending_clk = 1'b0;
 
   always @(negedge clk) begin
     if (awready || wready || arready) begin
       last_ready = $time;
     end
+    // The slave sees every core reset, from before it is applied until after
+    // it is released, and sees no reset that the core does not get.
+    if (monitors_on && core_rst && !core_reset_pending) begin
+      fail("core reset outside core_reset_pending");
+    end
+    if (monitors_on && core_rst && (awready || wready || arready)) begin
+      fail("ready offered during the core reset");
+    end
+    if (core_rst) begin
+      reset_in_pending = 1'b1;
+    end
+    if (monitors_on && !core_reset_pending && prev_pending_clk && !reset_in_pending) begin
+      fail("core_reset_pending without a core reset");
+    end
+    if (!core_reset_pending) begin
+      reset_in_pending = 1'b0;
+    end
+    prev_pending_clk = core_reset_pending;
     if (monitors_on && core_rst && !prev_core_rst) begin
       core_resets++;
       // The first reset edge is CLK_LOW ahead. Ready must have been low for the
@@ -626,8 +646,7 @@ module ifs_regs_tb;
     write_check(A_LINK_COUNT, 32'h40, SLVERR);
     write_check(A_LINK_COUNT, 32'h105, SLVERR);
     read_check(A_LINK_COUNT, 17, OKAY);
-    // Byte offsets within a word select that word
-    read_check(A_LINK_COUNT + 3, 17, OKAY);
+    read_check(A_LINK_COUNT + 3, 0, SLVERR);
   endtask
 
   task automatic test_address_map();
@@ -739,6 +758,56 @@ module ifs_regs_tb;
     axi_read(A_BASE + 4 * 1023, 0, data, resp);
     check(resp == OKAY && data == 32'h4000_0000, "slow window read");
     win_delay = 3;
+  endtask
+
+  // Unaligned addresses are refused with no effect, for every kind of target
+  task automatic test_unaligned();
+    int configs;
+    int writes;
+    int requests;
+    write_check(A_IRQ_ENABLE, 5, OKAY);
+    write_check(A_LATE, 0, OKAY);
+    write_check(A_EVENTS, 15, OKAY);
+    pulse_event(2, 0);
+    pulse_event(4, 0);
+    write_check(A_BASE + 4 * 7, 32'h5A5A_0007, OKAY);
+    configs = config_writes;
+    writes = inc_writes;
+    requests = win_requests;
+    for (int offset = 1; offset < 4; offset++) begin
+      write_check(A_CONTROL + 16'(offset), 1, SLVERR);
+      write_check(A_EVENTS + 16'(offset), 15, SLVERR);
+      write_check(A_IRQ_ENABLE + 16'(offset), 0, SLVERR);
+      write_check(A_LINK_COUNT + 16'(offset), 3, SLVERR);
+      write_check(A_LATE + 16'(offset), 0, SLVERR);
+      write_check(A_RESERVED + 16'(offset), 0, SLVERR);
+      write_check(A_INCIDENCE + 16'(4 * 20 + offset), 3, SLVERR);
+      write_check(A_BASE + 16'(4 * 7 + offset), 1, SLVERR);
+      write_check(A_TILE + 16'(offset), 1, SLVERR);
+      read_check(A_ID + 16'(offset), 0, SLVERR);
+      read_check(A_CONTROL + 16'(offset), 0, SLVERR);
+      read_check(A_EVENTS + 16'(offset), 0, SLVERR);
+      read_check(A_IRQ_ENABLE + 16'(offset), 0, SLVERR);
+      read_check(A_LINK_COUNT + 16'(offset), 0, SLVERR);
+      read_check(A_LATE + 16'(offset), 0, SLVERR);
+      read_check(A_INCIDENCE + 16'(4 * 5 + offset), 0, SLVERR);
+      read_check(A_BASE + 16'(4 * 7 + offset), 0, SLVERR);
+      read_check(A_TILE + 16'(4 * 9 + offset), 0, SLVERR);
+    end
+    check(enable == 1'b0 && link_count == 6'd8 && incidence[20] == 0 && base_memory[7] == 32'h5A5A_0007,
+          "unaligned writes had no effect");
+    check(config_writes == configs && inc_writes == writes && win_requests == requests,
+          "unaligned accesses reached no table or window");
+    read_check(A_IRQ_ENABLE, 5, OKAY);
+    read_check(A_EVENTS, 12, OKAY);
+    read_check(A_LATE, 1, OKAY);
+    // The aligned words still work
+    read_check(A_INCIDENCE + 4 * 5, 7'h47, OKAY);
+    read_check(A_BASE + 4 * 7, 32'h5A5A_0007, OKAY);
+    write_check(A_LATE, 0, OKAY);
+    write_check(A_EVENTS, 15, OKAY);
+    write_check(A_IRQ_ENABLE, 0, OKAY);
+    read_check(A_EVENTS, 0, OKAY);
   endtask
 
   task automatic test_events();
@@ -925,6 +994,8 @@ module ifs_regs_tb;
     logic [31:0] data;
     int requests;
     int resets;
+    int caught;
+    int missed;
 
     // An access outstanding at the core ends with SLVERR and is not repeated
     write_check(A_IRQ_ENABLE, 15, OKAY);
@@ -1007,12 +1078,45 @@ module ifs_regs_tb;
       write_check(A_IRQ_ENABLE, 5, OKAY);
       #(phase * 131);
       rst_n = 1'b0;
-      #(3 * 2082 + phase * 37);
+      #(4 * 1041 + phase * 37);
       rst_n = 1'b1;
       wait_core_ready();
       read_check(A_IRQ_ENABLE, 0, OKAY);
     end
     check(core_resets == resets + 16, "every short reset reached the core");
+
+    // Pulses shorter than the specified four cycles may be missed, but never
+    // by the slave or the core alone: an access with the core ends in SLVERR
+    // exactly when the core is reset.
+    caught = 0;
+    missed = 0;
+    win_delay = 24;
+    for (int width = 1; width <= 20; width++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        logic reset_seen;
+        write_check(A_IRQ_ENABLE, 5, OKAY);
+        resets = core_resets;
+        fork
+          axi_write(A_BASE + 4 * 50, 32'(width), 4'hF, 0, 0, resp);
+          begin
+            wait (win_req);
+            #(phase * 523 + 97);
+            rst_n = 1'b0;
+            #(width * 263);
+            rst_n = 1'b1;
+          end
+        join
+        wait_core_ready();
+        reset_seen = core_resets != resets;
+        if (reset_seen) caught++; else missed++;
+        check(resp == (reset_seen ? SLVERR : OKAY),
+              $sformatf("pulse of %0d ps: response %0d with core reset %0d", width * 263, resp, reset_seen));
+        read_check(A_IRQ_ENABLE, reset_seen ? 0 : 5, OKAY);
+      end
+    end
+    check(caught > 0 && missed > 0, $sformatf("short pulses both caught (%0d) and missed (%0d)", caught, missed));
+    win_delay = 3;
+    write_check(A_IRQ_ENABLE, 0, OKAY);
   endtask
 
   // Random traffic on IRQ_ENABLE with core resets at random times. A read
@@ -1066,7 +1170,7 @@ module ifs_regs_tb;
           #($urandom_range(20000, 400000));
           if (!stop) begin
             rst_n = 1'b0;
-            #($urandom_range(3 * 2082, 40000));
+            #($urandom_range(4 * 1041, 40000));
             rst_n = 1'b1;
           end
         end
@@ -1189,6 +1293,7 @@ module ifs_regs_tb;
     test_address_map();
     test_incidence();
     test_windows();
+    test_unaligned();
     test_events();
     test_counters();
     test_ordering();
