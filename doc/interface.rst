@@ -266,30 +266,30 @@ arprot are not used. Reserved bits read 0 and ignore writes, except in
 LINK_COUNT, whose whole word is the value. CONTROL.ENABLE is a level:
 writing 1 while it is 1 changes nothing.
 
-=========  ==============  ======  ======  ===========================================
-address    name            access  reset   contents
-=========  ==============  ======  ======  ===========================================
+=========  ==============  ======  ==========  ===========================================
+address    name            access  reset       contents
+=========  ==============  ======  ==========  ===========================================
 0x0000     ID              RO      0x49465301  design identifier
-0x0004     CONTROL         RW      0       bit 0 ENABLE
-0x0008     STATUS          RO      0       bit 0 BUSY, bit 1 VALID, bit 2 CURRENT
-0x000C     EVENTS          RW1C    0       bit 0 PIVOT_ERROR, bit 1 NO_SOLUTION,
-                                           bit 2 OVERRUN, bit 3 DROPPED
-0x0010     IRQ_ENABLE      RW      0       bits 3:0, as EVENTS
-0x0014     LINK_COUNT      RW      32      bits 5:0, n from 1 to 32
-0x0018     STEP_COUNT      RO      0       steps that sent currents, wraps at 2^32
-0x001C     PIVOT_ROW       RO      0       bits 4:0, row of the last aborted factor
-0x0020     LATE_COUNT      RW      0       bits 15:0, saturating; a write clears it
-0x0024     UNMAPPED_COUNT  RW      0       as LATE_COUNT
-0x0028     REPEAT_COUNT    RW      0       as LATE_COUNT
-0x002C     ODD_PORT_COUNT  RW      0       as LATE_COUNT
-0x0030     RESERVED_COUNT  RW      0       as LATE_COUNT
-0x0100     INCIDENCE       RW      0       entry 8t+p at 0x0100 + 4(8t+p): bit 0 VALID,
-                                           bits 5:1 LINK, bit 6 NEGATIVE
-0x1000     BASE            RW      none    Zb(i, j) at 0x1000 + 4(32i+j)
-0x2000     TILE            RO      none    Z_t(p, q) at 0x2000 + 4(64t+8p+q)
-=========  ==============  ======  ======  ===========================================
+0x0004     CONTROL         RW      0           bit 0 ENABLE
+0x0008     STATUS          RO      0           bit 0 BUSY, bit 1 VALID, bit 2 CURRENT
+0x000C     EVENTS          RW1C    0           bit 0 PIVOT_ERROR, bit 1 NO_SOLUTION,
+                                               bit 2 OVERRUN, bit 3 DROPPED
+0x0010     IRQ_ENABLE      RW      0           bits 3:0, as EVENTS
+0x0014     LINK_COUNT      RW      32          bits 5:0, n from 1 to 32
+0x0018     STEP_COUNT      RO      0           steps that sent currents, wraps at 2^32
+0x001C     PIVOT_ROW       RO      0           bits 4:0, row of the last aborted factor
+0x0020     LATE_COUNT      RW      0           bits 15:0, saturating; a write clears it
+0x0024     UNMAPPED_COUNT  RW      0           as LATE_COUNT
+0x0028     REPEAT_COUNT    RW      0           as LATE_COUNT
+0x002C     ODD_PORT_COUNT  RW      0           as LATE_COUNT
+0x0030     RESERVED_COUNT  RW      0           as LATE_COUNT
+0x0100     INCIDENCE       RW      0           entry 8t+p at 0x0100 + 4(8t+p): bit 0 VALID,
+                                               bits 5:1 LINK, bit 6 NEGATIVE
+0x1000     BASE            RW      none        Zb(i, j) at 0x1000 + 4(32i+j)
+0x2000     TILE            RO      none        Z_t(p, q) at 0x2000 + 4(64t+8p+q)
+=========  ==============  ======  ==========  ===========================================
 
-- EVENTS.DROPPED is set whenever any drop counter increments. irq is 1 while
+- EVENTS.DROPPED is set by every dropped beat or value. irq is 1 while
   any bit of EVENTS & IRQ_ENABLE is 1.
 - BUSY is 1 from the start of a step's solve until its step_done, and after
   a disable or an overrun until every pipeline of the abandoned step is

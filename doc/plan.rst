@@ -36,9 +36,9 @@ ifs_xout                  drain in tile and port order, output registers at the 
 ifs_regs                  configuration, status and counters (clk)
 ifs_axi                   AXI4-Lite slave (aclk)
 ifs_reset                 reset synchronizers and the delayed core reset
-ifs_sram, ifs_clock_gate,
-ifs_sync                  wrappers of fakeram7_256x32, the ICG cell and two-flop
-                          synchronizers
+ifs_sram                  wrapper of fakeram7_256x32
+ifs_clock_gate            wrapper of the ICG cell
+ifs_sync                  two-flop synchronizer
 ========================  ==============================================================
 
 Changes from the architecture plan

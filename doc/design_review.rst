@@ -1,0 +1,100 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work by reviewers who
+had only the requirements and the plan, and the plan was fixed. Later
+changes to the plan and to the port specification got the same kind of
+review, and the specification was amended. A second set of cases, found by
+reading the plan against the requirements, was settled in the specification
+and the model. Each row names the test or run that covers it.
+
+First review of the architecture plan
+-------------------------------------
+
+===  ============================================================  ========  ==============================================  ===========================
+#    failing case                                                  severity  fix                                             covered by
+===  ============================================================  ========  ==============================================  ===========================
+1    Tiles 0, 4, 8 and 12 send their blocks back to back. Both     high      Each beat writes its two values into two        bench case ``banks``
+     values of an impedance beat went to one single-port bank, so            banks (tile banks by q and t parity, voltages
+     entries were lost. Voltage beats of links k and k+4 collided            by p parity).
+     the same way.
+2    After an overrun, a core reset or a rewrite of the base       high      Factor flags *valid* and *current*, a           bench cases ``overrun``,
+     matrix or incidence table, later voltage-only steps were                completeness mask for each tile block, and a    ``resets``, ``factor``
+     solved with a stale factor or none, and unsent blocks were              defined step with no solution.
+     read as unknown.
+3    Rows dealt to lanes by i mod 4 loaded lane 3 with 3,040 of    high      Folded row order, budget on the busiest lane,   schedule model report;
+     11,408 operations, and the switching step came to 3,745 to              a cycle-level schedule model before the RTL.    bench ``workload``
+     3,889 cycles against 3,800.                                                                                             (switch_latency_cycles)
+4    With 24 links configured, rows 24 to 31 held only Zb and      medium    A link count n; only the leading n x n system   bench case ``partial``
+     pivot 24 aborted every factor.                                          is read.
+5    A synchronous reset did not reach registers behind a closed   high      ifs_clock_gate is forced on while its domain's  bench case ``resets``;
+     clock gate.                                                             reset is applied.                               four-state simulation
+6    Software cleared enable during assembly and wrote Zb, which   medium    Disable abandons the step and discards the      bench case ``overrun``
+     met the assembly's read, and the mixed matrix became the                factor; BUSY; configuration writes return
+     factor in use.                                                          SLVERR while enabled or busy.
+7    A late voltage beat counted for the next step, and an         medium    A parity bit in every beat; even p in voltage   bench case ``drops``
+     impedance beat with q = 7 wrote into another tile's block.              beats; column pairs; each malformed class
+                                                                             dropped and counted.
+8    During a core reset the AXI slave answered SLVERR, so the     medium    Ready outputs low while the core is in reset.   bench case ``resets``;
+     port took transfers while the logic behind it was in reset.                                                             register unit bench
+9    Sixteen banks with 8 um channels took 198 of 205 um in the    medium    Base and tile banks in a west cluster; twelve   floorplan check script;
+     north row, and 8 um channel rows get no taps.                           north banks in facing pairs with 14 um          early sign-off tap rule
+                                                                             channels.
+10   The west column held lane 0, incidence, AXI, registers and    medium    Lanes east of the west cluster, which keeps     placement density by
+     assembly at twice the average density.                                  assembly, incidence, AXI and registers.         region in the run records
+===  ============================================================  ========  ==============================================  ===========================
+
+Cases from reading the plan
+---------------------------
+
+===  ============================================================  ========  ==============================================  ===========================
+#    failing case                                                  severity  fix                                             covered by
+===  ============================================================  ========  ==============================================  ===========================
+11   A step_start cut a tile's block in half. The old half stayed  high      A received mask for each tile, cleared by its   bench case ``factor``
+     valid, so new rows 0 to 3 were factored with old rows 4 to              first impedance beat of a step, a late beat
+     7 and every later step sent wrong currents.                             and incidence writes; a block counts only
+                                                                             when every mapped entry has arrived.
+12   After a core reset alone that followed an odd number of       high      A step_parity input, sampled with step_start.   bench case ``resets``
+     steps, the block's parity toggle stayed inverted and every
+     beat was dropped as late.
+13   A reconfiguration whose first factor aborted fell back to     high      Writes of the link count, incidence or base     bench case ``factor``
+     the previous configuration's factor and sent its currents.              matrix clear *valid* as well as *current*.
+14   An AXI access already handed to the core when rst_n           medium    The slave lowers ready before the core's        register unit bench;
+     asserted was lost and hung the bus, or ran twice.                       reset applies and ends an outstanding access    bench case ``resets``
+                                                                             with SLVERR, never repeated.
+15   Paths between clk and aclk had no allowance for skew between  medium    The specification limits the pin skew to        constraints (func mode);
+     the two pins.                                                           20 ps, and the constraints add it to the        timing sign-off
+                                                                             uncertainty between the clocks.
+===  ============================================================  ========  ==============================================  ===========================
+
+Review of the amended plan and specification
+--------------------------------------------
+
+===  ============================================================  ========  ==============================================  ===========================
+#    failing case                                                  severity  fix                                             covered by
+===  ============================================================  ========  ==============================================  ===========================
+16   rst_n synchronized in both domains could resolve a short      high      One synchronizer in clk; the slave sees the     register unit bench
+     pulse differently, so the slave missed a core reset or                  core's request and delay chain on a timed       (short-pulse test)
+     answered SLVERR to a write that the core kept.                          path; a minimum pulse of four cycles.
+17   The slave's ready could rise before the core left reset.      high      Ready is held while any flop of the core's      register unit bench
+                                                                             reset chain is set.
+18   The delay of the core's reset was not in the specification,   medium    The specification gives the 10 to 11 cycle      bench case ``resets``
+     so a testbench would flag beats in that window.                         windows and leaves events in them free.
+19   An abandoned step's writes could land in the banks after the  medium    An abandon cancels every bank write of its      bench case ``overrun``
+     next step's voltages had been stored.                                   step in the same cycle.
+20   A beat with step_start, a step_start at step_done, and an     medium    A beat with step_start belongs to the new       cases keep clear of the
+     impedance beat at the last voltage had two readings.                    step; the specification names the windows       free windows (generator
+                                                                             where the order is free.                        guard)
+21   A step with no beats or no solution had no step_done time     medium    step_done after the solve, not counted in       bench case ``axi_regs``,
+     or STEP_COUNT rule.                                                     STEP_COUNT; 16 cycles for an incomplete block.  ``factor``
+22   The moment a write takes effect, and a clear that meets a     medium    Effect between the W handshake and bvalid;      register unit bench
+     new event, were unstated.                                               the new event wins.
+23   LINK_COUNT reserved bits, unaligned addresses, TILE reads     low       Whole-word LINK_COUNT, SLVERR on unaligned      bench case ``axi_regs``
+     and rewriting ENABLE had two readings.                                  addresses, TILE only while idle, ENABLE a
+                                                                             level.
+24   DROPPED was not set by a drop at a saturated counter.         low       DROPPED on every drop.                          model self-test (the bench
+                                                                                                                             does not reach 65,535
+                                                                                                                             drops)
+25   The budgets were not recomputed for the drain after the       low       The schedule model includes the drain and the   schedule model report;
+     backward pass, nor the cell estimate for the masks.                     input pipeline; cell counts from synthesis.     first synthesis record
+===  ============================================================  ========  ==============================================  ===========================
