@@ -1,0 +1,74 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/bench
+period_ns=1.041
+mkdir -p "$out"
+
+# SOURCES
+shopt -s nullglob
+packages=(rtl/*_pkg.sv)
+sources=("${packages[@]}")
+for file in rtl/*.sv; do
+  case "$file" in
+    *_pkg.sv) ;;
+    *) sources+=("$file") ;;
+  esac
+done
+bench=(tb/*.sv)
+if [ ${#sources[@]} -eq 0 ] || [ ${#bench[@]} -eq 0 ]; then
+  echo "run_bench: no RTL or no testbench sources" >&2
+  exit 1
+fi
+
+# BUILD
+# Built and run as the sign-off bench check does, so that both agree.
+if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+     --x-initial unique --x-assign unique --top-module ifs_tb \
+     -Mdir "$out/obj" -o ifs_tb "${sources[@]}" "${bench[@]}" > "$out/build.log" 2>&1; then
+  grep -E '^%Error' "$out/build.log" | head -20 >&2
+  echo "run_bench: build failed, see $out/build.log" >&2
+  exit 1
+fi
+
+# CASES
+if [ $# -gt 0 ]; then
+  names=("$@")
+else
+  names=()
+  for file in tests/cases/*.txt; do
+    names+=("$(basename "$file" .txt)")
+  done
+fi
+if [ ${#names[@]} -eq 0 ]; then
+  echo "run_bench: no cases in tests/cases" >&2
+  exit 1
+fi
+
+# RUNS
+# Verilator prints its own report lines, starting with "- ", after $finish.
+failed=0
+total=0
+for name in "${names[@]}"; do
+  log="$out/$name.log"
+  start=$(date +%s%N)
+  timeout 120 "$out/obj/ifs_tb" +verilator+seed+1 "+case=$name" "+period_ns=$period_ns" > "$log" 2>&1
+  status=$?
+  milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
+  total=$((total + milliseconds))
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
+    printf '%-24s pass %6d ms  %s\n' "$name" "$milliseconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  else
+    printf '%-24s FAIL %6d ms  %s\n' "$name" "$milliseconds" "$(grep -m1 -E 'BENCH FAIL|%Error' "$log" || echo "exit $status, last line: $last")"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "run_bench: runs took $total ms together"
+if [ $failed -ne 0 ]; then
+  echo "run_bench: $failed of ${#names[@]} runs failed, logs in $out" >&2
+  exit 1
+fi
+echo "run_bench: ${#names[@]} runs passed"
