@@ -30,7 +30,7 @@ for case in "${CASES:-full8 full16 odd13 single abort}"; do
     "$out/obj/solver_tb" +case="$out/cases/$name.hex" > "$out/$name.log" 2>&1 || true
     echo "$name: $(grep -E '^(PASS|FAIL)' "$out/$name.log" | head -1)"
     grep -E '^(step|ENGINE)' "$out/$name.log" | sed 's/^/  /'
-    if ! tail -1 "$out/$name.log" | grep -q '^PASS'; then
+    if ! grep -q '^PASS' "$out/$name.log" || grep -q '^FAIL' "$out/$name.log"; then
       status=1
       grep -E '^FAIL' "$out/$name.log" | head -5 | sed 's/^/  /'
     fi

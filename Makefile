@@ -1,0 +1,67 @@
+PYTHON ?= python3
+PYTEST ?= /usr/bin/python3 -m pytest -p no:cacheprovider
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+export PLATFORM_DIR THREADS
+
+BUILD := build
+IFS_DIR := $(BUILD)/ifs
+STAMP := $(PYTHON) flow/stamp.py
+
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
+FUNC_SDC := constraints/func.sdc
+SIGNOFF_CONFIG := signoff/ifs.toml
+
+.DELETE_ON_ERROR:
+.PHONY: all test synth eqcheck eqcheck-synth early signoff ci clean FORCE
+
+all: synth
+
+# A fresh checkout has no build folder, and a plain one is made.
+$(shell mkdir -p $(IFS_DIR)/synth)
+
+include tools/tools.mk
+include flow/layout.mk
+
+# TESTS
+test:
+	$(PYTEST) -q tests
+	for test in tests/unit/*.sh; do bash $$test || exit 1; done
+	bash tests/run_bench.sh
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+# EQUIVALENCE
+# The last netlist of the flow is the placed one. Another can be named with
+# EQCHECK_NETLIST=FILE.
+EQCHECK_NETLIST ?= $(PLACE_NETLIST)
+
+eqcheck: $(EQCHECK_NETLIST) $(SYNTH_REFERENCE)
+	$(call eqcheck,$(EQCHECK_NETLIST),$(IFS_DIR)/eqcheck)
+
+eqcheck-synth: $(SYNTH_NETLIST) $(SYNTH_REFERENCE)
+	$(call eqcheck,$(SYNTH_NETLIST),$(IFS_DIR)/eqcheck-synth)
+
+# SIGN-OFF
+early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff-early
+
+# The project's own checks run even where the command fails, so that one run
+# lists every miss.
+signoff: finish
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ifs || status=1; \
+	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) --netlist $(LAYOUT_NETLIST) || status=1; \
+	exit $$status
+
+# CI
+ci: test synth place eqcheck early floorplan-check
+
+clean:
+	rm -rf $(IFS_DIR) $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/signoff
+
+FORCE:
