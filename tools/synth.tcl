@@ -1,0 +1,49 @@
+set out_dir [lindex $argv 0]
+set rtl_files [lrange $argv 1 end]
+file mkdir $out_dir
+
+# LIBRARIES
+# The first library sets the units (ps, fF), so the SRAM's Liberty, in ns and
+# pF, comes last.
+foreach lib $env(SYNTH_LIBS) {
+    read_liberty $lib
+}
+foreach lef $env(SYNTH_LEFS) {
+    read_lef $lef
+}
+set_dont_use $env(SYNTH_DONT_USE)
+
+# DESIGN
+read_rtl -top ifs {*}$rtl_files
+set_reset_inputs {rst_n aresetn}
+
+# Registers keep their names, values and polarity, so that the sign-off
+# equivalence check pairs them with the RTL. Modules stay only as groups of
+# cells, for the counts by unit.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_keep_hierarchy -all -across
+set_thread_count $env(SYNTH_THREADS)
+
+# CONSTRAINTS
+set clock_tree_built 0
+read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+# An always-enabled gate would otherwise be removed with its enable.
+set clock_gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+if {[llength $clock_gates]} {
+    set_dont_touch $clock_gates
+}
+
+# SYNTHESIS
+synthesize -stages $out_dir/stages
+
+# RESULTS
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cell_usage.txt
+report_estimate -path_count 4 > $out_dir/estimate.txt
+report_checks -path_count 50 -format end > $out_dir/endpoints.txt
+report_checks -path_count 5 > $out_dir/paths.txt
+report_check_types > $out_dir/design_rules.txt
+write_netlist -flat -paths $out_dir/ifs.v
