@@ -15,7 +15,7 @@ FUNC_SDC := constraints/func.sdc
 SIGNOFF_CONFIG := signoff/ifs.toml
 
 .DELETE_ON_ERROR:
-.PHONY: all test synth eqcheck eqcheck-synth early signoff ci clean FORCE
+.PHONY: all test synth equiv equiv-synth early signoff ci clean FORCE
 
 all: synth
 
@@ -37,14 +37,14 @@ synth: $(SYNTH_NETLIST)
 
 # EQUIVALENCE
 # The last netlist of the flow is the placed one. Another can be named with
-# EQCHECK_NETLIST=FILE.
-EQCHECK_NETLIST ?= $(PLACE_NETLIST)
+# EQUIV_NETLIST=FILE.
+EQUIV_NETLIST ?= $(PLACE_NETLIST)
 
-eqcheck: $(EQCHECK_NETLIST) $(SYNTH_REFERENCE)
-	$(call eqcheck,$(EQCHECK_NETLIST),$(IFS_DIR)/eqcheck)
+equiv: $(EQUIV_NETLIST) $(SYNTH_REFERENCE)
+	$(call equivalence,$(EQUIV_NETLIST),$(IFS_DIR)/equiv)
 
-eqcheck-synth: $(SYNTH_NETLIST) $(SYNTH_REFERENCE)
-	$(call eqcheck,$(SYNTH_NETLIST),$(IFS_DIR)/eqcheck-synth)
+equiv-synth: $(SYNTH_NETLIST) $(SYNTH_REFERENCE)
+	$(call equivalence,$(SYNTH_NETLIST),$(IFS_DIR)/equiv-synth)
 
 # SIGN-OFF
 early: $(PLACE_DEF)
@@ -59,7 +59,7 @@ signoff: finish
 	exit $$status
 
 # CI
-ci: test synth place eqcheck early floorplan-check
+ci: test synth place equiv early floorplan-check
 
 clean:
 	rm -rf $(IFS_DIR) $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/signoff
