@@ -49,8 +49,14 @@ module ifs_queue #(
     .words      (slots)
   );
 
-  // the read slot never passes the last entry
   assign valid = count != '0;
-  assign head  = slots[32'(read_slot) < DEPTH ? read_slot : '0];
+
+  // Compare the read slot with each entry, so that no index passes the last one.
+  always_comb begin
+    head = slots[0];
+    for (int s = 1; s < DEPTH; s++)
+      if (32'(read_slot) == s)
+        head = slots[s];
+  end
 
 endmodule

@@ -182,10 +182,7 @@ module ifs_xin (
   assign store_impedance = offered & judge_mapped & {2{is_impedance}};
 
   // Voltage flags and their reduction by tile
-  always_comb begin
-    received_next = received_in;
-    received_next[{judge_tile, judge_port[2:1], 1'b0} +: 2] = received_pair | store_voltage;
-  end
+  assign received_next = received_in | (128'(store_voltage) << {judge_tile, judge_port[2:1], 1'b0});
 
   always_ff @(posedge clk) begin
     if (rst)
