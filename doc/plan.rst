@@ -64,8 +64,9 @@ each for a case that the plan did not handle.
   plan sent each link's beats as soon as its current was known, but a beat
   carries two ports whose links finish at different times.
 - The core's reset is applied eight clk cycles after its synchronizer, and
-  the AXI slave sees rst_n through its own synchronizer, so its ready
-  outputs fall at least one aclk cycle before the core enters reset.
+  the AXI slave sees the synchronizer and the whole delay chain on a timed
+  path, so its ready outputs fall at least one aclk cycle before the core
+  enters reset and rise only after the core has left it.
 - The specification limits the skew between the clk and aclk pins to 20 ps,
   and the constraints add it to the uncertainty between the two clocks.
 
@@ -87,11 +88,14 @@ early and late, and the SRAMs by 10% because their Liberty is typical only.
 
 rst_n and aresetn are synchronized by two flops in their own domains and
 applied synchronously, so every functional flop is a plain scannable flop.
-rst_n is also synchronized in the aclk domain. The core's reset leaves its
-synchronizer at most three clk cycles after rst_n falls and is applied eight
-cycles later, at least ten cycles (10.4 ns) after rst_n. The AXI side sees
-rst_n at most three aclk cycles (6.2 ns) after it falls and lowers its ready
-outputs one aclk edge later (8.3 ns), one aclk cycle ahead of the core.
+The core's request leaves its synchronizer one or two clk cycles after rst_n
+falls and passes a chain of eight flops, so the reset takes effect at the
+tenth or eleventh edge. An aclk flop samples the OR of the request and the
+whole chain. It rises by the third edge, and the ready flops fall one aclk
+edge later, by the fifth, so the slave is closed for at least two aclk
+cycles before the core's reset. On release the OR falls only after the
+chain has emptied, and ready rises two clk edges after that. rst_n must stay
+low for at least four clk cycles, so a request always fills the chain.
 
 Port budgets
 ------------
@@ -115,3 +119,82 @@ all (shift)         4,000 ps    10,000 ps  5,970 ps      scan chain ends
 
 The exchange registers therefore sit at the pins with at most a buffer
 between, and their clock arrival is held within 30 ps of the mean.
+
+Memories
+--------
+
+All 20 macros are fakeram7_256x32 (8.36 x 42.0 um, one read-write port, pins
+on M4 along one long edge). Every exchange beat writes its two values into
+two different banks, so the input never meets itself on a bank.
+
+=============  =====  =========================================================
+set            banks  contents and map
+=============  =====  =========================================================
+factor A, B    4 + 4  the factor in use and the factor being built, swapped when
+                      a factor ends without error; row i in the bank of lane
+                      lane(i), word (i div 4) x 32 + j
+vectors        4      voltage of tile t, port p in bank 2(t mod 2) + (p mod 2),
+                      word (t div 2) x 4 + p div 2; e, y and x above word 32
+base           4      Zb row i in bank i mod 4, word (i div 4) x 32 + j
+tile blocks    4      Z_t(p, q) in bank 2(t mod 2) + (q mod 2), word
+                      32 (t div 2) + 4p + (q div 2)
+=============  =====  =========================================================
+
+Rows are dealt to lanes in blocks of four, in the folded order 0 1 2 3 3 2 1
+0, so each block has one row in every lane and the later, busier blocks are
+spread evenly.
+
+Schedule
+--------
+
+The factor is left-looking by blocks of four rows, one row a lane. Each lane
+holds its row in a register file of 32 words. It builds row i of M there from
+the base bank and the tile contributions of the two ends of link i, in the
+specified order, so M is never written to a bank. Then, for each earlier
+pivot k, it takes r(k) and U(k, j) and does the scaling and the updates in
+its register file. During the factor a lane owns the columns of its folded
+index, so one bank word of pivot row k serves four updates and the lanes
+exchange only the four multipliers of each step. Each lane has two
+register-file contexts: the next block loads, assembles and eliminates with
+the finished pivots while the current block runs its latency-bound pivots
+(reciprocal, scaling, the three intra-block updates). Finished rows are
+written to the factor being built.
+
+The substitutions keep y and x in the lanes, row i in lane(i), and read L
+and U from the lane's own bank. Each step of either recurrence is one FMA and
+one broadcast, seven cycles.
+
+The cycle-level schedule model (model/schedule.py) counts bank ports, the
+FMA's six stages, the broadcast, the seven-cycle reciprocal and the operand
+buffers. Its report, at n = 32:
+
+======  ===========================  ============  ==========  ============
+lanes   configuration                no switching  switching   busiest lane
+======  ===========================  ============  ==========  ============
+4       8 tiles, 512 contributions   578           3,840       3,008 ops
+4       16 tiles, 256 contributions  570           3,720       2,944 ops
+5       8 tiles, 512 contributions   571           3,812       2,712 ops
+5       16 tiles, 256 contributions  573           3,697       2,656 ops
+======  ===========================  ============  ==========  ============
+
+The figures are at the pins, with 5 cycles of input pipeline and 70 of drain
+(64 beats). The RTL applies tile contributions while a block is still
+loading, which the model does not, and measures better. The bench at L = 4
+gives 580 and 3,787 cycles for the 512-contribution case (run ``banks``) and
+579 and 3,731 for the workload. The margin on the switching step is small
+(13 cycles in the worst case). The next levers are to start the forward pass
+in the last block's pivot tail (about 80 cycles) and to shorten the pivot
+chain.
+
+Size
+----
+
+L = 4 meets both budgets in the RTL, and L = 5 misses the clock by 91 ps at
+synthesis, gives 104,441 cells in the engine alone and was not simulated
+(its vector map was not finished). L is therefore 4. At the first synthesis
+the block has about 101,600 cells and 25,000 registers, twice the
+architects' estimate. The lanes are 16,000 to 18,000 cells each rather than
+9,000: two register-file contexts of 32 words and the operand buffers that
+the overlapped schedule needs are about 6,500 cells a lane besides the FMA.
+The exchange input and the incidence table hold 3,000 bits of required state
+(voltage flags, received masks, entries and the reverse map).
