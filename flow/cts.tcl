@@ -1,0 +1,126 @@
+set flow_corners {slow fast}
+source flow/setup.tcl
+read_db $results/2_place.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+# The platform's clock wire is 51 ohm/um; the tree is routed on M4 to M7, which M5 represents.
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+# BANK CLOCKS
+# The banks leave the tree builder's sinks, or it would put them on a macro tree of their own and
+# clock them well before the registers around them. They are hung on the register tree below.
+set clock_net [[$block findBTerm clk] getNet]
+set bank_clocks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend bank_clocks $iterm
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $bank_clocks] bank clock pins held off the tree"
+
+# TREES
+# The sign-off holds clock pins to 60 ps at the typical corner, about 70 ps at the slow one, so
+# the tree is built to that rather than to the constraints' 100 ps. Word gates of the lane
+# contexts drive 32 registers each and otherwise stay unbuffered at 80 ps.
+set_max_transition 70 -clock_path [all_clocks]
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40
+
+# Each bank gets a buffer of its own at its clock pin, driven from the nearest net that feeds leaf
+# buffers of clk registers outside the clock gates. The bank then sits at a leaf of the register
+# tree and is clocked with the registers around it.
+set leaves {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[regexp {^(BUF|INV)} $master]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    } elseif {[string match SDF* $master]} {
+      incr registers
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$registers && $driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    lappend leaves [$driver getInst]
+  }
+}
+set index 0
+foreach iterm $bank_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance inf
+  foreach leaf $leaves {
+    set feed [[[$leaf findITerm A] getNet] getFirstOutput]
+    lassign [[expr {$feed eq "NULL" ? $leaf : [$feed getInst]}] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block [$best getMaster] bank_clock_buffer_$index]
+  set net [odb::dbNet_create $block bank_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {$x + [dbu 2.0]}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked beside %s, %.1f um away" [[$iterm getInst] getName] [$best getName] [um $best_distance]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# PROPAGATED CLOCKS
+# The constraints are read again with the tree built, so that port budgets count from the mean
+# clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# AXI CLOCK BALANCE
+balance_aclk -placement
+read_sdc $::env(SDC_FILE)
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \
+    > $reports/3_cts_setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded \
+    > $reports/3_cts_hold_$corner.rpt
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_regions $reports/3_cts_regions.rpt
+report_cell_mix $reports/3_cts_cells.rpt
+report_port_registers $reports/3_cts_port_registers.rpt
+report_clock_slews $reports/3_cts_clock_slews.rpt
+
+# SAVE
+write_db $results/3_cts.odb
+write_def $results/3_cts.def

@@ -1,0 +1,81 @@
+# LAYOUT
+# Each stage reads the database of the one before and writes its own, so make
+# restarts from the stage whose script or input changed.
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_SDC ?= $(FUNC_SDC)
+LAYOUT_REPORTS := $(IFS_DIR)/reports
+LAYOUT_LOGS := $(IFS_DIR)/logs
+LAYOUT_COMMON := flow/setup.tcl flow/banks.txt $(SDC_FILES)
+LAYOUT_ENV := RESULTS_DIR=$(IFS_DIR) REPORTS_DIR=$(LAYOUT_REPORTS) \
+  NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC)
+
+FLOORPLAN_ODB := $(IFS_DIR)/1_floorplan.odb
+PLACE_ODB := $(IFS_DIR)/2_place.odb
+PLACE_DEF := $(IFS_DIR)/2_place.def
+PLACE_NETLIST := $(IFS_DIR)/2_place.v
+CTS_ODB := $(IFS_DIR)/3_cts.odb
+ROUTE_ODB := $(IFS_DIR)/4_route.odb
+FINAL_ODB := $(IFS_DIR)/6_final.odb
+FINAL_DEF := $(IFS_DIR)/6_final.def
+FINAL_GDS := $(IFS_DIR)/6_final.gds
+
+.PHONY: floorplan place cts route finish floorplan-check final-check place-checks power-sources pictures
+
+floorplan: $(FLOORPLAN_ODB)
+place: $(PLACE_DEF) $(PLACE_NETLIST) place-checks
+cts: $(CTS_ODB)
+route: $(ROUTE_ODB)
+finish: $(FINAL_DEF) $(FINAL_GDS) $(IFS_DIR)/6_final.png final-check
+
+# Usage: $(call layout_stage,SCRIPT,LOG)
+layout_stage = mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS) && \
+  $(LAYOUT_ENV) $(OPENROAD_EXE) -exit $(1) > $(LAYOUT_LOGS)/$(2).log 2>&1 \
+  || { tail -30 $(LAYOUT_LOGS)/$(2).log; exit 1; }
+
+# STAGES
+$(FLOORPLAN_ODB): $(LAYOUT_NETLIST) flow/floorplan.tcl flow/pin_order.txt $(LAYOUT_COMMON)
+	$(call layout_stage,flow/floorplan.tcl,1_floorplan)
+
+$(PLACE_ODB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(FLOORPLAN_ODB) flow/place.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,flow/place.tcl,2_place)
+
+$(CTS_ODB): $(PLACE_ODB) flow/cts.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,flow/cts.tcl,3_cts)
+
+$(ROUTE_ODB): $(CTS_ODB) flow/route.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,flow/route.tcl,4_route)
+
+$(FINAL_ODB) $(FINAL_DEF) &: $(ROUTE_ODB) flow/finish.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,flow/finish.tcl,5_finish)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py $(FINAL_DEF) $(FINAL_GDS) > $(LAYOUT_LOGS)/6_gds.log 2>&1 \
+	  || { tail -30 $(LAYOUT_LOGS)/6_gds.log; exit 1; }
+
+# CHECKS
+place-checks: $(PLACE_ODB)
+	mkdir -p $(LAYOUT_LOGS)
+	PLACE_ODB=$(PLACE_ODB) $(LAYOUT_ENV) $(OPENROAD_EXE) -exit flow/place_checks.tcl \
+	  > $(LAYOUT_LOGS)/2_place_checks.log 2>&1 || { tail -30 $(LAYOUT_LOGS)/2_place_checks.log; exit 1; }
+	tail -1 $(LAYOUT_LOGS)/2_place_checks.log
+
+floorplan-check: $(PLACE_DEF)
+	$(PYTHON) flow/check_floorplan.py $(PLACE_DEF) --netlist $(LAYOUT_NETLIST)
+
+# The routed design is held to the same targets, and the sign-off's power sources to its mesh.
+final-check: $(FINAL_DEF)
+	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) --netlist $(LAYOUT_NETLIST) --power signoff/ifs_power.toml
+
+# POWER SOURCES
+# The sign-off's feed points follow the outline. After a change of outline this copies the
+# floorplan's points into the sign-off settings; the final check fails until then.
+power-sources: $(FLOORPLAN_ODB)
+	cp $(IFS_DIR)/power_sources.toml signoff/ifs_power.toml
+
+# PICTURES
+pictures: $(IFS_DIR)/1_floorplan.png $(IFS_DIR)/2_place.png $(IFS_DIR)/6_final.png
+
+# Cells are coloured by unit: lanes 0 to 3 red, orange, yellow and green, the sequencer and
+# reciprocal blue, assembly purple, crossbar teal, exchange input and output magenta and brown.
+$(IFS_DIR)/%.png: $(IFS_DIR)/%.def flow/picture.py
+	$(PYTHON) flow/picture.py $< $@ --units
