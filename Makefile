@@ -56,6 +56,8 @@ signoff: finish
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ifs || status=1; \
 	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) --netlist $(LAYOUT_NETLIST) || status=1; \
+	bash tests/scan_shift.sh $(IFS_DIR)/6_final.v || status=1; \
+	bash tests/xprop.sh $(IFS_DIR)/6_final.v || status=1; \
 	exit $$status
 
 # CI
