@@ -121,98 +121,133 @@ module ifs_stream #(
 
   // OPERATION FIELDS
 
-  logic [3:0] mk;                                // column index of column k
-  logic       owns;
-  logic [3:0] scale_m;
   logic [5:0] kp;
+  logic       owns;
 
-  assign kp      = 6'(k);
-  assign mk      = 4'(kp / LANES);
-  assign owns    = lane_of(kp) == 3'(LANE);
-  assign scale_m = low + index;
+  assign kp   = 6'(k);
+  assign owns = lane_of(kp) == 3'(LANE);
 
-  always_comb begin
-    op_valid     = 1'b0;
-    op_a         = 2'd0;
-    op_b         = 2'd2;
-    op_c         = 1'b0;
-    op_write     = 1'b1;
-    op_pop       = 1'b0;
-    op_push      = 1'b0;
-    op_broadcast = 1'b0;
-    op_diag      = 1'b0;
-    op_row       = r;
-    op_word      = word_of(r, m);
-    unique case (part)
+  typedef struct packed {
+    part_t             part;
+    logic [3:0]        block;
+    logic [3:0]        rows;
+    logic signed [6:0] k;
+    logic [3:0]        m;
+    logic [RB-1:0]     r;
+    logic [3:0]        index;
+    logic [3:0]        low;
+    logic [3:0]        width;
+  } state_t;
+
+  typedef struct packed {
+    logic             valid;
+    logic [1:0]       a;
+    logic [1:0]       b;
+    logic             c;
+    logic             write;
+    logic             pop;
+    logic             push;
+    logic             broadcast;
+    logic             diag;
+    logic [RB-1:0]    row;
+    logic [WB-1:0]    word;
+    logic [5:0]       code;
+    logic [LANES-1:0] users;
+  } operation_t;
+
+  // The fields of the operation that a state offers. They are registered from
+  // the state that follows, so that the lane's issue logic starts at flops.
+  function automatic operation_t operation(input state_t s);
+    operation_t    o;
+    logic [5:0]    sk;
+    logic [5:0]    first;
+    logic [3:0]    sm;
+    logic [RB-1:0] pivot;
+    sk        = 6'(s.k);
+    first     = 6'(LANES * s.block);
+    sm        = 4'(sk / LANES);
+    pivot = RB'(s.k - signed'({1'b0, first}));
+
+    o.valid     = 1'b0;
+    o.a         = 2'd0;
+    o.b         = 2'd2;
+    o.c         = 1'b0;
+    o.write     = 1'b1;
+    o.pop       = 1'b0;
+    o.push      = 1'b0;
+    o.broadcast = 1'b0;
+    o.diag      = 1'b0;
+    o.row       = s.r;
+    o.word      = word_of(s.r, s.m);
+    unique case (s.part)
       MULT: begin                                // pass column 0 to the multiplier bus
-        op_valid     = 1'b1;
-        op_write     = 1'b0;
-        op_broadcast = 1'b1;
-        op_diag      = block == 4'd0 && r == '0;
-        op_word      = word_of(r, 4'd0);
+        o.valid     = 1'b1;
+        o.write     = 1'b0;
+        o.broadcast = 1'b1;
+        o.diag      = s.block == 4'd0 && s.r == '0;
+        o.word      = word_of(s.r, 4'd0);
       end
       SCALE_L: begin                             // L(i, k) = A(i, k) r(k)
-        op_valid = 1'b1;
-        op_b     = 2'd0;
-        op_pop   = 4'(r) == rows - 1'b1;
-        op_word  = word_of(r, mk);
+        o.valid = 1'b1;
+        o.b     = 2'd0;
+        o.pop   = 4'(s.r) == s.rows - 1'b1;
+        o.word  = word_of(s.r, sm);
       end
       UPDATE: begin                              // A(i, j) -= A(i, k) U(k, j)
-        op_valid     = 1'b1;
-        op_a         = 2'd1;
-        op_b         = 2'd0;
-        op_c         = 1'b1;
-        op_pop       = 4'(r) == rows - 1'b1;
-        op_broadcast = column(m) == kp + 1'b1;
-        op_diag      = column(m) == kp + 1'b1 && 6'(r) + base_row == kp + 1'b1;
+        o.valid     = 1'b1;
+        o.a         = 2'd1;
+        o.b         = 2'd0;
+        o.c         = 1'b1;
+        o.pop       = 4'(s.r) == s.rows - 1'b1;
+        o.broadcast = column(s.m) == sk + 1'b1;
+        o.diag      = column(s.m) == sk + 1'b1 && 6'(s.r) + first == sk + 1'b1;
       end
       SCALE_U: begin                             // U(k, j) = A(k, j) r(k)
-        op_valid = 1'b1;
-        op_b     = 2'd1;
-        op_push  = has_below;
-        op_row   = tail_row;
-        op_word  = word_of(tail_row, scale_m);
+        o.valid = 1'b1;
+        o.b     = 2'd1;
+        o.push  = 4'(pivot) + 1'b1 < s.rows;
+        o.row   = pivot;
+        o.word  = word_of(pivot, s.low + s.index);
       end
       DIAG: begin                                // r(k) on the diagonal
-        op_valid = 1'b1;
-        op_a     = 2'd2;
-        op_row   = tail_row;
-        op_word  = word_of(tail_row, mk);
+        o.valid = 1'b1;
+        o.a     = 2'd2;
+        o.row   = pivot;
+        o.word  = word_of(pivot, sm);
       end
       SCALE_COLUMN: begin                        // L(i, k) of the rows below the pivot
-        op_valid = 1'b1;
-        op_b     = 2'd1;
-        op_word  = word_of(r, mk);
+        o.valid = 1'b1;
+        o.b     = 2'd1;
+        o.word  = word_of(s.r, sm);
       end
       TAIL: begin                                // A(i, j) -= A(i, k) U(k, j), U from the queue
-        op_valid     = 1'b1;
-        op_a         = 2'd1;
-        op_b         = 2'd0;
-        op_c         = 1'b1;
-        op_pop       = 4'(r) == rows - 1'b1;
-        op_word      = word_of(r, low + index);
-        op_broadcast = column(low + index) == kp + 1'b1;
-        op_diag      = column(low + index) == kp + 1'b1 && 6'(r) + base_row == kp + 1'b1;
+        o.valid     = 1'b1;
+        o.a         = 2'd1;
+        o.b         = 2'd0;
+        o.c         = 1'b1;
+        o.pop       = 4'(s.r) == s.rows - 1'b1;
+        o.word      = word_of(s.r, s.low + s.index);
+        o.broadcast = column(s.low + s.index) == sk + 1'b1;
+        o.diag      = column(s.low + s.index) == sk + 1'b1 && 6'(s.r) + first == sk + 1'b1;
       end
       SCALE_NEXT: begin
-        op_valid = 1'b1;
-        op_b     = 2'd1;
-        op_push  = has_below;
-        op_row   = tail_row;
-        op_word  = word_of(tail_row, low + index + 3'd3);
+        o.valid = 1'b1;
+        o.b     = 2'd1;
+        o.push  = 4'(pivot) + 1'b1 < s.rows;
+        o.row   = pivot;
+        o.word  = word_of(pivot, s.low + s.index + 3'd3);
       end
       default: ;
     endcase
-  end
 
-  assign op_code = part == MULT ? 6'd0 : 6'(k + 1);
+    o.code = s.part == MULT ? 6'd0 : 6'(s.k + 1);
 
-  // Every row of the block takes this step's multipliers, but in the tail only
-  // the rows below the pivot.
-  always_comb begin
+    // Every row of the block takes this step's multipliers, but in the tail only
+    // the rows below the pivot.
     for (int row = 0; row < LANES; row++)
-      op_users[row] = 4'(row) < rows && (part != TAIL || 4'(row) > 4'(tail_row));
-  end
+      o.users[row] = 4'(row) < s.rows && (s.part != TAIL || 4'(row) > 4'(pivot));
+    return o;
+  endfunction
 
   // NEXT OPERATION
 
@@ -362,44 +397,75 @@ module ifs_stream #(
 
   assign enter = part == ASSEMBLE && asm_finished && asm_idle;
 
-  always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      part <= IDLE;
-    end else if (start) begin
-      part  <= LOAD;
-      block <= start_block;
-      rows  <= link_count - 6'(LANES * start_block) >= 6'(LANES) ? 4'(LANES)
-                                                                  : 4'(link_count - 6'(LANES * start_block));
-      k     <= -7'sd1;
-      r     <= '0;
-      m     <= '0;
-      index <= '0;
-      low   <= '0;
-      width <= '0;
-    end else if (part == LOAD) begin
-      if (load_done)
-        part <= ASSEMBLE;
-    end else if (part == STORE) begin
-      if (store_done)
-        part <= IDLE;
-    end else if (enter && LANE == 0) begin
-      part <= MULT;
-      r    <= '0;
-    end else if ((enter && LANE != 0) || (issue && next_step)) begin
-      part  <= enter_part;
-      k     <= k + 1'b1;
-      low   <= next_low;
-      width <= next_width;
-      m     <= next_low;
-      r     <= '0;
-      index <= '0;
-    end else if (issue) begin
-      part  <= follow;
-      r     <= follow_r;
-      m     <= follow_m;
-      index <= follow_index;
+  // The state after this cycle, without and with an issue.
+  state_t              now;
+  state_t [1:0]        after;
+  operation_t [1:0]    offer;
+  operation_t          op;
+
+  assign now = '{part, block, rows, k, m, r, index, low, width};
+
+  always_comb begin
+    for (int take = 0; take < 2; take++) begin
+      after[take] = now;
+      if (rst || clear) begin
+        after[take].part = IDLE;
+      end else if (start) begin
+        after[take].part  = LOAD;
+        after[take].block = start_block;
+        after[take].rows  = link_count - 6'(LANES * start_block) >= 6'(LANES)
+                            ? 4'(LANES) : 4'(link_count - 6'(LANES * start_block));
+        after[take].k     = -7'sd1;
+        after[take].r     = '0;
+        after[take].m     = '0;
+        after[take].index = '0;
+        after[take].low   = '0;
+        after[take].width = '0;
+      end else if (part == LOAD) begin
+        if (load_done)
+          after[take].part = ASSEMBLE;
+      end else if (part == STORE) begin
+        if (store_done)
+          after[take].part = IDLE;
+      end else if (enter && LANE == 0) begin
+        after[take].part = MULT;
+        after[take].r    = '0;
+      end else if ((enter && LANE != 0) || (take == 1 && next_step)) begin
+        after[take].part  = enter_part;
+        after[take].k     = k + 1'b1;
+        after[take].low   = next_low;
+        after[take].width = next_width;
+        after[take].m     = next_low;
+        after[take].r     = '0;
+        after[take].index = '0;
+      end else if (take == 1) begin
+        after[take].part  = follow;
+        after[take].r     = follow_r;
+        after[take].m     = follow_m;
+        after[take].index = follow_index;
+      end
+      offer[take] = operation(after[take]);
     end
   end
+
+  always_ff @(posedge clk) begin
+    {part, block, rows, k, m, r, index, low, width} <= after[issue];
+    op                                              <= offer[issue];
+  end
+
+  assign op_valid     = op.valid;
+  assign op_a         = op.a;
+  assign op_b         = op.b;
+  assign op_c         = op.c;
+  assign op_write     = op.write;
+  assign op_pop       = op.pop;
+  assign op_push      = op.push;
+  assign op_broadcast = op.broadcast;
+  assign op_diag      = op.diag;
+  assign op_row       = op.row;
+  assign op_word      = op.word;
+  assign op_code      = op.code;
+  assign op_users     = op.users;
 
   assign active     = part != IDLE;
   assign assembling = part == ASSEMBLE || part == LOAD;

@@ -13,3 +13,6 @@ lint_off -rule UNUSEDSIGNAL -file "*/ifs_axi.sv" -match "*_axi_arprot*"
 
 // A tile mask is cleared by a write to any of its eight entries
 lint_off -rule UNUSEDSIGNAL -file "*/ifs_xin.sv" -match "*'inc_index'*"
+
+// The operation that a stream state offers does not depend on its width
+lint_off -rule UNUSEDSIGNAL -file "*/ifs_stream.sv" -match "*function variable*'s'*"
