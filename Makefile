@@ -24,6 +24,7 @@ $(shell mkdir -p $(IFS_DIR)/synth)
 
 include tools/tools.mk
 include flow/layout.mk
+include flow/views.mk
 
 # TESTS
 test:

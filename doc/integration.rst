@@ -58,6 +58,46 @@ Physical
 Hand-off views
 --------------
 
-``make finish`` writes the routed database, DEF, netlist, SPEF and GDS under
-build/ifs/. The pin order is flow/pin_order.txt, and the constraints are
-constraints/func.sdc and constraints/shift.sdc.
+``make finish`` writes the routed database, DEF and GDS under build/ifs/.
+``make views`` then writes the block's views under build/ifs/views/ from the
+finished database, each in a router session of its own, and checks them
+against the netlist (flow/check_views.py). The pin order is
+flow/pin_order.txt.
+
+==================  ======================================================
+file                contents
+==================  ======================================================
+ifs.lef             abstract with 320 signal pins on M4 (west, east) and M5
+                    (south), VDD and VSS straps on M9, M1 to M9 blocked
+                    over the outline
+ifs_slow.lib        timing model at SS, 0.63 V, 100 C
+ifs_typical.lib     timing model at TT
+ifs_fast.lib        timing model at FF
+ifs.v               routed netlist without fill and tap cells
+ifs_slow.spef,      extracted parasitics of the routed block
+ifs_fast.spef
+ifs_func.sdc,       constraints of each mode, written after the clock tree
+ifs_shift.sdc
+ifs.gds             merged layout
+==================  ======================================================
+
+- The timing models are written in the functional mode, with scan_en and
+  scan_mode at 0 and the block's own parasitics, one corner a session. Their
+  arcs include the block's clock insertion (about 310 ps at slow and 185 ps
+  at fast), and the port budgets count from the mean register arrival, so
+  the chip's tree must allow for that latency.
+- Every model rests on the SRAM's typical-only view, derated by 10% at the
+  slow and fast corners, so figures through the SRAMs are estimates.
+- The platform's extraction rules have one RC model, so the slow and fast
+  SPEF files carry the same RC, and the corner comes from the libraries.
+- The netlist leaves out fill and tap cells, which have no logic and no
+  timing view. The GDS keeps them.
+- The SRAMs are empty cells (fakeram7_256x32) in the GDS, because the
+  platform has no layout for them. The chip's merge must supply one.
+- The chip routes no signal over the block, and feeds the block's grid at
+  the M9 straps (1.6 um wide, 8 um pitch).
+- The SDC files give port delays against a register clock pin
+  (-reference_pin). Their set_driving_cell lines name the slow library, so
+  they must be read with it, or those lines dropped.
+- The LEF has not been tried in a chip-level layout, so pin access from the
+  chip's router is unchecked.
