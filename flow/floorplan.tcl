@@ -116,7 +116,7 @@ set north_row {
 }
 set cluster_upper {{base 0} {base 1} {base 2} {base 3}}
 set cluster_lower {{tile 0} {tile 1} {tile 2} {tile 3}}
-set y [expr {0.048 * floor(($core_y + $core_height - $bank_height) / 0.048)}]
+set y [expr {0.048 * floor(($core_y + $core_height - $bank_height) / 0.048 + 1e-6)}]
 foreach row [list $north_row $cluster_upper $cluster_lower] {
   foreach {west_bank east_bank} $row {west_x east_x} $columns {
     if {$west_bank eq ""} {

@@ -1,3 +1,3 @@
 [power]
-sources.VDD = [["M9", 31.080, 19.185], ["M9", 31.080, 25.185], ["M9", 31.080, 31.185], ["M9", 23.080, 19.185], ["M9", 23.080, 25.185], ["M9", 23.080, 31.185], ["M9", 31.080, 99.185], ["M9", 31.080, 105.185], ["M9", 31.080, 111.185], ["M9", 23.080, 99.185], ["M9", 23.080, 105.185], ["M9", 23.080, 111.185], ["M9", 71.080, 59.185], ["M9", 71.080, 65.185], ["M9", 71.080, 71.185], ["M9", 63.080, 59.185], ["M9", 63.080, 65.185], ["M9", 63.080, 71.185], ["M9", 71.080, 139.185], ["M9", 71.080, 145.185], ["M9", 71.080, 151.185], ["M9", 63.080, 139.185], ["M9", 63.080, 145.185], ["M9", 63.080, 151.185], ["M9", 111.080, 19.185], ["M9", 111.080, 25.185], ["M9", 111.080, 31.185], ["M9", 103.080, 19.185], ["M9", 103.080, 25.185], ["M9", 103.080, 31.185], ["M9", 111.080, 99.185], ["M9", 111.080, 105.185], ["M9", 111.080, 111.185], ["M9", 103.080, 99.185], ["M9", 103.080, 105.185], ["M9", 103.080, 111.185], ["M9", 151.080, 59.185], ["M9", 151.080, 65.185], ["M9", 151.080, 71.185], ["M9", 143.080, 59.185], ["M9", 143.080, 65.185], ["M9", 143.080, 71.185], ["M9", 151.080, 139.185], ["M9", 151.080, 145.185], ["M9", 151.080, 151.185], ["M9", 143.080, 139.185], ["M9", 143.080, 145.185], ["M9", 143.080, 151.185], ["M9", 191.080, 19.185], ["M9", 191.080, 25.185], ["M9", 191.080, 31.185], ["M9", 183.080, 19.185], ["M9", 183.080, 25.185], ["M9", 183.080, 31.185], ["M9", 191.080, 99.185], ["M9", 191.080, 105.185], ["M9", 191.080, 111.185], ["M9", 183.080, 99.185], ["M9", 183.080, 105.185], ["M9", 183.080, 111.185], ["M9", 231.080, 59.185], ["M9", 231.080, 65.185], ["M9", 231.080, 71.185], ["M9", 223.080, 59.185], ["M9", 223.080, 65.185], ["M9", 223.080, 71.185], ["M9", 231.080, 139.185], ["M9", 231.080, 145.185], ["M9", 231.080, 151.185], ["M9", 223.080, 139.185], ["M9", 223.080, 145.185], ["M9", 223.080, 151.185]]
-sources.VSS = [["M9", 35.080, 59.185], ["M9", 35.080, 65.185], ["M9", 35.080, 71.185], ["M9", 27.080, 59.185], ["M9", 27.080, 65.185], ["M9", 27.080, 71.185], ["M9", 19.080, 59.185], ["M9", 19.080, 65.185], ["M9", 19.080, 71.185], ["M9", 35.080, 139.185], ["M9", 35.080, 145.185], ["M9", 35.080, 151.185], ["M9", 27.080, 139.185], ["M9", 27.080, 145.185], ["M9", 27.080, 151.185], ["M9", 19.080, 139.185], ["M9", 19.080, 145.185], ["M9", 19.080, 151.185], ["M9", 75.080, 19.185], ["M9", 75.080, 25.185], ["M9", 75.080, 31.185], ["M9", 67.080, 19.185], ["M9", 67.080, 25.185], ["M9", 67.080, 31.185], ["M9", 59.080, 19.185], ["M9", 59.080, 25.185], ["M9", 59.080, 31.185], ["M9", 75.080, 99.185], ["M9", 75.080, 105.185], ["M9", 75.080, 111.185], ["M9", 67.080, 99.185], ["M9", 67.080, 105.185], ["M9", 67.080, 111.185], ["M9", 59.080, 99.185], ["M9", 59.080, 105.185], ["M9", 59.080, 111.185], ["M9", 115.080, 59.185], ["M9", 115.080, 65.185], ["M9", 115.080, 71.185], ["M9", 107.080, 59.185], ["M9", 107.080, 65.185], ["M9", 107.080, 71.185], ["M9", 99.080, 59.185], ["M9", 99.080, 65.185], ["M9", 99.080, 71.185], ["M9", 115.080, 139.185], ["M9", 115.080, 145.185], ["M9", 115.080, 151.185], ["M9", 107.080, 139.185], ["M9", 107.080, 145.185], ["M9", 107.080, 151.185], ["M9", 99.080, 139.185], ["M9", 99.080, 145.185], ["M9", 99.080, 151.185], ["M9", 155.080, 19.185], ["M9", 155.080, 25.185], ["M9", 155.080, 31.185], ["M9", 147.080, 19.185], ["M9", 147.080, 25.185], ["M9", 147.080, 31.185], ["M9", 139.080, 19.185], ["M9", 139.080, 25.185], ["M9", 139.080, 31.185], ["M9", 155.080, 99.185], ["M9", 155.080, 105.185], ["M9", 155.080, 111.185], ["M9", 147.080, 99.185], ["M9", 147.080, 105.185], ["M9", 147.080, 111.185], ["M9", 139.080, 99.185], ["M9", 139.080, 105.185], ["M9", 139.080, 111.185], ["M9", 195.080, 59.185], ["M9", 195.080, 65.185], ["M9", 195.080, 71.185], ["M9", 187.080, 59.185], ["M9", 187.080, 65.185], ["M9", 187.080, 71.185], ["M9", 179.080, 59.185], ["M9", 179.080, 65.185], ["M9", 179.080, 71.185], ["M9", 195.080, 139.185], ["M9", 195.080, 145.185], ["M9", 195.080, 151.185], ["M9", 187.080, 139.185], ["M9", 187.080, 145.185], ["M9", 187.080, 151.185], ["M9", 179.080, 139.185], ["M9", 179.080, 145.185], ["M9", 179.080, 151.185], ["M9", 235.080, 19.185], ["M9", 235.080, 25.185], ["M9", 235.080, 31.185], ["M9", 227.080, 19.185], ["M9", 227.080, 25.185], ["M9", 227.080, 31.185], ["M9", 219.080, 19.185], ["M9", 219.080, 25.185], ["M9", 219.080, 31.185], ["M9", 235.080, 99.185], ["M9", 235.080, 105.185], ["M9", 235.080, 111.185], ["M9", 227.080, 99.185], ["M9", 227.080, 105.185], ["M9", 227.080, 111.185], ["M9", 219.080, 99.185], ["M9", 219.080, 105.185], ["M9", 219.080, 111.185]]
+sources.VDD = [["M9", 15.080, 19.860], ["M9", 15.080, 25.860], ["M9", 15.080, 31.860], ["M9", 7.080, 19.860], ["M9", 7.080, 25.860], ["M9", 7.080, 31.860], ["M9", 15.080, 99.860], ["M9", 15.080, 105.860], ["M9", 15.080, 111.860], ["M9", 7.080, 99.860], ["M9", 7.080, 105.860], ["M9", 7.080, 111.860], ["M9", 55.080, 59.860], ["M9", 55.080, 65.860], ["M9", 55.080, 71.860], ["M9", 47.080, 59.860], ["M9", 47.080, 65.860], ["M9", 47.080, 71.860], ["M9", 55.080, 139.860], ["M9", 55.080, 145.860], ["M9", 55.080, 151.860], ["M9", 47.080, 139.860], ["M9", 47.080, 145.860], ["M9", 47.080, 151.860], ["M9", 95.080, 19.860], ["M9", 95.080, 25.860], ["M9", 95.080, 31.860], ["M9", 87.080, 19.860], ["M9", 87.080, 25.860], ["M9", 87.080, 31.860], ["M9", 95.080, 99.860], ["M9", 95.080, 105.860], ["M9", 95.080, 111.860], ["M9", 87.080, 99.860], ["M9", 87.080, 105.860], ["M9", 87.080, 111.860], ["M9", 135.080, 59.860], ["M9", 135.080, 65.860], ["M9", 135.080, 71.860], ["M9", 127.080, 59.860], ["M9", 127.080, 65.860], ["M9", 127.080, 71.860], ["M9", 135.080, 139.860], ["M9", 135.080, 145.860], ["M9", 135.080, 151.860], ["M9", 127.080, 139.860], ["M9", 127.080, 145.860], ["M9", 127.080, 151.860], ["M9", 175.080, 19.860], ["M9", 175.080, 25.860], ["M9", 175.080, 31.860], ["M9", 167.080, 19.860], ["M9", 167.080, 25.860], ["M9", 167.080, 31.860], ["M9", 175.080, 99.860], ["M9", 175.080, 105.860], ["M9", 175.080, 111.860], ["M9", 167.080, 99.860], ["M9", 167.080, 105.860], ["M9", 167.080, 111.860], ["M9", 215.080, 59.860], ["M9", 215.080, 65.860], ["M9", 215.080, 71.860], ["M9", 207.080, 59.860], ["M9", 207.080, 65.860], ["M9", 207.080, 71.860], ["M9", 215.080, 139.860], ["M9", 215.080, 145.860], ["M9", 215.080, 151.860], ["M9", 207.080, 139.860], ["M9", 207.080, 145.860], ["M9", 207.080, 151.860], ["M9", 255.080, 19.860], ["M9", 255.080, 25.860], ["M9", 255.080, 31.860], ["M9", 247.080, 19.860], ["M9", 247.080, 25.860], ["M9", 247.080, 31.860], ["M9", 255.080, 99.860], ["M9", 255.080, 105.860], ["M9", 255.080, 111.860], ["M9", 247.080, 99.860], ["M9", 247.080, 105.860], ["M9", 247.080, 111.860]]
+sources.VSS = [["M9", 11.080, 59.860], ["M9", 11.080, 65.860], ["M9", 11.080, 71.860], ["M9", 3.080, 59.860], ["M9", 3.080, 65.860], ["M9", 3.080, 71.860], ["M9", 11.080, 139.860], ["M9", 11.080, 145.860], ["M9", 11.080, 151.860], ["M9", 3.080, 139.860], ["M9", 3.080, 145.860], ["M9", 3.080, 151.860], ["M9", 51.080, 19.860], ["M9", 51.080, 25.860], ["M9", 51.080, 31.860], ["M9", 43.080, 19.860], ["M9", 43.080, 25.860], ["M9", 43.080, 31.860], ["M9", 51.080, 99.860], ["M9", 51.080, 105.860], ["M9", 51.080, 111.860], ["M9", 43.080, 99.860], ["M9", 43.080, 105.860], ["M9", 43.080, 111.860], ["M9", 91.080, 59.860], ["M9", 91.080, 65.860], ["M9", 91.080, 71.860], ["M9", 83.080, 59.860], ["M9", 83.080, 65.860], ["M9", 83.080, 71.860], ["M9", 91.080, 139.860], ["M9", 91.080, 145.860], ["M9", 91.080, 151.860], ["M9", 83.080, 139.860], ["M9", 83.080, 145.860], ["M9", 83.080, 151.860], ["M9", 131.080, 19.860], ["M9", 131.080, 25.860], ["M9", 131.080, 31.860], ["M9", 123.080, 19.860], ["M9", 123.080, 25.860], ["M9", 123.080, 31.860], ["M9", 131.080, 99.860], ["M9", 131.080, 105.860], ["M9", 131.080, 111.860], ["M9", 123.080, 99.860], ["M9", 123.080, 105.860], ["M9", 123.080, 111.860], ["M9", 171.080, 59.860], ["M9", 171.080, 65.860], ["M9", 171.080, 71.860], ["M9", 163.080, 59.860], ["M9", 163.080, 65.860], ["M9", 163.080, 71.860], ["M9", 171.080, 139.860], ["M9", 171.080, 145.860], ["M9", 171.080, 151.860], ["M9", 163.080, 139.860], ["M9", 163.080, 145.860], ["M9", 163.080, 151.860], ["M9", 211.080, 19.860], ["M9", 211.080, 25.860], ["M9", 211.080, 31.860], ["M9", 203.080, 19.860], ["M9", 203.080, 25.860], ["M9", 203.080, 31.860], ["M9", 211.080, 99.860], ["M9", 211.080, 105.860], ["M9", 211.080, 111.860], ["M9", 203.080, 99.860], ["M9", 203.080, 105.860], ["M9", 203.080, 111.860], ["M9", 251.080, 59.860], ["M9", 251.080, 65.860], ["M9", 251.080, 71.860], ["M9", 243.080, 59.860], ["M9", 243.080, 65.860], ["M9", 243.080, 71.860], ["M9", 251.080, 139.860], ["M9", 251.080, 145.860], ["M9", 251.080, 151.860], ["M9", 243.080, 139.860], ["M9", 243.080, 145.860], ["M9", 243.080, 151.860]]
