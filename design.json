@@ -47,6 +47,8 @@
       "+case=banks",
       "+case=drops",
       "+case=factor",
+      "+case=links",
+      "+case=masks",
       "+case=overrun",
       "+case=partial",
       "+case=resets",

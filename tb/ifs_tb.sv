@@ -7,6 +7,8 @@ module ifs_tb;
   localparam int AXI_RESET_SETTLE = 4;    // aclk cycles from aresetn low until bvalid and rvalid must be 0
   localparam int TAIL_CYCLES = 32;        // idle cycles after end that must stay free of output
   localparam int AXI_TIMEOUT = 2048;      // aclk cycles for any one handshake or response
+  localparam longint SOLVE_BUDGET = 600;  // last voltage to last current, factor current
+  localparam longint SWITCH_BUDGET = 3800;  // last input beat to last current, switching step
   localparam longint DEFAULT_WATCHDOG = 400000;
 
   // DESIGN PORTS
@@ -107,6 +109,8 @@ module ifs_tb;
     logic [31:0] data;
     logic [3:0]  strobe;
     logic [1:0]  response;
+    int          address_lead;          // aclk cycles that awvalid rises before wvalid
+    int          data_lead;             // aclk cycles that wvalid rises before awvalid
     int          line;
     realtime     queued_at;
   } write_t;
@@ -124,6 +128,7 @@ module ifs_tb;
   longint       watchdog = DEFAULT_WATCHDOG;
   bit           finished = 1'b0;
   bit           verbose = 1'b0;
+  bit           noise = 1'b0;           // random xin_data and step_parity while they are not sampled
 
   // exchange checker
   bit           armed = 1'b0;
@@ -330,9 +335,13 @@ module ifs_tb;
     step_mark = mark;
     if (start)
       step_parity = parity;
+    else if (noise)
+      step_parity = 1'($urandom);
     xin_valid = valid;
     if (valid)
       xin_data = data;
+    else if (noise)
+      xin_data = {14'($urandom), $urandom, $urandom};
     if (axi_reset) begin
       s_axi_awvalid = 1'b0;
       s_axi_wvalid = 1'b0;
@@ -384,6 +393,8 @@ module ifs_tb;
     bit     data_done;
     bit     dropped;
     int     waited;
+    int     address_wait;
+    int     data_wait;
     forever begin
       @(negedge clk);
       if (writes.size() != 0 && writes[0].queued_at < $realtime && !axi_reset_command &&
@@ -392,8 +403,10 @@ module ifs_tb;
         s_axi_awaddr = request.address;
         s_axi_wdata = request.data;
         s_axi_wstrb = request.strobe;
-        s_axi_awvalid = 1'b1;
-        s_axi_wvalid = 1'b1;
+        address_wait = request.data_lead;
+        data_wait = request.address_lead;
+        s_axi_awvalid = address_wait == 0;
+        s_axi_wvalid = data_wait == 0;
         address_done = 1'b0;
         data_done = 1'b0;
         dropped = 1'b0;
@@ -417,6 +430,18 @@ module ifs_tb;
             s_axi_awvalid = 1'b0;
           if (data_done || dropped)
             s_axi_wvalid = 1'b0;
+
+          // the lagging half rises a fixed number of aclk cycles after the leading one
+          if (address_wait != 0) begin
+            address_wait--;
+            if (address_wait == 0 && !dropped)
+              s_axi_awvalid = 1'b1;
+          end
+          if (data_wait != 0) begin
+            data_wait--;
+            if (data_wait == 0 && !dropped)
+              s_axi_wvalid = 1'b1;
+          end
         end
 
         if (!dropped) begin
@@ -462,6 +487,19 @@ module ifs_tb;
     request.data = command.b[31:0];
     request.strobe = strobe;
     request.response = command.c[1:0];
+
+    // address and data offsets in a cycle of seven writes
+    request.address_lead = 0;
+    request.data_lead = 0;
+    case (writes_queued % 7)
+      1: request.address_lead = 1;
+      2: request.data_lead = 1;
+      3: request.address_lead = 2;
+      4: request.data_lead = 2;
+      5: request.address_lead = 3;
+      6: request.data_lead = 3;
+      default: ;
+    endcase
     request.line = command.line;
     request.queued_at = $realtime;
     writes.push_back(request);
@@ -528,12 +566,15 @@ module ifs_tb;
 
     // EVENTS bits stay set until written or reset, and neither can happen
     // while no write is outstanding, so irq must follow within two aclk cycles.
+    // Cases read EVENTS only once the step has settled, so no new event can
+    // raise irq in that time either.
     if (response == 2'd0 && command.a[15:0] == 16'h000c && irq_mask_known && irq_mask_writes == 0 &&
-        writes_finished == writes_queued && (data[3:0] & irq_mask) != 4'h0) begin
+        writes_finished == writes_queued) begin
       repeat (2)
         @(posedge aclk);
-      if (irq !== 1'b1)
-        fail($sformatf("line %0d: EVENTS %08h with IRQ_ENABLE %h, but irq is 0", command.line, data, irq_mask));
+      if (irq !== ((data[3:0] & irq_mask) != 4'h0))
+        fail($sformatf("line %0d: EVENTS %08h with IRQ_ENABLE %h, but irq is %b", command.line, data, irq_mask,
+                       irq));
     end
   endtask
 
@@ -568,6 +609,10 @@ module ifs_tb;
     if (!$value$plusargs("case=%s", case_name))
       fail("no +case given");
     load_case({"tests/cases/", case_name, ".txt"});
+
+    // Idle exchange inputs carry random bits, except in the workload, whose
+    // activity gives the power figure and stays that of a quiet network.
+    noise = case_name != "workload";
 
     drive_axi_reset(1'b1, POWER_ON_RESET);
 
@@ -780,6 +825,12 @@ module ifs_tb;
           latency = last_current_cycle - start;
           $display("step at line %0d: %0s latency %0d cycles", measured_line,
                    measuring == MEASURE_SOLVE ? "solve" : "switch", latency);
+          if (measuring == MEASURE_SOLVE && latency > SOLVE_BUDGET)
+            fail($sformatf("step at line %0d: solve latency %0d cycles, over %0d", measured_line, latency,
+                           SOLVE_BUDGET));
+          if (measuring == MEASURE_SWITCH && latency > SWITCH_BUDGET)
+            fail($sformatf("step at line %0d: switch latency %0d cycles, over %0d", measured_line, latency,
+                           SWITCH_BUDGET));
           if (measuring == MEASURE_SOLVE && latency > solve_latency)
             solve_latency = latency;
           if (measuring == MEASURE_SWITCH && latency > switch_latency)

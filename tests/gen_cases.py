@@ -355,6 +355,17 @@ class Case:
             base[i + 1][i] = coupling
         return base
 
+    def dense_base(self, link_count):
+        """Zb with every pair of links coupled, diagonally dominant."""
+        base = [[from_float(0.0)] * ifs.LINKS for _ in range(ifs.LINKS)]
+        for i in range(link_count):
+            base[i][i] = from_float(self.rng.uniform(4.0, 6.0))
+            for j in range(i):
+                coupling = from_float(self.rng.uniform(-0.1, 0.1))
+                base[i][j] = coupling
+                base[j][i] = coupling
+        return base
+
     def blocks_for(self, tiles):
         blocks = {}
         for tile in tiles:
@@ -400,6 +411,23 @@ def case_axi_regs():
     case.read(LINK_COUNT)
     case.write(CONTROL, 0xFFFFFFFE)
     case.read(CONTROL)
+
+    # The testbench offsets the address and data halves of successive writes
+    # in a cycle of seven, so fourteen writes meet each offset twice.
+    case.comment("write after write, each read back")
+    for number in range(7):
+        case.write(IRQ_ENABLE, number + 1)
+        case.read(IRQ_ENABLE)
+        case.write(LINK_COUNT, 20 + number)
+        case.read(LINK_COUNT)
+    case.write(LINK_COUNT, 0, SLVERR)
+    case.write(LINK_COUNT, 40, SLVERR)
+    case.write(IRQ_ENABLE + 2, 0xF, SLVERR)
+    case.read(LINK_COUNT)
+    case.read(IRQ_ENABLE)
+    case.write(IRQ_ENABLE, 0)
+    case.write(LINK_COUNT, 1)
+    case.read(LINK_COUNT)
     case.write(incidence_address(3, 5), incidence_entry(17, True))
     case.read(incidence_address(3, 5))
     case.write(incidence_address(3, 5), 0xFFFFFF80)
@@ -520,6 +548,9 @@ def case_axi_regs():
     case.idle(SETTLE)
     case.check_counters()
     case.read(EVENTS)
+    for mask in (DROPPED, PIVOT_ERROR | NO_SOLUTION | OVERRUN, 0xF):
+        case.write(IRQ_ENABLE, mask)
+        case.read(EVENTS)
     case.write(RESERVED_COUNT, 0, SLVERR, strobe=0x3)
     case.write(RESERVED_COUNT + 1, 0, SLVERR)
     case.read(RESERVED_COUNT)
@@ -535,6 +566,7 @@ def case_axi_regs():
     case.read(EVENTS)
     case.write(EVENTS, DROPPED)
     case.read(EVENTS)
+    case.write(IRQ_ENABLE, 0)
 
     case.comment("enable written again keeps the open step, its voltage completes it")
     case.write(CONTROL, 1)
@@ -747,7 +779,22 @@ def case_resets():
     case.read(RESERVED_COUNT)
     case.read(ODD_PORT_COUNT)
     case.read(EVENTS)
+    case.write(IRQ_ENABLE, DROPPED | PIVOT_ERROR)
+    case.read(EVENTS)
+    case.comment("AXI reset alone: irq follows EVENTS again, writes right after it")
+    case.reset_axi(4)
+    case.read(EVENTS)
+    case.write(IRQ_ENABLE, OVERRUN)
+    case.read(EVENTS)
+    case.write(IRQ_ENABLE, DROPPED)
+    case.read(EVENTS)
+    case.reset_axi(5)
+    case.write(IRQ_ENABLE, 5)
+    case.read(IRQ_ENABLE)
+    case.write(IRQ_ENABLE, DROPPED | 5)
+    case.read(EVENTS)
     case.reset_core(16)
+    case.read(EVENTS)
     case.read(ID)
     for address in (CONTROL, STATUS, EVENTS, IRQ_ENABLE, LINK_COUNT, STEP_COUNT, PIVOT_ROW):
         case.read(address)
@@ -905,12 +952,15 @@ def case_factor():
 
     case.comment("six links over tiles 2, 3, 7 and 11, tile 11 never sends its block")
     case.configure(6, factor_ends(), base)
+    case.write(IRQ_ENABLE, PIVOT_ERROR | NO_SOLUTION)
     case.write(CONTROL, 1)
     blocks = case.blocks_for((2, 3, 7, 11))
     case.run_step({tile: blocks[tile] for tile in (2, 3, 7)})
     case.check_status(events=NO_SOLUTION)
+    case.read(EVENTS)
     case.read(STEP_COUNT)
     case.clear_events()
+    case.read(EVENTS)
     case.run_step({11: blocks[11]}, wait=SWITCH_WAIT)
     case.check_status(events=0)
 
@@ -945,7 +995,13 @@ def case_factor():
     case.check_status(events=PIVOT_ERROR | NO_SOLUTION)
     case.read(PIVOT_ROW)
     case.read(STEP_COUNT)
+    case.write(EVENTS, NO_SOLUTION)
+    case.read(EVENTS)
+    case.write(IRQ_ENABLE, NO_SOLUTION | OVERRUN | DROPPED)
+    case.read(EVENTS)
+    case.write(IRQ_ENABLE, PIVOT_ERROR | NO_SOLUTION)
     case.clear_events()
+    case.read(EVENTS)
 
     case.comment("base repaired")
     case.write(CONTROL, 0)
@@ -1047,6 +1103,99 @@ def case_banks():
     return case
 
 
+def case_links():
+    case = Case("links", 9)
+
+    case.comment("thirty-two links between random ports, all coupled in Zb, every block stored")
+    ends = spread_ends(case.rng, 32, set(), ())
+    case.configure(32, ends, case.dense_base(32))
+    case.write(CONTROL, 1)
+    case.run_step(case.blocks_for(case.mapped_tiles()), mark="switch", wait=SWITCH_WAIT)
+    case.run_step(mark="solve")
+
+    # Each link count gives every lane another count of own rows and columns,
+    # and a solve after a solve of the same size meets the values of the last.
+    case.comment("each link count from 1 to 31: switching step, then two solves")
+    for link_count in range(1, 32):
+        case.write(CONTROL, 0)
+        case.poll(STATUS, BUSY, 0, 1000)
+        case.write(LINK_COUNT, link_count)
+        case.write(CONTROL, 1)
+        case.run_step(mark="switch", wait=SWITCH_WAIT)
+        case.run_step(mark="solve")
+        case.run_step(mark="solve")
+        if link_count % 8 == 0:
+            case.check_status(events=0)
+            case.read(STEP_COUNT)
+    case.check_status(events=0)
+    case.read(STEP_COUNT)
+    case.check_counters()
+    case.end()
+    return case
+
+
+def case_masks():
+    case = Case("masks", 10)
+
+    case.comment("links 8g+p join tile 4g+2 port p to tile 4g+3 port p, every port of those tiles mapped")
+    ends = {}
+    for group in range(4):
+        for port in range(ifs.PORTS):
+            link = 8 * group + port
+            ends[(4 * group + 2, port)] = (link, port % 2 == 1)
+            ends[(4 * group + 3, port)] = (link, port % 2 == 0)
+    case.configure(32, ends, case.base_matrix(32))
+    case.write(CONTROL, 1)
+    tiles = case.mapped_tiles()
+    blocks = case.blocks_for(tiles)
+    case.run_step(blocks, wait=SWITCH_WAIT)
+    case.run_step()
+    case.check_status(events=0)
+
+    def short_block(tile, p, q):
+        """The block of a tile without entry (p, q)."""
+        missing = [row[:] for row in blocks[tile]]
+        missing[p][q] = None
+        return case.block_beats(tile, missing)
+
+    def incomplete_step(tile, p, q, repair):
+        case.step()
+        if repair is not None:
+            case.send(case.block_beats(repair, blocks[repair]))
+        case.send(short_block(tile, p, q))
+        voltages = case.random_voltages()
+        for mapped in tiles:
+            case.send(case.voltage_beats(mapped, voltages[mapped]))
+        case.wait_done(SOLVE_WAIT)
+
+    case.comment("tile 15 without one entry, each entry in turn")
+    for p in range(ifs.PORTS):
+        for q in range(ifs.PORTS):
+            incomplete_step(15, p, q, None)
+    case.check_status(events=NO_SOLUTION)
+    case.read(STEP_COUNT)
+    case.clear_events()
+
+    case.comment("each other tile without four of its entries in turn")
+    last = 15
+    for tile in tiles:
+        if tile == 15:
+            continue
+        for p, q in case.rng.sample([(p, q) for p in range(ifs.PORTS) for q in range(ifs.PORTS)], 4):
+            incomplete_step(tile, p, q, last if last != tile else None)
+            last = tile
+    case.check_status(events=NO_SOLUTION)
+    case.clear_events()
+
+    case.comment("the last block completed again")
+    case.run_step({last: blocks[last]}, wait=SWITCH_WAIT)
+    case.run_step()
+    case.check_status(events=0)
+    case.read(STEP_COUNT)
+    case.end()
+    return case
+
+
 def case_workload():
     case = Case("workload", 8)
 
@@ -1076,7 +1225,7 @@ def case_workload():
 
 
 CASES = [case_axi_regs, case_drops, case_partial, case_resets, case_overrun,
-         case_factor, case_banks, case_workload]
+         case_factor, case_banks, case_links, case_masks, case_workload]
 
 
 def generate():
