@@ -33,12 +33,27 @@ module ifs_assemble #(
   localparam int RB   = $clog2(LANES);
   localparam int WB   = $clog2(LANES * COLS);
 
-  function automatic logic [2:0] lane_of(input logic [5:0] x);
+  // The index maps are tables built at elaboration, so that no reader builds
+  // a divider or multiplier for them.
+  function automatic logic [2:0] lane_rule(input logic [5:0] x);
     logic [5:0] position;
     logic       odd;
     position = 6'(x % LANES);
     odd      = 6'(x / LANES) % 2 == 1;
     return odd ? 3'(LANES - 1 - position) : 3'(position);
+  endfunction
+
+  function automatic logic [63:0][2:0] lane_table();
+    logic [63:0][2:0] entries;
+    for (int x = 0; x < 64; x++)
+      entries[x] = lane_rule(6'(x));
+    return entries;
+  endfunction
+
+  localparam logic [63:0][2:0] LANE_OF = lane_table();
+
+  function automatic logic [2:0] lane_of(input logic [5:0] x);
+    return LANE_OF[x];
   endfunction
 
   // For row i and the ends ei of link i and ej of link j, the contribution

@@ -91,7 +91,9 @@ module ifs_lane #(
   localparam logic [31:0] MINUS_ONE = 32'hBF80_0000;
   localparam logic [31:0] NEG_ZERO  = 32'h8000_0000;
 
-  function automatic logic [2:0] lane_of(input logic [5:0] x);
+  // The index maps are tables built at elaboration, so that no reader builds
+  // a divider or multiplier for them.
+  function automatic logic [2:0] lane_rule(input logic [5:0] x);
     logic [5:0] position;
     logic       odd;
     position = 6'(x % LANES);
@@ -99,12 +101,58 @@ module ifs_lane #(
     return odd ? 3'(LANES - 1 - position) : 3'(position);
   endfunction
 
+  function automatic logic [63:0][2:0] lane_table();
+    logic [63:0][2:0] entries;
+    for (int x = 0; x < 64; x++)
+      entries[x] = lane_rule(6'(x));
+    return entries;
+  endfunction
+
+  function automatic logic [31:0][3:0] row_block_table();
+    logic [31:0][3:0] entries;
+    for (int x = 0; x < 32; x++)
+      entries[x] = 4'(x / LANES);
+    return entries;
+  endfunction
+
+  function automatic logic [31:0][RB-1:0] row_slot_table();
+    logic [31:0][RB-1:0] entries;
+    for (int x = 0; x < 32; x++)
+      entries[x] = RB'(x % LANES);
+    return entries;
+  endfunction
+
+  localparam logic [63:0][2:0] LANE_OF   = lane_table();
+  localparam logic [31:0][3:0] ROW_BLOCK = row_block_table();
+  localparam logic [31:0][RB-1:0] ROW_SLOT = row_slot_table();
+
+  function automatic logic [2:0] lane_of(input logic [5:0] x);
+    return LANE_OF[x];
+  endfunction
+
+  function automatic logic [15:0][5:0] own_table();
+    logic [15:0][5:0] entries;
+    for (int b = 0; b < 16; b++)
+      entries[b] = 6'(LANES * b + (b % 2 == 1 ? LANES - 1 - LANE : LANE));
+    return entries;
+  endfunction
+
+  function automatic logic [63:0][1:0] depth_table();
+    logic [63:0][1:0] entries;
+    for (int x = 0; x < 64; x++)
+      entries[x] = 2'(x % DEPTH);
+    return entries;
+  endfunction
+
+  localparam logic [15:0][5:0] OWN   = own_table();
+  localparam logic [63:0][1:0] SLOTS = depth_table();
+
   function automatic logic [5:0] own(input logic [3:0] b);
-    return 6'(LANES * b + (b[0] ? LANES - 1 - LANE : LANE));
+    return OWN[b];
   endfunction
 
   function automatic logic [1:0] depth_slot(input logic [5:0] x);
-    return 2'(x % DEPTH);
+    return SLOTS[x];
   endfunction
 
   // OWN COLUMNS AND ROWS
@@ -234,10 +282,10 @@ module ifs_lane #(
     // stored it, or has left the context.
     logic [3:0] row_block;
 
-    assign row_block        = 4'(s_read_row[c] / LANES);
+    assign row_block        = ROW_BLOCK[s_read_row[c]];
     assign s_read_stored[c] = row_block + 4'd2 <= s_block[c] || !s_active[1 - c]
                               || s_block[1 - c] != row_block
-                              || s_row_stored[1 - c][32'(s_read_row[c]) % LANES];
+                              || s_row_stored[1 - c][ROW_SLOT[s_read_row[c]]];
   end
 
   assign step_active = s_active;

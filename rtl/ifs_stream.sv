@@ -68,27 +68,69 @@ module ifs_stream #(
 
   // MAPS
 
+  // The index maps are tables built at elaboration, so that no reader builds
+  // a divider or multiplier for them.
+  function automatic logic [63:0][2:0] lane_table();
+    logic [63:0][2:0] entries;
+    for (int x = 0; x < 64; x++)
+      entries[x] = (x / LANES) % 2 == 1 ? 3'(LANES - 1 - x % LANES) : 3'(x % LANES);
+    return entries;
+  endfunction
+
+  function automatic logic [15:0][5:0] column_table();
+    logic [15:0][5:0] entries;
+    for (int m = 0; m < 16; m++)
+      entries[m] = 6'(LANES * m + (m % 2 == 1 ? LANES - 1 - LANE : LANE));
+    return entries;
+  endfunction
+
+  function automatic logic [63:0][3:0] block_table();
+    logic [63:0][3:0] entries;
+    for (int x = 0; x < 64; x++)
+      entries[x] = 4'(x / LANES);
+    return entries;
+  endfunction
+
+  localparam logic [63:0][2:0] LANE_OF  = lane_table();
+  localparam logic [15:0][5:0] COLUMN   = column_table();
+  localparam logic [63:0][3:0] BLOCK_OF = block_table();
+
+  // first column of this lane right of the diagonal at step k
+  function automatic logic [63:0][3:0] first_table();
+    logic [63:0][3:0] entries;
+    for (int k = 0; k < 64; k++) begin
+      logic [3:0] m;
+      m        = 4'(k / LANES);
+      entries[k] = 32'(COLUMN[m]) > k ? m : m + 1'b1;
+    end
+    return entries;
+  endfunction
+
+  function automatic logic [2**(RB+4)-1:0][WB-1:0] word_table();
+    logic [2**(RB+4)-1:0][WB-1:0] entries;
+    for (int r = 0; r < 2**RB; r++)
+      for (int m = 0; m < 16; m++)
+        entries[r * 16 + m] = WB'(r * COLS + m);
+    return entries;
+  endfunction
+
+  localparam logic [63:0][3:0]             FIRST_COLUMN = first_table();
+  localparam logic [2**(RB+4)-1:0][WB-1:0] WORD_OF      = word_table();
+
   function automatic logic [2:0] lane_of(input logic [5:0] x);
-    int position;
-    int group;
-    position = 32'(x) % LANES;
-    group    = 32'(x) / LANES;
-    return group % 2 == 1 ? 3'(LANES - 1 - position) : 3'(position);
+    return LANE_OF[x];
   endfunction
 
   function automatic logic [5:0] column(input logic [3:0] m);
-    return 6'(LANES * m + (m[0] ? LANES - 1 - LANE : LANE));
+    return COLUMN[m];
   endfunction
 
-  // first column of this lane right of the diagonal at step k
   function automatic logic [3:0] first_column(input logic [5:0] k);
-    logic [3:0] m;
-    m = 4'(k / LANES);
-    return column(m) > k ? m : m + 1'b1;
+    return FIRST_COLUMN[k];
   endfunction
 
   function automatic logic [WB-1:0] word_of(input logic [RB-1:0] r, input logic [3:0] m);
-    return WB'(r * COLS + m);
+    return WORD_OF[{r, m}];
   endfunction
 
   // STATE
@@ -165,7 +207,7 @@ module ifs_stream #(
     logic [RB-1:0] pivot;
     sk        = 6'(s.k);
     first     = 6'(LANES * s.block);
-    sm        = 4'(sk / LANES);
+    sm        = BLOCK_OF[sk];
     pivot = RB'(s.k - signed'({1'b0, first}));
 
     o.valid     = 1'b0;
@@ -498,7 +540,7 @@ module ifs_stream #(
       logic [5:0] i;
       i = base_row + 6'(row);
       if (part == LOAD && !load_hold && 4'(row) < rows && load_pointer[row] < own_columns
-          && 3'(i % 4) == bank_next) begin
+          && 3'(i % 6'd4) == bank_next) begin
         load_want    = 1'b1;
         load_row     = RB'(row);
         load_address = {i[4:2], 5'(column(load_pointer[row]))};
@@ -549,7 +591,7 @@ module ifs_stream #(
 
   always_comb begin
     read_want    = 1'b0;
-    read_address = {rk[4:2], 5'(column(read_l ? 4'(rk / LANES) : read_m))};
+    read_address = {rk[4:2], 5'(column(read_l ? BLOCK_OF[rk] : read_m))};
     if (LANES != 4)
       read_address = 8'(32 * (32'(rk) / LANES) + 32'(column(read_l ? 4'(32'(rk) / LANES) : read_m)));
     if (reading && held < 3'(QUEUE) && read_stored && lane_of(rk) == bank_next)
@@ -614,7 +656,7 @@ module ifs_stream #(
         store_ready   = 1'b1;
         store_row     = RB'(row);
         store_word    = word_of(RB'(row), store_pointer[row]);
-        store_address = 8'(32 * block + column(store_pointer[row]));
+        store_address = 8'({block, 5'd0}) + 8'(column(store_pointer[row]));
       end
     end
   end

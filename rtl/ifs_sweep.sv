@@ -49,7 +49,9 @@ module ifs_sweep #(
 
   localparam int COLS = (32 + LANES - 1) / LANES;
 
-  function automatic logic [2:0] lane_of(input logic [5:0] x);
+  // The index maps are tables built at elaboration, so that no reader builds
+  // a divider or multiplier for them.
+  function automatic logic [2:0] lane_rule(input logic [5:0] x);
     logic [5:0] position;
     logic       odd;
     position = 6'(x % LANES);
@@ -57,15 +59,56 @@ module ifs_sweep #(
     return odd ? 3'(LANES - 1 - position) : 3'(position);
   endfunction
 
+  function automatic logic [63:0][2:0] lane_table();
+    logic [63:0][2:0] entries;
+    for (int x = 0; x < 64; x++)
+      entries[x] = lane_rule(6'(x));
+    return entries;
+  endfunction
+
+  // block of row k + 1
+  function automatic logic [63:0][3:0] next_block_table();
+    logic [63:0][3:0] entries;
+    for (int k = 0; k < 64; k++)
+      entries[k] = 4'((k + 1) / LANES);
+    return entries;
+  endfunction
+
+  localparam logic [63:0][2:0] LANE_OF    = lane_table();
+  localparam logic [63:0][3:0] NEXT_BLOCK = next_block_table();
+
+  function automatic logic [2:0] lane_of(input logic [5:0] x);
+    return LANE_OF[x];
+  endfunction
+
+  function automatic logic [15:0][5:0] row_table();
+    logic [15:0][5:0] entries;
+    for (int b = 0; b < 16; b++)
+      entries[b] = 6'(LANES * b + (b % 2 == 1 ? LANES - 1 - LANE : LANE));
+    return entries;
+  endfunction
+
+  localparam logic [15:0][5:0] ROW_OF = row_table();
+
   function automatic logic [5:0] row_of(input logic [3:0] b);
-    return 6'(LANES * b + (b[0] ? LANES - 1 - LANE : LANE));
+    return ROW_OF[b];
   endfunction
 
   // first own row below row k, as an index
+  function automatic logic [63:0][3:0] below_table();
+    logic [63:0][3:0] entries;
+    for (int k = 0; k < 64; k++) begin
+      logic [3:0] b;
+      b        = 4'(k / LANES);
+      entries[k] = 32'(ROW_OF[b]) > k ? b : b + 1'b1;
+    end
+    return entries;
+  endfunction
+
+  localparam logic [63:0][3:0] FIRST_BELOW = below_table();
+
   function automatic logic [3:0] first_below(input logic [5:0] k);
-    logic [3:0] b;
-    b = 4'(k / LANES);
-    return row_of(b) > k ? b : b + 1'b1;
+    return FIRST_BELOW[k];
   endfunction
 
   // WALK
@@ -129,7 +172,7 @@ module ifs_sweep #(
           q.b = p.b + 1'b1;
         else if (lane_of(p.k + 1'b1) == 3'(LANE)) begin
           q.part = W_Z;
-          q.b    = 4'((32'(p.k) + 1) / LANES);
+          q.b    = NEXT_BLOCK[p.k];
         end
         else
           q = forward_from(p.k + 1'b1);
