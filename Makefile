@@ -13,6 +13,11 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 FUNC_SDC := constraints/func.sdc
 SIGNOFF_CONFIG := signoff/ifs.toml
+# The whole run's RTL check and the layout checks need most of the memory at
+# more jobs. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_FLAGS ?=
+TEST_JOBS ?= 8
 
 .DELETE_ON_ERROR:
 .PHONY: all test synth equiv equiv-synth early signoff ci clean FORCE
@@ -31,7 +36,7 @@ test:
 	$(PYTEST) -q tests
 	for test in tests/unit/*.sh; do bash $$test || exit 1; done
 	bash tests/run_bench.sh
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(TEST_JOBS) --out $(BUILD)/signoff-ci
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -55,7 +60,7 @@ early: $(PLACE_DEF)
 # lists every miss.
 signoff: finish
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ifs || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifs || status=1; \
 	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) --netlist $(LAYOUT_NETLIST) || status=1; \
 	bash tests/scan_shift.sh $(IFS_DIR)/6_final.v || status=1; \
 	bash tests/xprop.sh $(IFS_DIR)/6_final.v || status=1; \
