@@ -198,3 +198,114 @@ architects' estimate. The lanes are 16,000 to 18,000 cells each rather than
 the overlapped schedule needs are about 6,500 cells a lane besides the FMA.
 The exchange input and the incidence table hold 3,000 bits of required state
 (voltage flags, received masks, entries and the reverse map).
+
+The operation fields of each lane context are registered one cycle ahead,
+from the context's next state with and without an issue. Before that change
+the placed design missed by 76.8 ps on paths from a context's state through
+the operation's word arithmetic, the lane's readiness checks and the pick
+into the operand registers (24 gate stages). The change costs 1,117 cells a
+context, 8,936 in all. The lanes' index maps (lane of a row, column of a
+block, word of a row and column) are constant tables filled at elaboration,
+so that a reader that does not fold constants builds no divider for them.
+The block synthesizes to 97,785 cells and 25,939 registers.
+
+Floorplan
+---------
+
+The outline is sized once, from the synthesized cells before scan (15,434
+um2) and the 20 banks (7,022 um2) at 52% utilization and 1.5:1. Rows and
+sites are rounded to whole rows of 0.270 um and sites of 0.054 um.
+
+==============  ==================  ==========
+outline         width x height      area
+==============  ==================  ==========
+die             256.50 x 171.72 um  44,046 um2
+core            254.34 x 169.56 um  43,126 um2
+==============  ==================  ==========
+
+The core edge is 1.08 um inside the die on every side.
+
+- The twelve factor and vector banks stand along the north edge in six
+  facing pairs, each pair's west bank mirrored so that both pin edges face a
+  shared channel of 14.04 um. Each factor pair (A and B of one lane) stands
+  above its lane. The two vector pairs stand west of the lanes.
+- The base and tile-block banks form two more rows of facing pairs below the
+  vector pairs, the west cluster, with assembly, the incidence table and the
+  exchange input's storage around them.
+- The lanes take the east 166.6 um of the core, at about 55% density below
+  the north row. The west band left of the cluster (26.2 um) holds the AXI
+  slave and the registers.
+- Bank rows are 0.48 um apart and heights are rounded to 48 nm, so that every
+  bank pin lies on an M4 track and the lowest pin of an upper bank is
+  reachable beside the bank below.
+- Exchange pins are on the south edge (M5, 0.432 um pitch) in the order of
+  flow/pin_order.txt, each xin bit beside the same xout bit, centred on the
+  east edge of the west cluster. AXI, irq, step control, clocks and resets
+  are on the west edge (M4), scan ports on the east edge (M4).
+- Signals route on M1 to M7.
+
+The placer is not fenced. In the routed design it put the four lanes in
+bands across the lane area rather than in columns: lane 3 along the north
+row, lane 0 across the middle and lanes 1 and 2 along the south (layout
+picture in the README). The crossbar registers at both ends of each bank
+path absorb the extra wire, and timing is met, so we added no fences.
+
+Placement keeps at least 10% whitespace in every region of the floorplan
+(flow/place_checks.tcl reports each region), so that the hold and transition
+ECO can add cells near their loads.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 straps at 2.7 um and M6 at 5.4 um, M7 at
+10.8 um, and an M8 and M9 mesh of 1.6 um straps at 8 um. Each bank gets M5
+straps at 2 um across its M4 supply bars. The chip's bumps are modeled as 16
+um pads on a 40 um pitch, VDD and VSS alternating (7 x 4 pads on this die),
+each feeding its M9 straps at three points. The same points are the
+sign-off's power sources (signoff/ifs_power.toml, written from the floorplan
+by ``make power-sources``).
+
+The flow's own estimate at the typical corner, with 10% switching activity
+and 1.2 mW per bank, gives 89.6 mW and a worst drop of 6.8 mV on each rail,
+about 1% of 0.7 V, against the 3% limit (layout run of commit a2ad1aa). The
+figure rests on the banks' fixed power and is an estimate.
+
+Clock trees
+-----------
+
+clk's tree is built to 70 ps at the clock pins with BUFx4 to BUFx12f
+(LVT) buffers on M5-class wires. The banks are held off the tree builder's
+sinks and then each gets a buffer at its clock pin, fed from the nearest
+leaf net of registers outside the clock gates, so the banks are clocked
+with the registers around them. aclk is delayed at its root by buffers until
+its mean arrival is within 10 ps of clk's.
+
+==========================  ===================  ===========================
+figure                      value                stage
+==========================  ===================  ===========================
+clk insertion at registers  332.2 to 355.8 ps    tree, slow, placement RC
+clk skew                    23.7 ps              tree, slow, placement RC
+aclk mean arrival           331.5 ps, clk 341.4  tree, slow, placement RC
+worst clock pin slew        64.4 ps              routed, slow
+port registers from mean    within 28.4 ps       routed, slow
+==========================  ===================  ===========================
+
+The figures are from the layout run of the frozen RTL, commit a2ad1aa
+(runs/runs.rst).
+
+Scan
+----
+
+Every flop becomes a scan flop after the floorplan, and the 16 chains are
+stitched by location after global placement: 15 chains of 1,721 or 1,722
+clk flops, cut into bands by height, and one chain of the 118 aclk flops.
+No chain mixes clocks, and none ends on a synchronizer's first stage. The
+SRAMs' ce_in is held low in shift, and scan_en gets a buffer tree.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a2ad1aa. Later RTL changes need a reason from a
+report, a review or a failing test, named in their commit. The outline
+above is the one recorded at this freeze, and placement of the frozen RTL
+meets the clock at SS (WNS -0.05 ps before the tree).

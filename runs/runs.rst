@@ -1,30 +1,34 @@
 Runs
 ====
 
-========================  ==================  =========  ======  ========  ========  ===========  =====  =============
-run                       stage reached       WNS (ps)   TNS     hold (ps) overflow  DRC          cells  cell area um2
-========================  ==================  =========  ======  ========  ========  ===========  =====  =============
-trial netlist             routed, GDS         +16.8      0       +7.0      0         0            121,901  19,316
-frozen RTL 45691a1        placed              -76.8      n/a     n/a       n/a       n/a          n/a      n/a
-frozen RTL 45691a1        routed, GDS         +24.2      0       +6.2      0         0            113,734  18,693
-sign-off of 45691a1       whole run           +36.9      0       +6.3      0         0 (sampled)  113,734  18,693
-========================  ==================  =========  ======  ========  ========  ===========  =====  =============
+One row for each layout or sign-off run, all at 8 threads (sign-off at the
+jobs given). Layout slack is the flow's own, setup at SS and hold at FF
+after the stage named, with parasitics estimated before routing and
+extracted after it. Sign-off rows give the command's own figures. Overflow
+counts global-route edges over their real capacity. Cells count standard
+cells with the clock tree and repair buffers, fill and taps left out.
 
-First whole sign-off
---------------------
+===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
+run                  commit     stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  cells    cell area
+===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
+trial netlist        earlier    routed, GDS     +16.8     0         +7.0       0         0    121,901  19,316 um2
+voltage-flag fix     45691a1    placed          -76.8     n/a       n/a        n/a       n/a  n/a      n/a
+voltage-flag fix     45691a1    routed, GDS     +24.2     0         +6.2       0         0    113,734  18,693 um2
+first sign-off       45691a1    whole, FAIL     +36.9     0         +6.3       0         0    113,734  18,693 um2
+operation fields     51fedc8    placed          -16.1     n/a       n/a        n/a       n/a  97,713   n/a
+operation fields     51fedc8    routed, GDS     +18.0     0         +6.0       0         0    n/a      n/a
+north row flush      b69dbba    routed, GDS     +22.3     0         +1.3       0         0    117,910  19,183 um2
+index tables         a2ad1aa    placed          -0.05     -0.05     n/a        n/a       n/a  97,785   n/a
+index tables         a2ad1aa    routed, GDS     +33.9     0         +2.2       0         0    119,353  19,372 um2
+===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
-The routed design of commit 45691a1 (RTL with the voltage-flag fix) went
-through one whole ``signoff run`` at -j 4. It ended SIGNOFF FAIL with 27
-checks passed and two failed:
+Placed rows give the synthesized cell count. The first routed run of
+51fedc8 failed the floorplan check, and its counts were not kept.
 
-- ``rtl``: the check's own RTL reader was killed with exit -9 after 500 s,
-  and its fallback reader stops at rtl/ifs_fma.sv line 23. The netlist is
-  proved equal to the synthesized one by ``equiv``, which passed.
-- ``record``: runs/signoff.csv had no row, because the run was not made with
-  ``--record``.
+Records:
 
-Slack passed at every mode and corner (setup +36.9 ps, hold +6.3 ps), as did
-electrical, clocks, ir, drc on its sampled windows, lvs, gatesim, coverage
-and mutants. Placement WNS before the clock tree is -76.8 ps, on lane
-operand-select paths of 24 gate stages, against the -52 ps goal of the trial
-netlist; repair after the tree closes it.
+- first-signoff.rst: the first whole sign-off and its two misses.
+- operation-fields.rst: the lane issue path and the registered operation.
+- north-row.rst: the north banks one pin-grid step below the core edge.
+- rtl-reader.rst: the RTL check's reader out of memory, and the index tables.
+- mutants.rst: the seven surviving mutants and the tests that followed.
