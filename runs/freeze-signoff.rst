@@ -34,9 +34,17 @@ power (sign-off estimate)   105.0 mW
 The mutant run left three survivors: the two that runs/mutants.rst explains
 (ifs_stream.sv held count, ifs_lane.sv owned columns, now at lines 629 and
 171) and a new control one, ifs_axi.sv:140, where the AXI reset's orphan
-flag takes core_reset_pending inverted. No bench run resets the AXI
-side while a request is with the core and the core's reset is pending at
-the same time, and the survivor stays listed.
+flag takes core_reset_pending inverted. The flag counts only on the last
+aclk edge of the AXI reset, for a request still with the core there. A
+master that lowers its valids when aresetn falls, as AXI requires, hands
+over its last access at the edge before the fall; the slave's reset then
+covers the third to sixth edges after it at the shortest pulse (4 aclk
+cycles), and the slowest core reply (a base or tile-block access) arrives
+at the fifth, before the last reset edge. The mutant is then seen only by a
+master that keeps its valids up for two edges into the reset, which AXI
+does not allow, so we wrote no such test and the survivor stays listed. A
+case with both resets overlapping, aligned to the edge, would also show it
+and is not in the bench.
 
 Hold slack is 2.5 ps at the fast corner, which leaves little for the ECO's
 10 ps hold uncertainty: that revision must add hold buffers.
