@@ -21,6 +21,7 @@ north row flush      b69dbba    routed, GDS     +22.3     0         +1.3       0
 index tables         a2ad1aa    placed          -0.05     -0.05     n/a        n/a       n/a  97,785   n/a
 index tables         a2ad1aa    routed, GDS     +33.9     0         +2.2       0         0    119,353  19,372 um2
 recorded sign-off    a2ad1aa    whole, FAIL     +43.0     0         +2.5       0         0    119,353  19,372 um2
+confirming sign-off  a2ad1aa    whole, PASS     +43.0     0         +2.5       0         0    119,353  19,372 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 Placed rows give the synthesized cell count. The first routed run of
@@ -34,3 +35,4 @@ Records:
 - rtl-reader.rst: the RTL check's reader out of memory, and the index tables.
 - mutants.rst: the seven surviving mutants and the tests that followed.
 - freeze-signoff.rst: the recorded whole sign-off of the frozen RTL.
+- signoff-pass.txt: the check lines of the confirming run, SIGNOFF PASS.
