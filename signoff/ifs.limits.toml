@@ -52,6 +52,11 @@ modes = ["func"]
 input_ns = [0.0, 0.470]
 
 [[timing.port]]
+name = ["step_parity"]
+modes = ["func"]
+input_ns = [0.0, 0.470]            # sampled with step_start
+
+[[timing.port]]
 name = ["step_done"]
 modes = ["func"]
 output_ns = [0.0, 0.420]
@@ -87,3 +92,10 @@ max = 600
 [[goal]]
 figure = "bench_max_switch_latency_cycles"
 max = 3800
+
+# OUTLINE
+# Fixed at RTL freeze: 256.50 x 171.72 um, 1.5:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 44040
+max = 44050

@@ -1,6 +1,4 @@
-include = ["signoff/ifs.limits.toml", "signoff/ifs_power.toml"]
-design = "design.json"
-related_clocks = [["clk", "aclk"]]
+include = ["signoff/ifs.limits.toml", "signoff/ifs_power.toml", "signoff/ifs_design.toml"]
 
 [files]
 synth = "build/ifs/synth/ifs.v"
@@ -15,47 +13,3 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/fakeram7_256x32.sv"]
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-reason = "core reset, asynchronous at the pin, into a two-flop synchronizer in clk; the AXI side samples its synchronized state in aclk, a timed crossing between related clocks"
-
-[[crossing]]
-scheme = "reset"
-from = ["aresetn"]
-reason = "AXI reset, asynchronous at the pin; two-flop synchronizer in aclk"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and the chains stitched during layout"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "resets are synchronous and no clock passes a mux, so no logic needs the test mode; the port stays for the chip's test controller"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axi_awprot", "s_axi_arprot"]
-reason = "the register interface ignores the AXI protection bits, as the interface note states"
-
-# PORTS
-# step_parity is sampled together with step_start, so it is held to the same budget.
-[[timing.port]]
-name = ["step_parity"]
-modes = ["func"]
-input_ns = [0.0, 0.470]
-
-[power]
-mode = "func"

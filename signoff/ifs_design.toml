@@ -1,0 +1,39 @@
+design = "design.json"
+related_clocks = [["clk", "aclk"]]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/fakeram7_256x32.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset, asynchronous at the pin, into a two-flop synchronizer in clk; the AXI side samples its synchronized state in aclk, a timed crossing between related clocks"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+reason = "AXI reset, asynchronous at the pin; two-flop synchronizer in aclk"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched during layout"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "resets are synchronous and no clock passes a mux, so no logic needs the test mode; the port stays for the chip's test controller"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the register interface ignores the AXI protection bits, as the interface note states"
+
+[power]
+mode = "func"
