@@ -95,32 +95,5 @@ estimate_parasitics -placement
 balance_aclk -placement
 read_sdc $::env(SDC_FILE)
 
-# REPAIR
-estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin 5
-detailed_placement
-check_placement
-
-# REPORTS
-estimate_parasitics -placement
-report_clock_skew
-report_clock_latency
-foreach corner {slow fast} {
-  report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \
-    > $reports/3_cts_setup_$corner.rpt
-  report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded \
-    > $reports/3_cts_hold_$corner.rpt
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_design_area
-report_regions $reports/3_cts_regions.rpt
-report_cell_mix $reports/3_cts_cells.rpt
-report_port_registers $reports/3_cts_port_registers.rpt
-report_clock_slews $reports/3_cts_clock_slews.rpt
-
 # SAVE
-write_db $results/3_cts.odb
-write_def $results/3_cts.def
+write_db $results/3_cts_tree.odb

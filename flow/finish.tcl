@@ -1,4 +1,5 @@
-set flow_corners {slow fast typical}
+# Fast corner first, so that hold through the XOR cells reads as at sign-off.
+set flow_corners {fast slow typical}
 source flow/setup.tcl
 read_db $results/4_route.odb
 set ::clock_tree_built 1

@@ -13,6 +13,7 @@ FLOORPLAN_ODB := $(IFS_DIR)/1_floorplan.odb
 PLACE_ODB := $(IFS_DIR)/2_place.odb
 PLACE_DEF := $(IFS_DIR)/2_place.def
 PLACE_NETLIST := $(IFS_DIR)/2_place.v
+CTS_TREE_ODB := $(IFS_DIR)/3_cts_tree.odb
 CTS_ODB := $(IFS_DIR)/3_cts.odb
 ROUTE_ODB := $(IFS_DIR)/4_route.odb
 FINAL_ODB := $(IFS_DIR)/6_final.odb
@@ -39,8 +40,11 @@ $(FLOORPLAN_ODB): $(LAYOUT_NETLIST) flow/floorplan.tcl flow/pin_order.txt $(LAYO
 $(PLACE_ODB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(FLOORPLAN_ODB) flow/place.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,flow/place.tcl,2_place)
 
-$(CTS_ODB): $(PLACE_ODB) flow/cts.tcl $(LAYOUT_COMMON)
+$(CTS_TREE_ODB): $(PLACE_ODB) flow/cts.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,flow/cts.tcl,3_cts)
+
+$(CTS_ODB): $(CTS_TREE_ODB) flow/cts_repair.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,flow/cts_repair.tcl,3_cts_repair)
 
 $(ROUTE_ODB): $(CTS_ODB) flow/route.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,flow/route.tcl,4_route)

@@ -1,4 +1,5 @@
-set flow_corners {slow fast}
+# Fast corner first, for hold repair through the XOR cells (see the clock tree's repair).
+set flow_corners {fast slow}
 source flow/setup.tcl
 read_db $results/3_cts.odb
 set ::clock_tree_built 1
@@ -27,7 +28,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 read_sdc $::env(SDC_FILE)
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_hold_recorded $reports/4_route_hold_cells.txt -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/4_route_congestion_repaired.rpt
 estimate_parasitics -global_routing

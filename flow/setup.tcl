@@ -143,12 +143,45 @@ proc report_regions {file} {
   puts [read [open $file]]
 }
 
+# HOLD CELLS
+# Hold repair's cells are known by the stage that added them, not by their names: every instance
+# that appears during the repair is listed with its master in the stage's hold cell file.
+proc repair_hold_recorded {file args} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_timing -hold {*}$args
+  set list [open $file w]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      puts $list "[$inst getName] [[$inst getMaster] getName]"
+      incr added
+    }
+  }
+  close $list
+  puts "hold repair: $added cells added, listed in $file"
+}
+
 # CELL MIX
 # The shares that the targets cap: SLVT cells among all logic cells, and the area of hold buffers
-# against the area of all logic cells. Taps, fillers and decaps are left out of both.
+# against the area of all logic cells. Taps, fillers and decaps are left out of both. Hold buffers
+# are the cells that the hold cell files of the stages so far list.
 proc report_cell_mix {file} {
   set block [ord::get_db_block]
   set scale [expr {double([$block getDbUnitsPerMicron])}]
+  set hold_cells [dict create]
+  foreach list_file [glob -nocomplain $::reports/*_hold_cells.txt] {
+    set list [open $list_file]
+    foreach line [split [read $list] "\n"] {
+      if {[llength $line] == 2} {
+        dict set hold_cells [lindex $line 0] 1
+      }
+    }
+    close $list
+  }
   set count [dict create R 0 L 0 SL 0]
   set cells 0
   set area 0.0
@@ -166,7 +199,7 @@ proc report_cell_mix {file} {
     if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt]} {
       dict incr count $vt
     }
-    if {[string match hold* [$inst getName]]} {
+    if {[dict exists $hold_cells [$inst getName]]} {
       incr hold_count
       set hold_area [expr {$hold_area + $cell_area}]
     }
