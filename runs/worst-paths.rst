@@ -1,0 +1,92 @@
+Worst paths of the signed-off base
+==================================
+
+These are the five worst setup paths at SS and the five worst hold paths at
+FF in mode ``func`` of the base revision, as the sign-off timed them in its
+confirming whole run on the routed design of the frozen RTL, commit a2ad1aa
+(``make signoff`` settings, -j 6, SIGNOFF PASS). The source is that run's own
+timing reports, ``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``
+in its output folder. The ECO revision will be compared with these tables.
+
+The tables were printed by
+
+::
+
+   python3 flow/worst_paths.py <run>/timing/func/SS/setup.rpt
+   python3 flow/worst_paths.py <run>/timing/func/FF/hold.rpt
+
+and the limit column was then written from reading each path. The report
+gives the five worst paths of each path group, so the five worst over all
+groups are exact. The run's list of endpoint slacks has the same five setup
+endpoints in the same order. Stages count the cells from the launching
+register's clock-to-output (or the input buffer) to the capture pin, without
+the clock tree.
+
+Setup at SS
+-----------
+
+==  ========  =======================================================  =====================================================  ======  =========================================================
+#   slack ps  start                                                    end                                                    stages  what limits it
+==  ========  =======================================================  =====================================================  ======  =========================================================
+1   43.0      u_solver.g_lane[1].u_lane.g_stream[0].u_stream.index[2]  u_solver.g_lane[1].u_lane.g_stream[0].u_stream.op[14]  27      operation-field logic of a lane's stream (word arithmetic
+                                                                                                                                      of the next state and the select into the registered field)
+2   46.8      u_solver.g_lane[1].u_lane.u_fma.s2_shift[0]              u_solver.g_lane[1].u_lane.u_fma.s3_total[69]           25      FMA alignment shift (fanout 24 and 30) and the carry of the
+                                                                                                                                      stage 3 sum
+3   47.0      u_solver.u_recip.error[15]                               u_solver.u_recip.error[19]                             22      carry chain of the reciprocal's Newton error term (five
+                                                                                                                                      full adders in series)
+4   47.8      u_solver.g_lane[1].u_lane.g_stream[0].u_stream.index[2]  u_solver.g_lane[1].u_lane.g_stream[0].u_stream.op[17]  26      as 1
+5   48.0      u_solver.g_lane[2].u_lane.g_stream[1].u_stream.rows[0]   u_solver.g_lane[2].u_lane.g_stream[1].u_stream.op[14]  24      as 1, in lane 2's second stream
+==  ========  =======================================================  =====================================================  ======  =========================================================
+
+All five are logic depth inside one unit, 22 to 27 stages of 899 to 947 ps.
+No stage drives more than 2.2 fF per sink, so none has a long wire, and no
+path starts or ends at an SRAM. The crossbar and broadcast paths have far
+more slack (see the record "Lane placement of the signed-off base").
+
+Hold at FF
+----------
+
+==  ========  ==============  ==================  ======  =========================================================
+#   slack ps  start           end                 stages  what limits it
+==  ========  ==============  ==================  ======  =========================================================
+1   2.5       s_axi_wdata[5]  u_axi.req_wdata[5]  2       AXI input with a 0 ps outside hold delay: pin buffer and
+                                                          one AO32 (31 ps) against the late aclk arrival at the
+                                                          register, 23 ps after the early mean arrival from which
+                                                          the input counts, 5 ps uncertainty and 1.4 ps hold time
+2   6.2       s_axi_wdata[3]  u_axi.req_wdata[3]  2       as 1
+3   6.3       s_axi_wstrb[0]  u_axi.req_wstrb[0]  3       as 1
+4   6.6       s_axi_wvalid    u_axi.s_axi_wready  2       as 1
+5   6.7       s_axi_wdata[1]  u_axi.req_wdata[1]  2       as 1
+==  ========  ==============  ==================  ======  =========================================================
+
+The 23 ps are mostly the 5% early and late derates on aclk's 200 ps tree,
+whose ten balance buffers at the root delay it to clk's insertion. The worst clk hold paths follow at 8.1
+to 9.0 ps, and all are scan links (QN to SI) inside the lanes' register
+files. No SRAM input is among the worst hold paths.
+
+At the ECO's hold uncertainty of 10 ps, 5 ps more than the base's, path 1
+would fail by 2.5 ps and paths 2 to 5 keep 1.2 to 1.7 ps, all else equal.
+
+Checks and gaps
+---------------
+
+The script stops with an error, and exit status 1, on a missing or empty
+report, a path without its slack or arrival, a row that it does not know,
+and a report without the sign-off's fanout, cap and slew columns. It was
+seen to fail on the first 100 lines of the SS setup report and on the
+flow's own setup report of the same layout, whose columns differ:
+
+::
+
+   worst_paths: .../setup_cut.rpt: path at line 49 has no slack
+   worst_paths: .../reports/6_final_setup_slow.rpt: line 6 is not a path row: Corner: slow
+
+It read every setup and hold report of both modes and all three corners of
+the run without an error.
+
+- The script's own limit column is only a first guess (SRAM, port, a load
+  above 6 fF per sink taken as a long wire, else the unit of the logic).
+  The report lists no cell inputs, so the wire delay is inside each stage
+  and is not shown apart.
+- Setup at FF and TT, hold at SS and TT, and mode ``shift`` are not
+  tabulated here.
