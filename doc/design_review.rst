@@ -98,3 +98,16 @@ Review of the amended plan and specification
 25   The budgets were not recomputed for the drain after the       low       The schedule model includes the drain and the   schedule model report;
      backward pass, nor the cell estimate for the masks.                     input pipeline; cell counts from synthesis.     first synthesis record
 ===  ============================================================  ========  ==============================================  ===========================
+
+Layout against the plan
+-----------------------
+
+===  ============================================================  ========  ==============================================  ===========================
+#    failing case                                                  severity  fix                                             covered by
+===  ============================================================  ========  ==============================================  ===========================
+26   The plan put each lane below its factor pair, but the routed  low       The plan describes the crossbar's data flow     flow/measure_lanes.tcl; run
+     base has the lanes in bands across the lane area (lane 3 in             (every lane reaches every bank) and the         record "Lane placement of
+     and under the north row, lane 0 below it, lanes 1 and 2 to              measured bands, wire and slack, and the         the signed-off base"
+     the south), so the plan did not describe the layout.                    floorplan and placement comments match. No
+                                                                             fences, since timing is met.
+===  ============================================================  ========  ==============================================  ===========================

@@ -227,14 +227,15 @@ The core edge is 1.08 um inside the die on every side.
 
 - The twelve factor and vector banks stand along the north edge in six
   facing pairs, each pair's west bank mirrored so that both pin edges face a
-  shared channel of 14.04 um. Each factor pair (A and B of one lane) stands
-  above its lane. The two vector pairs stand west of the lanes.
+  shared channel of 14.04 um. The four factor pairs (A and B of one bank
+  number) are spread evenly along the north edge of the lane area, and the
+  two vector pairs stand west of it.
 - The base and tile-block banks form two more rows of facing pairs below the
   vector pairs, the west cluster, with assembly, the incidence table and the
   exchange input's storage around them.
-- The lanes take the east 166.6 um of the core, at about 55% density below
-  the north row. The west band left of the cluster (26.2 um) holds the AXI
-  slave and the registers.
+- The lane area takes the east 166.6 um of the core, sized for the lanes'
+  cells at about 55% density below the north row. The west band left of the
+  cluster (26.2 um) holds the AXI slave and the registers.
 - Bank rows are 0.48 um apart and heights are rounded to 48 nm, so that every
   bank pin lies on an M4 track and the lowest pin of an upper bank is
   reachable beside the bank below.
@@ -244,15 +245,62 @@ The core edge is 1.08 um inside the die on every side.
   are on the west edge (M4), scan ports on the east edge (M4).
 - Signals route on M1 to M7.
 
-The placer is not fenced. In the routed design it put the four lanes in
-bands across the lane area rather than in columns: lane 3 along the north
-row, lane 0 across the middle and lanes 1 and 2 along the south (layout
-picture in the README). The crossbar registers at both ends of each bank
-path absorb the extra wire, and timing is met, so we added no fences.
-
 Placement keeps at least 10% whitespace in every region of the floorplan
 (flow/place_checks.tcl reports each region), so that the hold and transition
 ECO can add cells near their loads.
+
+Lane placement
+~~~~~~~~~~~~~~
+
+No lane is tied to a bank pair. In assembly and factoring the crossbar
+connects lane l to bank (slot + l) mod 4, and the slot steps every cycle, so
+every lane reads and writes every factor bank, and reads every vector and
+base bank, once in four cycles. Only the substitutions use a lane's own
+factor bank. In the netlist each factor bank's read register reaches 384
+registers in every lane, and each factor bank is written from 32 registers
+of every lane.
+
+A lane's bank nets therefore span the whole north row, and the placer, which
+has no fences, lays each lane as a band across the lane area rather than as
+a column under one pair. The routed base has them as follows (layout
+picture in the README):
+
+=====  ============  ==========  ======================================================
+lane   centre um     y, 80% um   where
+=====  ============  ==========  ======================================================
+3      155.7, 132.6  109 to 161  the north row between the banks (54% of its area) and
+                                 the band below it
+0      153.4, 94.7   73 to 117   the upper middle of the lane area
+1      170.5, 54.2   22 to 75    the lower middle
+2      135.3, 33.2   10 to 63    the south edge and the strip under the west cluster
+=====  ============  ==========  ======================================================
+
+The middle 80% of each lane's cells spans about 150 of the 166 um of the
+lane area's width, and each lane has only 13% to 27% of its area in the
+column of its own factor pair. The lanes are alike, so the order of the
+bands is the placer's choice and can change with a new placement.
+
+The sequencer sits at the west end of the second band from the north,
+three fifths of it in the lane area and the rest beside the crossbar's
+registers and the west cluster (centre 95.7, 83.5 um). The solver's
+broadcast buses and their registers run along the middle of the lane area
+(x 75 to 188 um), and the reciprocal unit sits at the east end of the
+second band (centre 214.7, 78.3 um). A result broadcast from one lane to
+another carries 65 to 85 um of wire per bit, and a bank read 56 to 73 um
+per bit to lane 3 and 122 to 138 um to lane 2.
+
+The bands cost wire only on paths with slack. At SS the worst path into a
+bank keeps 168 ps, the worst path from a bank's register to a lane 389 ps and
+the worst broadcast into another lane 225 ps, while the five worst paths
+each lie inside one unit (a lane's operation fields or FMA, the reciprocal
+unit). Timing is met, so we added no fences. The four bands have 60.2%,
+56.6%, 59.5% and 52.4% density from north to south, the lane area 57.8% and
+the north row between the banks 43.6%.
+
+These figures are from flow/measure_lanes.tcl on the routed database of the
+layout run of commit a2ad1aa, with the SS parasitics of its confirming
+sign-off for the slacks. The run record "Lane placement of the signed-off
+base" has the tables for every bank and lane.
 
 Power grid
 ----------

@@ -78,13 +78,14 @@ foreach inst [$block getInsts] {
 # MACROS
 # Banks stand in facing pairs, pins toward a shared channel: the west bank of a pair is mirrored
 # (MY), so that its pin edge faces east. All twelve factor and vector banks line the north edge.
-# The lanes sit side by side in the east of the core, each below its factor pair, and take the
-# width that their cells need at 55% below the north row, or that of the four pairs abutting if
-# that is more. The vector pairs stand west of the lanes, above the base and tile pairs of the
-# west cluster, and the west band keeps the rest for the AXI side. Rows of banks are 0.48 um
-# apart, because a bank's lowest pin lies 48 nm from its edge and the router cannot reach it
-# beside the obstruction of a bank right below. Heights are rounded down to 48 nm, which puts
-# every bank pin on an M4 track.
+# The lane area takes the east of the core, as wide as the lanes' cells need at 55% below the
+# north row, or as the four factor pairs abutting if that is more, and the factor pairs are
+# spread evenly along its north edge. No lane is tied to a pair: the crossbar connects every
+# lane to every bank, so the placer lays each lane as a band along the row. The vector pairs
+# stand west of the lane area, above the base and tile pairs of the west cluster, and the west
+# band keeps the rest for the AXI side. Rows of banks are 0.48 um apart, because a bank's lowest
+# pin lies 48 nm from its edge and the router cannot reach it beside the obstruction of a bank
+# right below. Heights are rounded down to 48 nm, which puts every bank pin on an M4 track.
 set bank_width 8.36
 set bank_height 42.0
 set channel 14.04

@@ -35,6 +35,8 @@ global_connect
 puts "scan: $swapped flops made scannable"
 
 # GLOBAL PLACEMENT
+# The lanes get no fences. Each reaches all twelve north banks through the crossbar, so the placer
+# stretches it along the north row as a band, and which lane takes which band is its own choice.
 set place_density 0.60
 global_placement -timing_driven -density $place_density
 
