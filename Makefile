@@ -30,6 +30,7 @@ $(shell mkdir -p $(IFS_DIR)/synth)
 include tools/tools.mk
 include flow/layout.mk
 include flow/views.mk
+include flow/eco.mk
 
 # TESTS
 test:
@@ -56,20 +57,28 @@ equiv-synth: $(SYNTH_NETLIST) $(SYNTH_REFERENCE)
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff-early
 
-# The project's own checks run even where the command fails, so that one run
+# Both revisions are built first and judged one after the other: the command, then the
+# project's own checks. Every check runs even where one before it failed, so that one run
 # lists every miss.
-signoff: finish
+ECO_SIGNOFF_CONFIG := signoff/ifs_eco.toml
+
+signoff: finish eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifs || status=1; \
 	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) --netlist $(LAYOUT_NETLIST) || status=1; \
-	bash tests/scan_shift.sh $(IFS_DIR)/6_final.v || status=1; \
-	bash tests/xprop.sh $(IFS_DIR)/6_final.v || status=1; \
+	bash tests/scan_shift.sh $(IFS_DIR)/6_final.v $(BUILD)/owncheck/scan_shift || status=1; \
+	bash tests/xprop.sh $(IFS_DIR)/6_final.v $(BUILD)/owncheck/xprop || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifs_eco || status=1; \
+	$(PYTHON) flow/check_floorplan.py $(ECO_DEF) --netlist $(LAYOUT_NETLIST) || status=1; \
+	bash tests/scan_shift.sh $(ECO_NETLIST) $(BUILD)/owncheck/scan_shift_eco || status=1; \
+	bash tests/xprop.sh $(ECO_NETLIST) $(BUILD)/owncheck/xprop_eco || status=1; \
+	if [ $$status = 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: FAILED, see above"; fi; \
 	exit $$status
 
 # CI
 ci: test synth place equiv early floorplan-check
 
 clean:
-	rm -rf $(IFS_DIR) $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/signoff
+	rm -rf $(IFS_DIR) $(ECO_DIR) $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/signoff
 
 FORCE:

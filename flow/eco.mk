@@ -1,0 +1,65 @@
+# ECO REVISION
+# The next stepping's hold and transition rules, applied by one scripted round to the routed
+# base. The revision has a build folder of its own, and the base's stays as the flow left it.
+ECO_DIR := $(BUILD)/ifs_eco
+ECO_REPORTS := $(ECO_DIR)/reports
+ECO_LOGS := $(ECO_DIR)/logs
+ECO_SDC := constraints/eco/func.sdc
+ECO_SDC_FILES := $(wildcard constraints/eco/*.sdc)
+ECO_ODB := $(ECO_DIR)/6_final.odb
+ECO_DEF := $(ECO_DIR)/6_final.def
+ECO_NETLIST := $(ECO_DIR)/6_final.v
+ECO_SPEF := $(ECO_DIR)/6_final.spef
+ECO_GDS := $(ECO_DIR)/6_final.gds
+BASE_SPEF := $(IFS_DIR)/6_final.spef
+
+# SETTINGS
+# Hold is repaired to 3 ps past the 10 ps uncertainty, and a hold buffer may not bring setup
+# within 10 ps of its limit. Slew is repaired to 5% inside the 120 ps limit, since the
+# sign-off's extraction reads a few picoseconds above the router's.
+ECO_HOLD_MARGIN := 3
+ECO_SETUP_MARGIN := 10
+ECO_SLEW_MARGIN := 5
+ECO_SETTINGS := ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+
+ECO_ENV := RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_REPORTS) SDC_FILE=$(ECO_SDC) \
+  ECO_START=$(FINAL_ODB) ECO_SPEF=$(BASE_SPEF) ECO_BASE_REPORTS=$(LAYOUT_REPORTS) $(ECO_SETTINGS)
+
+.PHONY: eco eco-survey eco-final-check
+
+eco: $(ECO_DEF) $(ECO_GDS) $(ECO_DIR)/6_final.png eco-final-check
+
+# ROUND
+$(ECO_ODB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_SPEF) &: $(FINAL_ODB) $(BASE_SPEF) flow/eco.tcl flow/eco.mk \
+    $(ECO_SDC_FILES) $(LAYOUT_COMMON)
+	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	$(ECO_ENV) $(OPENROAD_EXE) -exit flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
+	  || { tail -30 $(ECO_LOGS)/eco.log; exit 1; }
+	grep '^eco:' $(ECO_LOGS)/eco.log
+
+$(ECO_GDS): $(ECO_DEF) flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py $(ECO_DEF) $(ECO_GDS) > $(ECO_LOGS)/gds.log 2>&1 \
+	  || { tail -30 $(ECO_LOGS)/gds.log; exit 1; }
+
+$(ECO_DIR)/%.png: $(ECO_DIR)/%.def flow/picture.py
+	$(PYTHON) flow/picture.py $< $@ --units
+
+# The revision keeps the base's floorplan targets.
+eco-final-check: $(ECO_DEF)
+	$(PYTHON) flow/check_floorplan.py $(ECO_DEF) --netlist $(LAYOUT_NETLIST) --power signoff/ifs_power.toml
+
+# SURVEY
+# The base as the revision's rules see it, a corner a session: hold endpoints below the round's
+# margin and data nets over 110 ps, with what drives them.
+ECO_SURVEY_DIR := $(ECO_DIR)/survey
+
+eco-survey: $(FINAL_ODB) $(BASE_SPEF) flow/eco_survey.tcl
+	mkdir -p $(ECO_SURVEY_DIR)
+	for corner in fast typical slow; do \
+	  RESULTS_DIR=$(ECO_SURVEY_DIR) REPORTS_DIR=$(ECO_SURVEY_DIR) SDC_FILE=$(ECO_SDC) \
+	  SURVEY_CORNER=$$corner SURVEY_MARGIN=$(ECO_HOLD_MARGIN) SURVEY_ODB=$(FINAL_ODB) SURVEY_SPEF=$(BASE_SPEF) \
+	  $(OPENROAD_EXE) -exit flow/eco_survey.tcl > $(ECO_SURVEY_DIR)/$$corner.log 2>&1 \
+	    || { tail -30 $(ECO_SURVEY_DIR)/$$corner.log; exit 1; }; \
+	done
+	cat $(ECO_SURVEY_DIR)/eco_survey_*.rpt

@@ -1,0 +1,34 @@
+include = ["signoff/ifs.limits.toml", "signoff/ifs_power.toml", "signoff/ifs_design.toml"]
+
+[files]
+synth = "build/ifs/synth/ifs.v"
+def = "build/ifs_eco/6_final.def"
+gds = "build/ifs_eco/6_final.gds"
+
+# MODES
+# The revision's constraints read the base's and tighten hold uncertainty and data-net transition.
+[[mode]]
+name = "func"
+sdc = ["constraints/eco/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eco/shift.sdc"]
+
+# REVISION TARGETS
+# The next stepping's rules: 10 ps of hold uncertainty within each clock at every corner. The
+# 120 ps data-net limit is the revision's set_max_transition, which the slew check reads.
+[[timing.clock]]
+name = ["clk", "aclk"]
+uncertainty_ns = [0.010, 0.030]    # hold, setup
+
+# FROZEN
+[frozen]
+start = "build/ifs/6_final.odb"
+keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
+reason = "hold and transition ECO on the routed base: cells are added or resized and a few move, while the clock tree, every register, the banks and the pins stay"
+
+# At most 3% of the base's 118,510 cells (taps and fill left out) may move.
+[[goal]]
+figure = "cells_moved"
+max = 3555
