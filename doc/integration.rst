@@ -2,102 +2,251 @@ Interface solver: integration notes
 ===================================
 
 The block is one hard macro, ``ifs``, placed once on the EMT chip between the
-sixteen tiles' exchange network and the configuration bus. These notes list
-what the chip must provide and what it can rely on. Ports, registers and
-behaviour are in "Interface solver: ports, registers and results".
+sixteen tiles' exchange network and the configuration bus. It is delivered in
+two revisions. The base revision is signed off against the first stepping's
+rules. The ECO revision is the same routed block after one scripted round of
+hold and transition repair for the next stepping's rules. Both have the same
+ports, pins, outline, clock tree, registers and banks, so the chip integrates
+either one the same way. These notes list what the chip must provide and what
+it can rely on. Ports, registers and behaviour are in "Interface solver:
+ports, registers and results".
 
 Clocks
 ------
 
-- clk is the 960 MHz core clock (1,041 ps). aclk is clk divided by two
-  outside the block, and its rising edges must coincide with every second
-  rising edge of clk at the pins.
+- clk is the 960 MHz core clock (1,041 ps) and has its own pin on the west
+  edge. aclk (2,082 ps) has a pin of its own beside it. The chip divides aclk
+  from clk, and its rising edges must coincide with every second rising edge
+  of clk at the pins.
 - The skew between the clk and aclk pins must stay within 20 ps in either
   direction. The block's paths between the two clocks are closed with that
   skew added to the uncertainty, and a Liberty view of the block does not
   show them to the chip's timing run, so the limit is the integrator's to
   hold.
+- The mean clock arrival at the block's registers, from the pin at the slow
+  corner, is 309 ps for clk and 327 ps for aclk, and every port register is
+  within 28.2 ps of its clock's mean (``make finish`` at d317e65). The ECO round
+  holds every clock net, so the figures stand for both revisions. The chip's
+  tree must allow for this latency, because the port budgets below count from
+  it.
 - In scan shift both clocks run at 10 ns, with scan_en and scan_mode at 1.
+
+Port budgets
+------------
+
+Every budget is the time that the chip may take outside the block, and it
+counts from the mean clock arrival at the block's registers, not from the
+clock pin. An input must reach its pin within its budget after the clock edge
+arrives at the block's registers. An output gives the chip its budget, from
+the pin to the capturing register and its setup, before the next such edge.
+The written constraints express this with a reference pin, the register
+clock pin nearest the mean arrival. A chip register that is balanced to the
+block's mean arrival therefore sees the budget as its whole path to or from
+the pin.
+
+==============================  =====  ==============  ============
+ports                           clock  func            shift
+==============================  =====  ==============  ============
+step_start, step_parity (in)    clk    470 ps          4.0 ns
+step_done (out)                 clk    420 ps          4.0 ns
+xin_valid, xin_data[77:0]       clk    680 ps          4.0 ns
+xout_valid, xout_data[77:0]     clk    680 ps          4.0 ns
+s_axi_* (in and out), irq       aclk   1.0 ns          4.0 ns
+scan_en, scan_mode, scan_in     clk    520 ps          4.0 ns
+scan_out                        clk    520 ps          4.0 ns
+==============================  =====  ==============  ============
+
+Each input is assumed to be driven by a BUFx2_ASAP7_75t_R and each output to
+load 4 fF. The exchange registers sit at the pins, so the 680 ps leave about
+330 ps inside the block after the setup uncertainty. rst_n and aresetn have
+no budget. They go only to the first stage of their synchronizers, which is
+bounded by a 500 ps maximum delay from the pin, and are not checked for hold.
 
 Resets
 ------
 
 - rst_n and aresetn are asynchronous and active low. Each must stay low for
   at least four cycles of its own clock while that clock runs.
+- No order between the two resets is needed. They can be asserted and
+  released together or one at a time, in either order. While the core is in
+  reset, the AXI slave holds awready, wready and arready at 0, so an access
+  made before rst_n is released waits until the core is out of reset.
 - The core's reset takes effect 10 or 11 clk cycles after rst_n falls and
   ends 10 or 11 cycles after it rises. Beats and step_start in those windows
   may be taken or ignored.
-- The base-matrix SRAM is not cleared by a reset. Software rewrites it, the
-  incidence table and the link count after a core reset, then sets ENABLE.
+- aresetn alone resets only the AXI slave, and the core keeps solving.
+- The base-matrix SRAM is not cleared by a reset. After a core reset,
+  software rewrites the base matrix, the incidence table and the link count,
+  and then sets ENABLE.
 
 Exchange and step control
 -------------------------
 
-- The exchange ports budget 680 ps outside the block in each direction,
-  counted from the mean clock arrival at the block's registers. The block's
-  exchange registers sit at the pins.
 - step_start and step_parity come from the chip's step controller in the
-  same cycle. The block takes its parity from step_parity, so a reset of the
-  block or of the tiles alone needs no realignment.
+  same cycle, and step_parity has step_start's budget. The block loads its
+  step parity from step_parity at every step_start, also while disabled, and
+  the tiles must take theirs from the same controller. A reset of the block
+  or of the tiles alone then needs no realignment, and no beat is dropped as
+  late after it.
+- Output beats carry the parity of their own step.
 - xout_data is 0 whenever xout_valid is 0.
 
-Physical
---------
+Pins
+----
 
-- Exchange pins are on the south edge in the order of flow/pin_order.txt,
-  each xin bit next to the same xout bit. AXI, irq, step control, clocks and
-  resets are on the west edge, and scan ports on the east edge.
-- Signals use M1 to M7. The block's grid ends in an M8 and M9 mesh, which
-  the chip's bumps or top grid feed. Static drop inside the block is held to
-  3% of the supply with 1.2 mW for each SRAM, and the chip's own drop adds to
-  it.
-- The 20 SRAMs are fakeram7_256x32 with a typical-only timing view. Their
-  figures are derated by 10% at the slow and fast corners, and every figure
-  that rests on them is an estimate.
+The pins are placed in the order of flow/pin_order.txt, and every views
+folder holds ``ifs_pins.txt``, the order as read back from that revision's
+database. Each line of it gives the edge, the pin, its layer and the centre
+of its shape in um. Both revisions have the same file.
+
+=====  ====  =====  ===============================================================
+edge   pins  layer  contents, in order
+=====  ====  =====  ===============================================================
+west   128   M4     from south to north: step control, the AXI write channels,
+                    rst_n, clk, aclk, aresetn and irq, the AXI read channels
+south  158   M5     from west to east: xin_valid and xout_valid, then xin_data and
+                    xout_data from bit 77 down, each xin bit beside the same xout
+                    bit
+east   34    M4     from south to north: each scan_in bit beside its scan_out bit,
+                    with scan_en and scan_mode between bits 7 and 8
+=====  ====  =====  ===============================================================
+
+The exchange pins are 0.432 um apart, centred on the east edge of the west
+bank cluster. The north edge has no pins.
+
+Power
+-----
+
+The block has one supply (VDD, 0.7 V nominal, and VSS). The grid has M1 and
+M2 rails, M5 and M6 straps, M7 risers, and an M8 and M9 mesh of 1.6 um
+straps at an 8 um pitch. The M9 straps are the block's only supply
+connection. The chip connects VDD and VSS to them from above and routes no
+signal over the block.
+
+The sign-off models the chip's bump array as 16 um pads on a 40 um pitch,
+centred on the die, with VDD and VSS alternating (7 x 4 pads on the 256.5 x
+171.72 um die). Each pad feeds the two M9 straps of its net beneath it at
+three points 6 um apart, which gives 84 source points a net
+(signoff/ifs_power.toml, written from flow/floorplan.tcl). Static drop inside
+the block is held to 3% of the supply with 1.2 mW for each SRAM against these
+points. A chip that feeds the mesh elsewhere, or more sparsely, must check
+the block's drop with its own sources, and the chip's own drop adds to the
+block's.
 
 Hand-off views
 --------------
 
-``make finish`` writes the routed database, DEF and GDS under build/ifs/.
-``make views`` then writes the block's views under build/ifs/views/ from the
-finished database, each in a router session of its own, and checks them
-against the netlist (flow/check_views.py). The pin order is
-flow/pin_order.txt.
+``make views`` writes the views of both revisions and then checks them with
+flow/check_views.py. ``make views-base`` and ``make views-eco`` write and
+check one revision, and any single file can be made by naming it. Every view
+is written from the revision's own finished database and constraints, each in
+a router session of its own. The databases themselves come from ``make
+finish`` and ``make eco``, which ``make views`` runs first if they are out of
+date.
 
-==================  ======================================================
+=======================  =====================================  =========================================
+view                     base revision                          ECO revision
+=======================  =====================================  =========================================
+source database          build/ifs/6_final.odb                  build/ifs_eco/6_final.odb
+source constraints       constraints/func.sdc, shift.sdc        constraints/eco/func.sdc, shift.sdc
+make command             ``make views-base``                    ``make views-eco``
+abstract                 build/ifs/views/ifs.lef                build/ifs_eco/views/ifs.lef
+netlist                  build/ifs/views/ifs.v                  build/ifs_eco/views/ifs.v
+layout                   build/ifs/views/ifs.gds                build/ifs_eco/views/ifs.gds
+pin order                build/ifs/views/ifs_pins.txt           build/ifs_eco/views/ifs_pins.txt
+timing model, SS         build/ifs/views/ifs_slow.lib           build/ifs_eco/views/ifs_slow.lib
+timing model, TT         build/ifs/views/ifs_typical.lib        build/ifs_eco/views/ifs_typical.lib
+timing model, FF         build/ifs/views/ifs_fast.lib           build/ifs_eco/views/ifs_fast.lib
+parasitics               build/ifs/views/ifs_slow.spef,         build/ifs_eco/views/ifs_slow.spef,
+                         ifs_typical.spef, ifs_fast.spef        ifs_typical.spef, ifs_fast.spef
+constraints              build/ifs/views/ifs_func.sdc,          build/ifs_eco/views/ifs_func.sdc,
+                         ifs_shift.sdc                          ifs_shift.sdc
+=======================  =====================================  =========================================
+
+==================  =============================================================
 file                contents
-==================  ======================================================
-ifs.lef             abstract with 320 signal pins on M4 (west, east) and M5
-                    (south), VDD and VSS straps on M9, M1 to M9 blocked
-                    over the outline
+==================  =============================================================
+ifs.lef             abstract with 320 signal pins, VDD and VSS straps on M9, M1
+                    to M9 blocked over the outline
+ifs.v               routed netlist without fill and tap cells
+ifs.gds             merged layout, a copy of the revision's 6_final.gds
+ifs_pins.txt        edge, layer and position of every signal pin, in order
 ifs_slow.lib        timing model at SS, 0.63 V, 100 C
 ifs_typical.lib     timing model at TT
 ifs_fast.lib        timing model at FF
-ifs.v               routed netlist without fill and tap cells
-ifs_slow.spef,      extracted parasitics of the routed block
-ifs_fast.spef
+ifs_CORNER.spef     extracted parasitics of the routed block, one file a corner
 ifs_func.sdc,       constraints of each mode, written after the clock tree
 ifs_shift.sdc
-ifs.gds             merged layout
-==================  ======================================================
+==================  =============================================================
+
+The check fails on a missing, empty or truncated view. It compares the ports
+of every view with the netlist, the pin-order file with flow/pin_order.txt and
+with the abstract's pin shapes, and each revision's written constraints with
+its data-net transition limit and hold uncertainty. It then requires the two
+revisions to have the same ports, pin order, outline, registers, clock gates
+and banks, and different netlists. The work subfolder of each views folder
+holds the session logs and the constraints that the timing models read, and
+is not part of the hand-off.
 
 - The timing models are written in the functional mode, with scan_en and
-  scan_mode at 0 and the block's own parasitics, one corner a session. Their
-  arcs include the block's clock insertion (about 310 ps at slow and 185 ps
-  at fast), and the port budgets count from the mean register arrival, so
-  the chip's tree must allow for that latency.
-- Every model rests on the SRAM's typical-only view, derated by 10% at the
-  slow and fast corners, so figures through the SRAMs are estimates.
-- The platform's extraction rules have one RC model, so the slow and fast
-  SPEF files carry the same RC, and the corner comes from the libraries.
+  scan_mode at 0 and the block's own parasitics, one corner a session, so
+  that no other corner's delays reach a model. Their arcs include the
+  block's clock insertion.
+- The timing models read the functional constraints without their
+  set_driving_cell lines, because the model would otherwise count the clock
+  pin's driving cell into every arc and show the chip a better hold at the
+  block than it has.
+- The platform's extraction rules have one RC model, so the SPEF files of the
+  three corners carry the same RC, and the corner comes from the libraries.
 - The netlist leaves out fill and tap cells, which have no logic and no
   timing view. The GDS keeps them.
 - The SRAMs are empty cells (fakeram7_256x32) in the GDS, because the
   platform has no layout for them. The chip's merge must supply one.
-- The chip routes no signal over the block, and feeds the block's grid at
-  the M9 straps (1.6 um wide, 8 um pitch).
 - The SDC files give port delays against a register clock pin
   (-reference_pin). Their set_driving_cell lines name the slow library, so
   they must be read with it, or those lines dropped.
 - The LEF has not been tried in a chip-level layout, so pin access from the
   chip's router is unchecked.
+
+Revisions
+---------
+
+The ECO revision applies the next stepping's rules to the routed base. The
+round adds and resizes buffers only, and the clock tree, registers, clock
+gates, banks and pins keep their masters and places. The chip must read each
+revision with its own views, since the netlist, the parasitics and the timing
+models differ.
+
+=========================================  ======================  ======================
+                                           base                    ECO
+=========================================  ======================  ======================
+hold uncertainty within a clock            5 ps                    10 ps
+hold uncertainty between clk and aclk      25 ps                   30 ps
+data-net transition limit                  160 ps                  120 ps
+clock-net transition limit                 100 ps                  100 ps
+setup uncertainty                          30 ps                   30 ps
+standard cells                             118,510                 120,591
+cell area                                  19,343.2 um2            19,502.8 um2
+hold buffers                               4,305 (1.78% of area)   6,385 (2.58% of area)
+=========================================  ======================  ======================
+
+Standard cells leave out taps and fill, and the ECO revision's hold buffers
+include the base's. The base figures are from ``make finish`` at d317e65, and
+the ECO figures from ``make eco`` at cec0dcc, which reports the round as
+follows.
+
+- 2,081 cells were added. 2,080 are hold buffers (2,065 BUFx2_ASAP7_75t_R and
+  15 BUFx4_ASAP7_75t_R), and one BUFx2_ASAP7_75t_R repairs the one net over
+  the transition limit.
+- 267 buffers were resized (259 from BUFx2 to BUFx4, 8 from BUFx3), and no
+  cell was moved or removed.
+- 4,141 nets were routed again, and the 2,388 clock nets were held.
+
+SRAM timing
+-----------
+
+The 20 SRAMs (fakeram7_256x32) have a typical-only Liberty view, which every
+corner reads. Their delays are derated by 10% early and late to stand for
+the slow and fast corners. Every slack through the banks, in both revisions,
+and every arc of the timing models that passes a bank is therefore an
+estimate.

@@ -1,55 +1,83 @@
 # HAND-OFF VIEWS
-# Each view is written from the finished database in a router session of its own,
-# and a timing view or SPEF file reads one corner only.
-VIEWS_DIR := $(IFS_DIR)/views
+# Both revisions get the same views, each from its own finished database and constraints, in a
+# views folder beside the database. Every view is written in a router session of its own, and a
+# timing view or SPEF file reads one corner only. Logs and the timing models' constraints go to
+# the folder's work subfolder, so that nothing else in the revision's folder changes.
 VIEW_CORNERS := slow fast typical
 VIEW_MODES := func shift
 VIEW_SETUP := flow/setup.tcl flow/banks.txt
+VIEW_NAMES := ifs.lef ifs.v ifs.gds ifs_pins.txt \
+  $(foreach corner,$(VIEW_CORNERS),ifs_$(corner).lib ifs_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),ifs_$(mode).sdc)
 
-VIEWS := $(VIEWS_DIR)/ifs.lef $(VIEWS_DIR)/ifs.v $(VIEWS_DIR)/ifs.gds \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ifs_$(corner).lib $(VIEWS_DIR)/ifs_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/ifs_$(mode).sdc)
+# REVISIONS
+# flow/eco.mk is read after this file, so the ECO revision's folder is named here as well. The
+# two figures of each are the data-net transition limit and the hold uncertainty within a clock
+# (ps) that its written constraints must carry.
+BASE_VIEWS := $(IFS_DIR)/views
+ECO_VIEWS := $(BUILD)/ifs_eco/views
+BASE_RULES := 160 5
+ECO_RULES := 120 10
 
-.PHONY: views views-check
+.PHONY: views views-base views-eco views-check
 
-views: $(VIEWS)
-	$(PYTHON) flow/check_views.py $(VIEWS_DIR)
+views: $(addprefix $(BASE_VIEWS)/,$(VIEW_NAMES)) $(addprefix $(ECO_VIEWS)/,$(VIEW_NAMES))
+	$(call check_views,--revision $(BASE_VIEWS) $(BASE_RULES) --revision $(ECO_VIEWS) $(ECO_RULES))
+
+views-base: $(addprefix $(BASE_VIEWS)/,$(VIEW_NAMES))
+	$(call check_views,--revision $(BASE_VIEWS) $(BASE_RULES))
+
+views-eco: $(addprefix $(ECO_VIEWS)/,$(VIEW_NAMES))
+	$(call check_views,--revision $(ECO_VIEWS) $(ECO_RULES))
 
 views-check:
-	$(PYTHON) flow/check_views.py $(VIEWS_DIR)
+	$(call check_views,--revision $(BASE_VIEWS) $(BASE_RULES) --revision $(ECO_VIEWS) $(ECO_RULES))
 
-# Usage: $(call view_session,SCRIPT,LOG,SETTINGS)
-view_session = mkdir -p $(VIEWS_DIR) $(LAYOUT_LOGS) && \
-  $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_FILE=$@ $(3) $(OPENROAD_EXE) -exit $(1) \
-  > $(LAYOUT_LOGS)/$(2).log 2>&1 || { tail -30 $(LAYOUT_LOGS)/$(2).log; exit 1; }
+# Usage: $(call check_views,REVISIONS)
+check_views = $(PYTHON) flow/check_views.py --pin-order flow/pin_order.txt $(1)
 
+# Usage: $(call view_session,FOLDER,SCRIPT,LOG,SETTINGS)
+# FOLDER is the revision's folder, whose 6_final.odb the script reads.
+view_session = mkdir -p $(@D)/work && \
+  RESULTS_DIR=$(1) REPORTS_DIR=$(@D)/work VIEWS_DIR=$(@D) VIEW_FILE=$@ $(4) \
+  $(OPENROAD_EXE) -exit $(2) > $(@D)/work/$(3).log 2>&1 || { tail -30 $(@D)/work/$(3).log; exit 1; }
+
+# Usage: $(eval $(call revision_views,FOLDER,CONSTRAINTS))
+# FOLDER holds the revision's 6_final.odb and 6_final.gds, CONSTRAINTS its func.sdc and shift.sdc.
+define revision_views
 # LAYOUT
-$(VIEWS_DIR)/ifs.lef: $(FINAL_ODB) flow/view_abstract.tcl
-	$(call view_session,flow/view_abstract.tcl,7_view_lef)
+$(1)/views/ifs.lef: $(1)/6_final.odb flow/view_abstract.tcl
+	$$(call view_session,$(1),flow/view_abstract.tcl,lef)
 
-$(VIEWS_DIR)/ifs.v: $(FINAL_ODB) flow/view_netlist.tcl
-	$(call view_session,flow/view_netlist.tcl,7_view_netlist)
+$(1)/views/ifs.v: $(1)/6_final.odb flow/view_netlist.tcl
+	$$(call view_session,$(1),flow/view_netlist.tcl,netlist)
 
-$(VIEWS_DIR)/ifs.gds: $(FINAL_GDS)
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+$(1)/views/ifs.gds: $(1)/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)/views/ifs_pins.txt: $(1)/6_final.odb flow/view_pin_order.tcl
+	$$(call view_session,$(1),flow/view_pin_order.tcl,pins)
 
 # PARASITICS
-$(VIEWS_DIR)/ifs_%.spef: $(FINAL_ODB) flow/view_parasitics.tcl $(VIEW_SETUP)
-	$(call view_session,flow/view_parasitics.tcl,7_view_spef_$*,VIEW_CORNER=$*)
+$(1)/views/ifs_%.spef: $(1)/6_final.odb flow/view_parasitics.tcl $(VIEW_SETUP)
+	$$(call view_session,$(1),flow/view_parasitics.tcl,spef_$$*,VIEW_CORNER=$$*)
 
 # CONSTRAINTS
 # Written after the tree, against the slow and fast parasitics, as sign-off reads them.
-$(VIEWS_DIR)/ifs_%.sdc: constraints/%.sdc $(wildcard constraints/*.tcl) $(FINAL_ODB) $(VIEWS_DIR)/ifs_slow.spef \
-    $(VIEWS_DIR)/ifs_fast.spef flow/view_constraints.tcl $(VIEW_SETUP)
-	$(call view_session,flow/view_constraints.tcl,7_view_sdc_$*,VIEW_SDC=$<)
+$(1)/views/ifs_%.sdc: $(2)/%.sdc $(SDC_FILES) $(1)/6_final.odb $(1)/views/ifs_slow.spef \
+    $(1)/views/ifs_fast.spef flow/view_constraints.tcl $(VIEW_SETUP)
+	$$(call view_session,$(1),flow/view_constraints.tcl,sdc_$$*,VIEW_SDC=$$<)
 
 # The timing models read the functional constraints without their driving cells.
-MODEL_SDC := $(IFS_DIR)/timing_model.sdc
-
-$(MODEL_SDC): $(VIEWS_DIR)/ifs_func.sdc
-	grep -v '^set_driving_cell' $< > $@
+$(1)/views/work/timing_model.sdc: $(1)/views/ifs_func.sdc
+	grep -v '^set_driving_cell' $$< > $$@
 
 # TIMING MODELS
-$(VIEWS_DIR)/ifs_%.lib: $(FINAL_ODB) $(VIEWS_DIR)/ifs_%.spef $(MODEL_SDC) flow/view_timing.tcl $(VIEW_SETUP)
-	$(call view_session,flow/view_timing.tcl,7_view_lib_$*,VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC))
+$(1)/views/ifs_%.lib: $(1)/6_final.odb $(1)/views/ifs_%.spef $(1)/views/work/timing_model.sdc \
+    flow/view_timing.tcl $(VIEW_SETUP)
+	$$(call view_session,$(1),flow/view_timing.tcl,lib_$$*,VIEW_CORNER=$$* VIEW_SDC=$(1)/views/work/timing_model.sdc)
+endef
+
+$(eval $(call revision_views,$(IFS_DIR),constraints))
+$(eval $(call revision_views,$(BUILD)/ifs_eco,constraints/eco))
