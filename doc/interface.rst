@@ -372,8 +372,29 @@ it rises. A beat, step_start or output in those windows may fall either way.
   keeps solving. An access already handed to the core completes there, and
   its response is dropped. The slave takes no new access until the core has
   finished the old one.
-- After either reset ends, an access in the first aclk cycle in which the
-  slave's ready is 1 is served normally.
+- Both resets may overlap in either order, and their edges may fall in the
+  same aclk cycle. Each then has its own effect as above. When an AXI access
+  is with the core as aresetn falls, the port shows the following.
+
+  ==========================  ================================================
+  signal                      outcome
+  ==========================  ================================================
+  bvalid, rvalid              0 from the third aclk edge after aresetn falls
+                              until a new access has been taken. A response
+                              to the old access can only show before that
+                              edge, while the master is in reset.
+  awready, wready, arready    0 until aresetn has ended and the core is out of
+                              reset, whichever comes later, in both orders of
+                              release.
+  first access afterwards     served normally, with its own response and data
+  ==========================  ================================================
+
+  The core either completes the access that was with it or drops it when
+  the core's reset is seen, and the order is free. rst_n then wipes its
+  effect, except that a base-matrix write may or may not have reached its
+  SRAM.
+- After either reset ends, or both, an access in the first aclk cycle in
+  which the slave's ready is 1 is served normally.
 
 Clocks
 ------

@@ -5,6 +5,8 @@ module ifs_tb;
   localparam int POWER_ON_RESET = 20;     // clk cycles of both resets before the first command
   localparam int RESET_SETTLE = 12;       // two synchronizer flops, eight applying flops, output flop, one spare
   localparam int AXI_RESET_SETTLE = 4;    // aclk cycles from aresetn low until bvalid and rvalid must be 0
+  localparam int READY_LOW_FROM = 8;      // clk cycles of rst_n low after which the AXI readies must be 0
+  localparam int READY_LOW_UNTIL = 10;    // clk cycles after rst_n rises in which the readies stay 0
   localparam int TAIL_CYCLES = 32;        // idle cycles after end that must stay free of output
   localparam int AXI_TIMEOUT = 2048;      // aclk cycles for any one handshake or response
   localparam longint SOLVE_BUDGET = 600;  // last voltage to last current, factor current
@@ -165,6 +167,9 @@ module ifs_tb;
   int           axi_low_cycles = 0;
   int           axi_quiet_countdown = 0;
   bit           axi_armed = 1'b0;
+  bit           in_flight = 1'b0;       // an access was handed over and waits for its reset
+  bit           stale_watch = 1'b0;     // from that access until the next handshake
+  bit           stale_armed = 1'b0;
 
   task automatic fail(input string reason);
     if (!finished) begin
@@ -246,6 +251,9 @@ module ifs_tb;
   function automatic string form_of(input string op);
     case (op)
       "reset_core", "reset_axi", "reset_both", "idle", "wait_done": return "n";
+      "reset_overlap": return "nnn";
+      "r_inflight": return "a";
+      "w_inflight": return "ad";
       "step": return "p";
       "beat", "expect": return "h";
       "w", "r", "wnb": return "adr";
@@ -365,6 +373,23 @@ module ifs_tb;
     clear_irq_mask();
   endtask
 
+  // aresetn falls on the first falling edge of clk, half a clk cycle after the
+  // handshake of the access in flight, and rst_n falls lead cycles later.
+  task automatic drive_overlap(input int lead, input int core_cycles, input int axi_cycles);
+    int total;
+    total = (lead + core_cycles > axi_cycles) ? lead + core_cycles : axi_cycles;
+    axi_reset_command = 1'b1;
+    for (int i = 0; i < total; i++) begin
+      drive_cycle(i >= lead && i < lead + core_cycles, i < axi_cycles, 1'b0, 1'b0, 1'b0, '0, MEASURE_NONE);
+      if (i == axi_cycles - 1) begin
+        axi_reset_command = 1'b0;
+        axi_reset_end = $realtime;
+      end
+    end
+    in_flight = 1'b0;
+    clear_irq_mask();
+  endtask
+
   // A write still outstanding at a core reset may land on either side of it.
   function automatic void clear_irq_mask();
     irq_mask = 4'h0;
@@ -447,6 +472,8 @@ module ifs_tb;
         if (!dropped) begin
           if (request.address == 16'h0004 && request.data[0])
             enable_requested = 1'b1;
+          stale_watch = 1'b0;
+          stale_armed = 1'b0;
           write_waiting = 1'b1;
           waited = 0;
           do begin
@@ -480,6 +507,54 @@ module ifs_tb;
       end
     end
   end
+
+  // The access is driven up to its handshake and left there, without waiting
+  // for a response, because the reset that follows resets the master too.
+  // It returns on that aclk edge, so that the reset falls half a clk cycle later.
+  task automatic hand_over(input bit write, input logic [15:0] address, input logic [31:0] data, input int line);
+    bit address_done;
+    bit data_done;
+    int waited;
+    @(negedge clk);
+    if (write) begin
+      s_axi_awaddr = address;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hf;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = address;
+      s_axi_arvalid = 1'b1;
+    end
+    address_done = 1'b0;
+    data_done = !write;
+    waited = 0;
+    forever begin
+      @(posedge aclk);
+      check_timeout(waited, "handshake of the access left in flight", line);
+      if (write) begin
+        if (s_axi_awvalid && s_axi_awready)
+          address_done = 1'b1;
+        if (s_axi_wvalid && s_axi_wready)
+          data_done = 1'b1;
+      end else if (s_axi_arready) begin
+        address_done = 1'b1;
+      end
+      if (address_done && data_done)
+        break;
+      @(negedge clk);
+      if (address_done)
+        s_axi_awvalid = 1'b0;
+      if (data_done)
+        s_axi_wvalid = 1'b0;
+    end
+    if (verbose)
+      $display("cycle %0d line %0d: %0s %04h handed over, resets follow", cycle, line, write ? "write" : "read",
+               address);
+    in_flight = 1'b1;
+    stale_watch = 1'b1;
+    stale_armed = 1'b0;
+  endtask
 
   task automatic queue_write(input command_t command, input logic [3:0] strobe);
     write_t request;
@@ -532,6 +607,8 @@ module ifs_tb;
     if (dropped)
       return;
 
+    stale_watch = 1'b0;
+    stale_armed = 1'b0;
     read_waiting = 1'b1;
     waited = 0;
     do begin
@@ -620,6 +697,8 @@ module ifs_tb;
       command_t command;
       command = script[index];
       current_line = command.line;
+      if (in_flight && command.op != "reset_overlap")
+        fail($sformatf("line %0d: an access is left in flight with no reset after it", command.line));
       case (command.op)
         "reset_core":
           drive_core_reset(int'(command.a));
@@ -627,6 +706,16 @@ module ifs_tb;
           drive_axi_reset(1'b0, 2 * int'(command.a));
         "reset_both":
           drive_axi_reset(1'b1, int'(command.a));
+        "r_inflight", "w_inflight": begin
+          drive_quiet();
+          wait_writes(writes_queued);
+          hand_over(command.op == "w_inflight", command.a[15:0], command.b[31:0], command.line);
+        end
+        "reset_overlap": begin
+          if (!in_flight)
+            fail($sformatf("line %0d: reset_overlap with no access in flight", command.line));
+          drive_overlap(int'(command.a), int'(command.b), int'(command.c));
+        end
         "idle":
           repeat (int'(command.a))
             drive_quiet();
@@ -853,6 +942,14 @@ module ifs_tb;
           axi_quiet_countdown--;
       end
 
+      // A response to the access left in flight may still leave before the
+      // slave sees aresetn, and never after.
+      if (stale_watch && axi_low_cycles >= AXI_RESET_SETTLE)
+        stale_armed = 1'b1;
+      if (stale_armed && (s_axi_bvalid || s_axi_rvalid))
+        fail($sformatf("cycle %0d: bvalid %b rvalid %b rdata %08h for the access lost in the resets", cycle,
+                       s_axi_bvalid, s_axi_rvalid, s_axi_rdata));
+
       if (axi_armed) begin
         if (axi_low_cycles >= AXI_RESET_SETTLE && (s_axi_bvalid || s_axi_rvalid))
           fail($sformatf("cycle %0d: bvalid or rvalid during the AXI reset", cycle));
@@ -862,7 +959,8 @@ module ifs_tb;
           fail($sformatf("cycle %0d: rvalid with no read outstanding", cycle));
       end
 
-      if ((reset_long || cycle < reset_rise_cycle + 2) && (s_axi_awready || s_axi_wready || s_axi_arready))
+      if ((reset_low_cycles > READY_LOW_FROM || cycle < reset_rise_cycle + READY_LOW_UNTIL) &&
+          (s_axi_awready || s_axi_wready || s_axi_arready))
         fail($sformatf("cycle %0d: AXI ready while the core is in reset", cycle));
       if (armed && irq_mask_known && irq_mask == 4'h0 && irq_mask_writes == 0 && cycle >= irq_quiet_from && irq)
         fail($sformatf("cycle %0d: irq while IRQ_ENABLE is 0", cycle));

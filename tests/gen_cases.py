@@ -224,6 +224,38 @@ class Case:
         self.abandoned = None
         self.in_reset = True
 
+    def read_in_flight(self, address):
+        """A read handed to the core and met by both resets before its response."""
+        self._access()
+        data, got = self.model.read(address)
+        assert got == OKAY and data is not None, (self.name, hex(address), got)
+        self._add("r_inflight %04x" % address)
+
+    def write_in_flight(self, address, data):
+        """A write handed to the core and met by both resets before its response.
+
+        The core may carry it out before its reset, which then wipes it, except
+        that a base-matrix write may or may not reach its SRAM. Such a write
+        must therefore store the value that the entry already holds.
+        """
+        self._access()
+        if ifs.BASE <= address < ifs.TILE:
+            assert self.model.read(address) == (data, OKAY), (self.name, "base write changes the entry")
+        else:
+            assert address == LINK_COUNT and not self.model.enable and 1 <= data <= ifs.LINKS, (self.name, hex(address))
+        self._add("w_inflight %04x %08x" % (address, data))
+
+    def reset_overlap(self, lead, core_cycles, axi_cycles):
+        """Both resets right after an access in flight, rst_n lead cycles after aresetn."""
+        assert core_cycles >= 16, (self.name, "short core reset")
+        assert axi_cycles >= 8, (self.name, "short AXI reset")
+        self._abandon_guard(RESET_DELAY + lead)
+        self._add("reset_overlap %d %d %d" % (lead, core_cycles, axi_cycles))
+        self._elapse(max(axi_cycles, lead + core_cycles))
+        self.model.reset_core()
+        self.abandoned = None
+        self.in_reset = True
+
     def end(self):
         self._add("")
         self._add("end")
@@ -884,6 +916,47 @@ def case_resets():
     case.wait_done(SOLVE_WAIT)
     case.check_status()
     case.read(STEP_COUNT)
+
+    # The access after each reset_overlap is the first after both resets. Its
+    # valid rises while the readies are still held, so its handshake falls on
+    # the first aclk cycle in which a ready is 1.
+    case.comment("both resets with an access in flight, edges aligned")
+    case.write(CONTROL, 0)
+    entry = base_address(3, 3)
+    stored = case.model.read(entry)[0]
+    case.read_in_flight(entry)
+    case.reset_overlap(0, 16, 16)
+    case.read(LINK_COUNT)
+    case.write_in_flight(LINK_COUNT, 5)
+    case.reset_overlap(0, 16, 16)
+    case.read(LINK_COUNT)
+
+    case.comment("both resets with an access in flight, rst_n ends first")
+    case.read_in_flight(ID)
+    case.reset_overlap(0, 16, 40)
+    case.write(LINK_COUNT, 9)
+    case.read(LINK_COUNT)
+    case.write_in_flight(entry, stored)
+    case.reset_overlap(0, 16, 40)
+    case.read(entry)
+
+    case.comment("both resets with an access in flight, aresetn ends first")
+    case.read_in_flight(entry)
+    case.reset_overlap(0, 24, 8)
+    case.write(LINK_COUNT, 9)
+    case.read(LINK_COUNT)
+    case.write_in_flight(LINK_COUNT, 5)
+    case.reset_overlap(0, 24, 8)
+    case.read(LINK_COUNT)
+
+    case.comment("core reset first seen on the last edge of the shortest AXI reset")
+    for lead in (6, 7):
+        case.read_in_flight(entry)
+        case.reset_overlap(lead, 16, 8)
+        case.read(ID)
+        case.write_in_flight(entry, stored)
+        case.reset_overlap(lead, 16, 8)
+        case.read(entry)
     case.end()
     return case
 

@@ -477,6 +477,7 @@ def test_cases_are_current():
 
 FORMS = {
     "reset_core": "n", "reset_axi": "n", "reset_both": "n", "idle": "n", "wait_done": "n",
+    "reset_overlap": "nnn", "r_inflight": "a", "w_inflight": "ad",
     "step": "p", "beat": "h", "expect": "h", "w": "adr", "r": "adr", "wnb": "adr",
     "ws": "adsr", "rm": "addr", "poll": "addn", "mark": "k", "join": "", "expect_done": "",
     "end": "",
@@ -569,8 +570,17 @@ def test_case_windows_are_guarded():
         case.write(ifs.RESERVED_COUNT, 0)
         assert case.lines[-2][0] == "idle %d" % gen_cases.SETTLE
 
+    def base_write_in_flight(value):
+        case, _ = one_link_case()
+        case.wait_done(8000)
+        case.write(ifs.CONTROL, 0)
+        case.write_in_flight(ifs.base_address(0, 0), value)
+        case.reset_overlap(0, 16, 16)
+
     assert refused(late_overrun)
     assert not refused(early_overrun)
+    assert refused(lambda: base_write_in_flight(F(3.5)))
+    assert not refused(lambda: base_write_in_flight(F(2.5)))
     assert refused(lambda: impedance_after_voltage(4))
     assert not refused(lambda: impedance_after_voltage(16))
     assert refused(beat_after_reset)
