@@ -29,6 +29,7 @@ $(shell mkdir -p $(IFS_DIR)/synth)
 
 include tools/tools.mk
 include flow/layout.mk
+include flow/targets.mk
 include flow/views.mk
 include flow/eco.mk
 
@@ -68,10 +69,12 @@ signoff: finish eco
 	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) --netlist $(LAYOUT_NETLIST) || status=1; \
 	bash tests/scan_shift.sh $(IFS_DIR)/6_final.v $(BUILD)/owncheck/scan_shift || status=1; \
 	bash tests/xprop.sh $(IFS_DIR)/6_final.v $(BUILD)/owncheck/xprop || status=1; \
+	$(call check_targets,$(FINAL_ODB),$(IFS_DIR)/6_final.spef,$(TARGETS_BASE_HOLD_LISTS),160,$(IFS_DIR)/targets) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifs_eco || status=1; \
 	$(PYTHON) flow/check_floorplan.py $(ECO_DEF) --netlist $(LAYOUT_NETLIST) || status=1; \
 	bash tests/scan_shift.sh $(ECO_NETLIST) $(BUILD)/owncheck/scan_shift_eco || status=1; \
 	bash tests/xprop.sh $(ECO_NETLIST) $(BUILD)/owncheck/xprop_eco || status=1; \
+	$(call check_targets,$(ECO_ODB),$(ECO_SPEF),$(TARGETS_BASE_HOLD_LISTS) $(ECO_REPORTS)/eco_hold_cells.txt,120,$(ECO_DIR)/targets) || status=1; \
 	if [ $$status = 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: FAILED, see above"; fi; \
 	exit $$status
 

@@ -341,6 +341,34 @@ port registers from mean    within 28.4 ps       routed, slow
 The figures are from the layout run of the frozen RTL, commit a2ad1aa
 (runs/runs.rst).
 
+Timing repair and hold cells
+----------------------------
+
+Setup and hold are repaired after the tree and again on the global routes,
+each time in a session that reads the fast, slow and (for the final
+reports) typical libraries with the fast corner first. The platform's RVT
+XOR2 and XNOR2 cells at FF have an arc that the slow library lacks, and a
+session that links the slow corner first drops it, which read hold through
+those cells up to 8.6 ps better than the sign-off does. Linked at FF, the
+slow corner's setup moves by under 0.1 ps (runs/fast-corner-hold.rst). The
+tree itself is still built in its own session, slow corner first.
+
+Hold repair adds 5 ps over the 5 ps uncertainty. Every cell that a hold
+repair adds is listed, with its master, in that stage's hold cell file, and
+these lists define the hold buffers. A buffer that setup repair or slew
+repair adds is not a hold buffer, whatever its name. The targets are counted
+over the routed design's standard cells:
+
+- cells are every standard cell, the clock tree's buffers and the hold
+  buffers included, and taps, fillers, decaps and the 20 banks left out,
+- the SLVT share is the count of cells of the SLVT library over all cells,
+- the hold-buffer share is the area of the listed cells still in the design,
+  at their final master, over the area of all cells.
+
+The targets' check (flow/check_targets.py) holds each revision to these
+shares, to the clock-net transition at SS, TT and FF, to its data-net limit,
+and to the outline and starting utilization.
+
 Scan
 ----
 
@@ -357,3 +385,38 @@ The RTL is frozen at commit a2ad1aa. Later RTL changes need a reason from a
 report, a review or a failing test, named in their commit. The outline
 above is the one recorded at this freeze, and placement of the frozen RTL
 meets the clock at SS (WNS -0.05 ps before the tree).
+
+ECO revision
+------------
+
+The next stepping's rules raise hold uncertainty to 10 ps within each clock
+(30 ps between clk and aclk, with the pin skew) and lower the data-net
+transition limit to 120 ps. The base is delivered without them, and the
+revision is built by one scripted round on the base's routed database
+(flow/eco.tcl, make eco), with the constraints in constraints/eco/. The base's
+RTL, constraints and scripts are unchanged, so make still rebuilds the base.
+
+- Frozen: the clock tree (every clock net is held from repair), every
+  register and clock gate (their masters are barred from resizing), the banks
+  and the pins. No register is added.
+- The base's cells that keep their master are locked during legalization,
+  so only added and resized cells can move. At most 3% of the base's cells
+  may move, and the sign-off configuration holds cells_moved to that.
+- Slew is repaired to 5% inside 120 ps and hold to 3 ps past the 10 ps
+  uncertainty, while a hold buffer may not bring setup within 10 ps of its
+  limit. The session links the fast corner first and loads the typical one,
+  since the sign-off checks hold at TT too.
+- The scan enable switches between the modes, so its tree is repaired with
+  the scan controls free, as in the base's placement and routing.
+- Nets whose pins changed are rerouted, and the rest keep their wires.
+
+Before the round the base was read under the new rules, one corner a
+session (make eco-survey). The router's extraction showed one hold endpoint
+below 0 ps at FF (s_axi_wdata[5], an AXI input with no outside hold delay),
+none at TT or SS, and about 2,000 scan inputs within the 3 ps margin. With
+the scan controls free, the scan enable's buffer tree stood at up to 144 ps
+in the sign-off's SS extraction, which passes 160 ps but not 120 ps. The
+round's cells, figures and where they went are in runs/eco-round.rst. Every
+region kept more than a third of its rows free after the round, so the
+whitespace that the floorplan left for it stays.
+

@@ -51,7 +51,9 @@ foreach path [lrange $paths 0 9] {
 }
 
 # DATA NET TRANSITION
-# Every load pin over 110 ps, grouped by its net's driver.
+# Every load pin over 110 ps, grouped by its net's driver. The scan enable switches between the
+# modes, so its tree is read with the scan controls free.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 set block [ord::get_db_block]
 set nets [dict create]
 foreach net [$block getNets] {

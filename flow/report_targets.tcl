@@ -125,6 +125,10 @@ if {$session eq "cells"} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   source $platform/setRC.tcl
+
+  # The scan enable switches between the modes, so its tree is held to the limits too, with the
+  # scan controls free as the sign-off's slew check reads them.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   read_spef $::env(TARGETS_SPEF)
   lappend lines "corner $session [dict get $corner_tag $session]"
 

@@ -24,7 +24,7 @@ uncertainty_ns = [0.010, 0.030]    # hold, setup
 
 # FROZEN
 [frozen]
-start = "build/ifs/6_final.odb"
+start = "build/ifs/6_final.def"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
 reason = "hold and transition ECO on the routed base: cells are added or resized and a few move, while the clock tree, every register, the banks and the pins stay"
 
