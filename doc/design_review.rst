@@ -111,3 +111,16 @@ Layout against the plan
      the south), so the plan did not describe the layout.                    floorplan and placement comments match. No
                                                                              fences, since timing is met.
 ===  ============================================================  ========  ==============================================  ===========================
+
+Cases found after the RTL freeze
+--------------------------------
+
+===  ============================================================  ========  ==============================================  ===========================
+#    failing case                                                  severity  fix                                             covered by
+===  ============================================================  ========  ==============================================  ===========================
+27   rst_n and aresetn overlapped, aligned to one aclk edge or     medium    The interface note gives the outcome: no B or   bench case ``resets``; the
+     released in either order, while a read or a write was with              R for the old access once the AXI reset acts,   mutant at ifs_axi.sv:140
+     the core. The specification gave each reset alone, so the               readies low until both resets are over, the     still survives (run record
+     port's outcome (a late B or R, readies, the next access) was            next access served. The RTL already behaves so  "Surviving mutants")
+     undefined, and no bench run covered it.                                 and is unchanged.
+===  ============================================================  ========  ==============================================  ===========================

@@ -43,3 +43,68 @@ and data together, idle xin_data held the last beat, link counts 2 to 4, 7,
 sparse for a stale operand to change a result, and eight tiles never had
 all eight ports mapped. Mask entries of tiles other than 15 still have no
 missing-entry test for most entries.
+
+AXI orphan flag
+---------------
+
+The recorded sign-off of the frozen RTL left a third survivor, at
+ifs_axi.sv:140, where the orphan flag takes core_reset_pending uninverted.
+We added the case of both resets overlapping with an access in flight to
+the ``resets`` run. A read or a write (a base-matrix entry or LINK_COUNT) is
+handed to the core, and aresetn falls half a clk cycle after its handshake.
+rst_n falls with it, and the resets end on the same edge, or rst_n ends
+first, or aresetn ends first. Two more pairs let rst_n fall 6 or 7 cycles
+later, so that the core's reset is first seen on the last edge of the
+shortest AXI reset. The bench fails the run on any B or R between the lost
+access and the next handshake, and the next access, raised before the
+readies return, must get its own response and data. The readies are now
+held at 0 until the synchronized core reset ends (10 cycles after rst_n
+rises), where the bench used to stop checking two cycles after the rise.
+
+On scratch copies of the RTL the new checks failed as they should: a slave
+that keeps the request through the AXI reset and answers it afterwards
+(``BENCH FAIL cycle 16909: bvalid 0 rvalid 1 rdata 00000000 for the access
+lost in the resets``), an orphan flag that is never cleared (the first read
+after the resets timed out), and a pending core reset that ends five cycles
+early (``BENCH FAIL cycle 31: AXI ready while the core is in reset``, which
+the old check passed).
+
+The mutant still survives:
+
+::
+
+   PASS  bench        14 of 14 items passed, 94 s
+   PASS  mutants      2 of 2 items passed, 524 s
+           note: survivor 108 (control): rtl/ifs_axi.sv:140: u_reset.core_reset_pending inverted in '~core_reset_pending', in the logic of u_axi.orphan
+
+The flag's value reaches a port only when a request is still with the core
+on the last edge of the AXI reset and the core's reset is first seen on
+that same edge. The slowest reply of the core (a base or tile-block access)
+reaches the slave on the fifth aclk edge after the handshake, and the AXI
+reset's last edge is the sixth at the earliest, because the master lowers
+its valids when aresetn falls, as AXI requires, and the pulse lasts at
+least four cycles. rst_n cannot hold the reply back either, since the
+core's reset is applied at least two aclk cycles after the slave first sees
+it pending. In the runs with rst_n 6 and 7 cycles late, the reply came on
+the fifth edge and the pending reset was seen on the sixth, so the request
+had already left. An orphan flag that is never set also passes all ten
+runs, so within the AXI reset rule and the four-cycle minimum the flag
+changes no port of the block. The sign-off's proof may keep the valids up
+into the reset, so it cannot set the mutant aside. Only the register unit
+bench, whose window reply can be delayed at will, reaches the flag. We
+leave the frozen RTL as it is.
+
+================  =======================  =======================
+figure            frozen RTL, a2ad1aa      bench of 653b571
+================  =======================  =======================
+mutants, all      28 of 30                 28 of 30 (93.3%)
+mutants, control  19 of 20                 19 of 20 (95.0%)
+survivors         ifs_stream.sv:629,       the same three
+                  ifs_lane.sv:171,
+                  ifs_axi.sv:140
+bench runs        10 pass                  10 pass
+================  =======================  =======================
+
+The right-hand figures come from ``signoff run signoff/ifs.toml --only
+bench,mutants -j 6`` on commit 653b571, whose RTL is that of a2ad1aa.
+Coverage was not run.
