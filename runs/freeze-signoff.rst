@@ -42,9 +42,12 @@ covers the third to sixth edges after it at the shortest pulse (4 aclk
 cycles), and the slowest core reply (a base or tile-block access) arrives
 at the fifth, before the last reset edge. The mutant is then seen only by a
 master that keeps its valids up for two edges into the reset, which AXI
-does not allow, so we wrote no such test and the survivor stays listed. A
-case with both resets overlapping, aligned to the edge, would also show it
-and is not in the bench.
+does not allow, so we wrote no such test and the survivor stays listed. We
+first took a case with both resets overlapping, aligned to the edge, to show
+it as well. The bench now has that case, and the mutant still survives: the
+core's reset reaches the slave two aclk cycles after it is first pending, so
+it cannot hold back the reply past the AXI reset's last edge
+(runs/mutants.rst).
 
 Hold slack is 2.5 ps at the fast corner, which leaves little for the ECO's
 10 ps hold uncertainty: that revision must add hold buffers.
