@@ -123,4 +123,20 @@ Cases found after the RTL freeze
      the core. The specification gave each reset alone, so the               readies low until both resets are over, the     still survives (run record
      port's outcome (a late B or R, readies, the next access) was            next access served. The RTL already behaves so  "Surviving mutants")
      undefined, and no bench run covered it.                                 and is unchanged.
+28   Hold repair after the tree and at global route linked the     medium    Every stage that repairs hold links the fast    run record "Hold repair
+     slow corner first. The platform's RVT XOR2 and XNOR2 cells              corner first; the tree is still built in its    with the fast corner
+     at FF have an arc that the slow library lacks, so the                   own session. FF hold then equals a fast         linked first"; sign-off
+     session dropped it and read hold through them up to 8.6 ps              session alone, and SS setup moves by under      slack check of the rebuilt
+     better than the sign-off (123 of 400 sampled paths).                    0.1 ps.                                         base
+29   Hold buffers were counted by an instance-name prefix, so      low       Each hold repair lists the cells it adds, and   targets' check
+     buffers added by another command or under another name                  the targets' check counts the listed cells      (flow/check_targets.py),
+     (the ECO round's) were not counted, and no check failed on              still in the design. SLVT share, hold-buffer    run record "Targets check"
+     a miss of the SLVT, hold-buffer or clock-transition                     area, clock and data transition at SS, TT and
+     targets.                                                                FF, outline and utilization fail the run.
+30   The sign-off reads the scan enable's buffer tree with the     medium    The ECO round repairs slew with the scan        ECO sign-off slew check;
+     scan controls free. The base's flow reports held scan_en                controls free, as the base's placement and      run record "ECO round"
+     constant, so they showed no net over 120 ps, while the                  routing do, and the survey and the targets'
+     revision's first sign-off found 270 pins up to 144 ps at SS.            check read transitions the same way.
+31   CI ran the tests and the flow in sequence and took 1,328 s    low       .ci/run runs make -j3 ci, so the tests run      CI dry run in a clean
+     against the 20-minute aim.                                              beside the flow through placement.              clone (runs/runs.rst)
 ===  ============================================================  ========  ==============================================  ===========================

@@ -22,10 +22,24 @@ index tables         a2ad1aa    placed          -0.05     -0.05     n/a        n
 index tables         a2ad1aa    routed, GDS     +33.9     0         +2.2       0         0    119,353  19,372 um2
 recorded sign-off    a2ad1aa    whole, FAIL     +43.0     0         +2.5       0         0    119,353  19,372 um2
 confirming sign-off  a2ad1aa    whole, PASS     +43.0     0         +2.5       0         0    119,353  19,372 um2
+fast-first repair    d317e65    routed, GDS     +34.8     0         +4.8       0         0    118,510  19,343 um2
+base slack check     d317e65    slack, PASS     +46.9     0         +4.4       0         0    118,510  19,343 um2
+ECO round            cec0dcc    routed, GDS     +34.8     0         +5.9       n/a       0    120,591  19,503 um2
+ECO first check      cec0dcc    slew, FAIL      n/a       n/a       n/a        n/a       n/a  120,591  19,503 um2
+ECO round, scan_en   2703378    routed, GDS     +34.8     0         +5.9       n/a       0    120,602  19,505 um2
+ECO check            2703378    slew etc., PASS +46.9     0         +5.9       n/a       0    120,602  19,505 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 Placed rows give the synthesized cell count. The first routed run of
-51fedc8 failed the floorplan check, and its counts were not kept.
+51fedc8 failed the floorplan check, and its counts were not kept. The ECO
+rows give hold against the revision's 10 ps uncertainty. Their route is
+incremental, so no overflow figure of their own is kept. The check rows are
+partial sign-offs (--only): slack and electrical for the base, and frozen,
+electrical and slack for the revision. The revision's first check passed
+frozen and slack and failed slew at SS (270 pins of the scan enable's tree
+over 120 ps, up to 144.3 ps), and its figures were not kept. The second
+passed all three: 6 cells moved, data slew 111.0 ps at SS, hold +5.9 ps at
+FF against 10 ps of uncertainty.
 
 Records:
 
@@ -36,3 +50,8 @@ Records:
 - mutants.rst: the seven surviving mutants and the tests that followed.
 - freeze-signoff.rst: the recorded whole sign-off of the frozen RTL.
 - signoff-pass.txt: the check lines of the confirming run, SIGNOFF PASS.
+- worst-paths.rst: the five worst setup and hold paths of the signed-off base.
+- lane-placement.rst: where the lanes sit, and why, with measured figures.
+- targets-check.rst: the targets' check and the inputs it was seen to fail on.
+- fast-corner-hold.rst: hold repair with the fast corner linked first.
+- eco-round.rst: the ECO round, its survey, changes and figures.

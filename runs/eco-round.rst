@@ -1,0 +1,119 @@
+ECO round: hold at 10 ps and data transition at 120 ps
+======================================================
+
+The revision applies the next stepping's rules to the routed base of the
+frozen RTL (commit a2ad1aa, flow of commit d317e65) in one scripted round,
+make eco (flow/eco.tcl). This record has the base as the new rules see it,
+the round's fixes, where the added cells went, and the figures before and
+after.
+
+The base under the new rules
+----------------------------
+
+make eco-survey read the base one corner a session with the revision's
+constraints and the router's extraction. Hold endpoints below the round's
+3 ps margin, and data nets whose worst load pin is over 110 ps (the scan
+controls free):
+
+======  =========================================  ==================================
+corner  hold endpoints (below 3 ps / below 0 ps)   data nets (over 110 / over 120 ps)
+======  =========================================  ==================================
+FF      11 / 1                                     0 / 0
+TT      0 / 0                                      0 / 0
+SS      0 / 0                                      41 / 19
+======  =========================================  ==================================
+
+- Hold at FF: 6 aclk endpoints fed straight from AXI inputs (s_axi_wdata[5]
+  at -0.2 ps, with no outside hold delay and only the pin buffer between),
+  2 clk endpoints fed from inputs and 3 register-to-register endpoints, the
+  worst at +0.8 ps. The sign-off's report of the base gives the same
+  s_axi_wdata[5] path as its worst hold path.
+- Transition at SS: 17 of the 19 nets over 120 ps belong to the scan
+  enable's buffer tree (BUFx2 to BUFx5 and INVx1 to INVx4 drivers with 4 to
+  32 loads and 15 to 86 um of wire, up to 146 ps). The functional constraints
+  hold scan_en constant, so the flow's reports showed none of them, but the
+  sign-off reads the tree with the scan controls free: its first partial run
+  of the revision failed slew at SS with 270 pins over 120 ps, the worst at
+  144.3 ps. The other two are a SDFHx1 output at 120.0 ps (fanout 2, 4.5 um)
+  and an OAI22 at 112 ps.
+
+The round
+---------
+
+Each class is fixed at its cause, in one round:
+
+- Weak drivers and wide fanout on the scan enable's tree: repair_design
+  with the scan controls free, to 5% inside 120 ps, resizes the tree's
+  drivers and splits the widest nets. The SDFHx1 output cannot be resized,
+  since registers keep their masters, and gets a buffer.
+- Hold: repair_timing -hold to 3 ps past the 10 ps uncertainty, at FF, TT
+  and SS in one session with FF linked first, keeping 10 ps of setup. The
+  buffers are placed at their endpoints.
+- Only added and resized cells may move: the base's other cells are locked
+  during legalization. Nets whose pins changed lose their wires and are
+  rerouted, and fill is placed again.
+
+=========================  ==========  =================================
+change                     count       what
+=========================  ==========  =================================
+cells added                2,092       2,081 hold buffers (2,070 BUFx2),
+                                       11 slew buffers
+cells resized              297         252 of the base's hold buffers
+                                       (BUFx2 to BUFx4), 8 input buffers,
+                                       scan enable tree drivers
+cells moved                6           five resized drivers of the scan
+                                       enable's tree and one hold buffer,
+                                       each by less than 0.3 um
+cells removed              0
+nets rerouted              4,175
+clock nets held            2,388
+=========================  ==========  =================================
+
+The hold repair placed buffers at about 2,000 scan inputs whose slack under
+the new rule was 5 to 7 ps, above the 3 ps margin. The repair command's own
+target leaves every hold endpoint at least 5.9 ps, and we did not find the
+rule behind it. The buffers cost 0.8% of the cell area, inside the cap.
+
+Where the cells went
+--------------------
+
+Cell area by floorplan region, before and after the round (fill left out):
+
+===================  =============  =============  ==========
+region               base (um2)     ECO (um2)      free after
+===================  =============  =============  ==========
+west band            2,157.4        2,162.7        51.0%
+cluster strip        1,427.9        1,435.9        44.6%
+lanes                12,190.4       12,312.3       41.7%
+bank channels        2,703.4        2,722.1        34.8% to 66.0%
+===================  =============  =============  ==========
+
+Nearly all of the added area went into the lane area, where the scan chains
+run through the lanes' register files. Every region kept over a third of
+its rows free, so the whitespace left for this revision is still there.
+
+Figures
+-------
+
+Router's extraction, one session with FF linked first (make eco log), and
+the targets' check (flow/check_targets.py) at each corner alone:
+
+===============================  =============  ==============
+figure                           base           ECO revision
+===============================  =============  ==============
+hold uncertainty                 5 ps           10 ps
+data-net limit                   160 ps         120 ps
+setup slack                      +34.8 ps       +34.8 ps
+hold slack                       +4.8 ps [#]_   +5.9 ps
+data transition at SS            146.2 ps       113.7 ps
+clock transition SS / TT / FF    85.5 / 56.7 /  85.5 / 56.7 /
+                                 41.4 ps        41.4 ps
+cells                            118,510        120,602
+SLVT share                       6.3%           6.2%
+hold buffer area                 1.78%          2.58%
+===============================  =============  ==============
+
+.. [#] Against 5 ps of uncertainty.
+
+The sign-off's figures of both revisions are in runs/runs.rst and the
+release record.
