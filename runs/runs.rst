@@ -27,15 +27,15 @@ base slack check     d317e65    slack, PASS     +46.9     0         +4.4       0
 ECO round            cec0dcc    routed, GDS     +34.8     0         +5.9       n/a       0    120,591  19,503 um2
 ECO first check      cec0dcc    slew, FAIL      n/a       n/a       n/a        n/a       n/a  120,591  19,503 um2
 ECO round, scan_en   2703378    routed, GDS     +34.8     0         +5.9       n/a       0    120,602  19,505 um2
-ECO check            2703378    slew etc., PASS +46.9     0         +5.9       n/a       0    120,602  19,505 um2
+ECO check            2703378    three, PASS     +46.9     0         +5.9       n/a       0    120,602  19,505 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 Placed rows give the synthesized cell count. The first routed run of
 51fedc8 failed the floorplan check, and its counts were not kept. The ECO
 rows give hold against the revision's 10 ps uncertainty. Their route is
 incremental, so no overflow figure of their own is kept. The check rows are
-partial sign-offs (--only): slack and electrical for the base, and frozen,
-electrical and slack for the revision. The revision's first check passed
+partial sign-offs (--only): slack and electrical for the base, and the three
+checks frozen, electrical and slack for the revision. The revision's first check passed
 frozen and slack and failed slew at SS (270 pins of the scan enable's tree
 over 120 ps, up to 144.3 ps), and its figures were not kept. The second
 passed all three: 6 cells moved, data slew 111.0 ps at SS, hold +5.9 ps at
