@@ -41,6 +41,11 @@ over 120 ps, up to 144.3 ps), and its figures were not kept. The second
 passed all three: 6 cells moved, data slew 111.0 ps at SS, hold +5.9 ps at
 FF against 10 ps of uncertainty.
 
+CI, as .ci/run in a clean clone with an empty HOME: 1,328 s with the steps
+in sequence (commit a2ad1aa, a quiet machine), 1,178 s with make -j2 ci
+(commit cec0dcc) and 700 s with make -j3 ci (commit e1fc71d), both while a
+whole sign-off or other layout runs kept the machine's load near 12.
+
 Records:
 
 - first-signoff.rst: the first whole sign-off and its two misses.
