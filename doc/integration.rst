@@ -225,22 +225,24 @@ hold uncertainty between clk and aclk      25 ps                   30 ps
 data-net transition limit                  160 ps                  120 ps
 clock-net transition limit                 100 ps                  100 ps
 setup uncertainty                          30 ps                   30 ps
-standard cells                             118,510                 120,591
-cell area                                  19,343.2 um2            19,502.8 um2
-hold buffers                               4,305 (1.78% of area)   6,385 (2.58% of area)
+standard cells                             118,510                 120,602
+cell area                                  19,343.2 um2            19,504.5 um2
+hold buffers                               4,305 (1.78% of area)   6,386 (2.58% of area)
 =========================================  ======================  ======================
 
 Standard cells leave out taps and fill, and the ECO revision's hold buffers
 include the base's. The base figures are from ``make finish`` at d317e65, and
-the ECO figures from ``make eco`` at cec0dcc, which reports the round as
+the ECO figures from ``make eco`` at 2703378, which reports the round as
 follows.
 
-- 2,081 cells were added. 2,080 are hold buffers (2,065 BUFx2_ASAP7_75t_R and
-  15 BUFx4_ASAP7_75t_R), and one BUFx2_ASAP7_75t_R repairs the one net over
-  the transition limit.
-- 267 buffers were resized (259 from BUFx2 to BUFx4, 8 from BUFx3), and no
-  cell was moved or removed.
-- 4,141 nets were routed again, and the 2,388 clock nets were held.
+- 2,092 cells were added: 2,081 hold buffers (2,070 of them
+  BUFx2_ASAP7_75t_R) and 11 buffers on the scan enable's tree and one
+  register output, which the 120 ps limit needs.
+- 297 cells were resized (252 of the base's hold buffers from BUFx2 to
+  BUFx4, 8 input buffers and the scan enable tree's drivers). Six cells
+  moved by at most 0.27 um in x and y (five drivers of the scan enable's
+  tree and one hold buffer), and no cell was removed.
+- 4,175 nets were routed again, and the 2,388 clock nets were held.
 
 SRAM timing
 -----------

@@ -61,9 +61,9 @@ cells added                2,092       2,081 hold buffers (2,070 BUFx2),
 cells resized              297         252 of the base's hold buffers
                                        (BUFx2 to BUFx4), 8 input buffers,
                                        scan enable tree drivers
-cells moved                6           five resized drivers of the scan
-                                       enable's tree and one hold buffer,
-                                       each by less than 0.3 um
+cells moved                6           five drivers of the scan enable's
+                                       tree and one hold buffer, each by
+                                       at most 0.27 um in x and y
 cells removed              0
 nets rerouted              4,175
 clock nets held            2,388
