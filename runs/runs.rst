@@ -28,6 +28,7 @@ ECO round            cec0dcc    routed, GDS     +34.8     0         +5.9       n
 ECO first check      cec0dcc    slew, FAIL      n/a       n/a       n/a        n/a       n/a  120,591  19,503 um2
 ECO round, scan_en   2703378    routed, GDS     +34.8     0         +5.9       n/a       0    120,602  19,505 um2
 ECO check            2703378    three, PASS     +46.9     0         +5.9       n/a       0    120,602  19,505 um2
+base sign-off        e1fc71d    whole, PASS     +46.9     0         +4.4       0         0    118,510  19,343 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 Placed rows give the synthesized cell count. The first routed run of
