@@ -115,5 +115,51 @@ hold buffer area                 1.78%          2.58%
 
 .. [#] Against 5 ps of uncertainty.
 
-The sign-off's figures of both revisions are in runs/runs.rst and the
-release record.
+Sign-off
+--------
+
+The recorded ``make signoff`` of a clean checkout of commit e1fc71d
+(``--record``, -j 8) built both revisions and ended with every check
+passed. The command's lines for the revision:
+
+::
+
+   PASS  frozen       5 of 5 items passed, 869 s
+   PASS  electrical   13 of 13 items passed, 1760 s
+   PASS  slack        36 of 36 items passed, 1772 s
+   figures: ... cell_area_um2=19504 ... setup_slack_ns=0.0469 hold_slack_ns=0.00589 ...
+   SIGNOFF PASS ifs_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+It judged hold with the revision's 10 ps and slew with its 120 ps, as its
+own reports show (timing/func/FF/hold.rpt and effective.sdc,
+timing/func/SS/max_slew.rpt):
+
+::
+
+   set_clock_uncertainty -hold 0.010000 clk
+                                 0.0100    0.2135   clock uncertainty
+   Pin                                        Limit        Slew       Slack
+   rebuffer281/A                           0.120000    0.110993    0.009007 (MET)
+
+========================  ==========  ==========
+sign-off figure           base        ECO
+========================  ==========  ==========
+setup slack               +46.9 ps    +46.9 ps
+hold slack, FF            +4.4 ps     +5.9 ps
+hold slack, TT            +8.6 ps     +9.1 ps
+hold slack, SS            +15.3 ps    +14.1 ps
+worst data slew, SS       passed at   111.0 ps
+                          160 ps
+cells added / resized     n/a         2,092 / 297
+cells moved / removed     n/a         6 / 0
+nets rerouted             n/a         4,513
+IR drop                   1.72%       1.72%
+DRC violations            0           0
+========================  ==========  ==========
+
+The command counts 4,513 nets rerouted, against the round's 4,175 nets
+left without wires. The router also moves wires of neighbouring nets around
+the new cells, which is the likely cause of the difference; it was not
+traced net by net. The lock check was not applicable in the
+clean checkout, which has no lock folder beside it. The release run of the
+base, in the working tree, compares the lock.

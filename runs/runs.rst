@@ -29,6 +29,7 @@ ECO first check      cec0dcc    slew, FAIL      n/a       n/a       n/a        n
 ECO round, scan_en   2703378    routed, GDS     +34.8     0         +5.9       n/a       0    120,602  19,505 um2
 ECO check            2703378    three, PASS     +46.9     0         +5.9       n/a       0    120,602  19,505 um2
 base sign-off        e1fc71d    whole, PASS     +46.9     0         +4.4       0         0    118,510  19,343 um2
+ECO sign-off         e1fc71d    whole, PASS     +46.9     0         +5.9       n/a       0    120,602  19,504 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 Placed rows give the synthesized cell count. The first routed run of
@@ -40,7 +41,9 @@ checks frozen, electrical and slack for the revision. The revision's first check
 frozen and slack and failed slew at SS (270 pins of the scan enable's tree
 over 120 ps, up to 144.3 ps), and its figures were not kept. The second
 passed all three: 6 cells moved, data slew 111.0 ps at SS, hold +5.9 ps at
-FF against 10 ps of uncertainty.
+FF against 10 ps of uncertainty. The two sign-off rows are the recorded
+``make signoff`` of a clean checkout, which built and judged both revisions
+in one run.
 
 CI, as .ci/run in a clean clone with an empty HOME: 1,328 s with the steps
 in sequence (commit a2ad1aa, a quiet machine), 1,178 s with make -j2 ci
@@ -60,4 +63,4 @@ Records:
 - lane-placement.rst: where the lanes sit, and why, with measured figures.
 - targets-check.rst: the targets' check and the inputs it was seen to fail on.
 - fast-corner-hold.rst: hold repair with the fast corner linked first.
-- eco-round.rst: the ECO round, its survey, changes and figures.
+- eco-round.rst: the ECO round, its survey, changes, sign-off and figures.

@@ -90,3 +90,48 @@ the run without an error.
   and is not shown apart.
 - Setup at FF and TT, hold at SS and TT, and mode ``shift`` are not
   tabulated here.
+
+The rebuilt base and the ECO revision
+-------------------------------------
+
+The base was rebuilt with hold repaired in fast-corner-first sessions
+(commit d317e65), and the ECO round then ran on it. Both were signed off in
+the recorded ``make signoff`` of a clean checkout of commit e1fc71d, and the
+tables below are that run's reports, printed by flow/worst_paths.py. Slack
+in ps, hold against 5 ps of uncertainty in the base and 10 ps in the
+revision.
+
+======================================================  =========  =========
+setup at SS (start to end)                              base       ECO
+======================================================  =========  =========
+lane 2 FMA s1_row[1][17] to s2_product[46], 22 stages   46.9       46.9
+recip quotient[2] to error[20], 25 stages               47.1       47.0
+recip quotient[2] to quotient[11], 25 stages            48.5       48.4
+recip quotient[2] to product_low[25], 22 stages         51.2       51.1
+recip quotient[2] to error[21], 23 stages               52.0       51.9
+======================================================  =========  =========
+
+The worst setup paths moved from the lanes' operation fields to the FMA's
+product and the reciprocal's Newton step, all logic depth inside one unit.
+The round left them within 0.1 ps.
+
+=======================================================  ====  ===========
+hold at FF (start to end)                                 ps   revision
+=======================================================  ====  ===========
+s_axi_wdata[5] to u_axi.req_wdata[5], 2 stages            4.4  base
+s_axi_wdata[9] to u_axi.req_wdata[9], 2 stages            4.8  base
+lane 2 context word[28][2] to word[30][2] (scan link)     5.9  base
+s_axi_wdata[11] to u_axi.req_wdata[11], 2 stages          6.3  base
+lane 2 context word[28][16] to word[30][16] (scan link)   6.8  base
+lane 0 stream 1 block[3] to op[27], 1 stage               5.9  ECO
+s_axi_wstrb[0] to u_axi.req_wstrb[0], 3 stages            6.1  ECO
+lane 3 stream 1 part[2] to load_pointer[7], 1 stage       6.1  ECO
+lane 0 stream 1 part[1] to part[2], 1 stage               6.1  ECO
+s_axi_wdata[22] to u_axi.req_wdata[22], 3 stages          6.2  ECO
+=======================================================  ====  ===========
+
+In the base the AXI write-data inputs limit hold, as before. In the
+revision, against twice the uncertainty, the worst of them pass a hold
+buffer (three stages) and keep 6.1 ps or more, and the worst paths are short register-to-register
+paths inside the lanes' operation streams, which the round left at 5.9 to
+6.1 ps (its repair target).
