@@ -108,6 +108,25 @@ capacitance, which the SRAM's typical-only model gives, so the SS and FF
 clock figures are estimates. The worst data pin at SS sits at 120.0 ps,
 exactly the ECO revision's limit.
 
+Since commit 2703378 the check reads transitions with the scan controls
+free, as the sign-off's slew check does, because scan_en switches between
+the modes. The functional constraints hold it constant, which hid its
+buffer tree (the ECO revision's first sign-off failed slew on it). In the
+recorded ``make signoff`` of a clean checkout of e1fc71d the check passed
+all 11 lines on both revisions:
+
+=====================  ====================  ====================
+figure                 base (160 ps)         ECO (120 ps)
+=====================  ====================  ====================
+SLVT cells             6.3%                  6.2%
+hold buffer area       1.78%                 2.58%
+clock transition       85.5 / 56.7 / 41.4    85.5 / 56.7 / 41.4
+SS / TT / FF           ps                    ps
+data transition SS     146.2 ps              113.7 ps
+data transition TT     104.7 ps              83.9 ps
+data transition FF     85.2 ps               74.5 ps
+=====================  ====================  ====================
+
 Failing inputs
 --------------
 
