@@ -414,7 +414,7 @@ Before the round the base was read under the new rules, one corner a
 session (make eco-survey). The router's extraction showed 11 hold endpoints
 at FF below the 3 ps margin and one below 0 ps (s_axi_wdata[5], an AXI
 input with no outside hold delay), none at TT or SS. With the scan controls
-free, 19 nets stood over 120 ps at SS, 17 of them in the scan enable's
+free, 19 nets stood over 120 ps at SS, all of them in the scan enable's
 buffer tree (up to 144 ps in the sign-off's extraction), which passes
 160 ps but not 120 ps. The round's cells, figures and where they went are in
 runs/eco-round.rst. Every region kept more than a third of its rows free

@@ -28,14 +28,15 @@ SS      0 / 0                                      41 / 19
   2 clk endpoints fed from inputs and 3 register-to-register endpoints, the
   worst at +0.8 ps. The sign-off's report of the base gives the same
   s_axi_wdata[5] path as its worst hold path.
-- Transition at SS: 17 of the 19 nets over 120 ps belong to the scan
-  enable's buffer tree (BUFx2 to BUFx5 and INVx1 to INVx4 drivers with 4 to
-  32 loads and 15 to 86 um of wire, up to 146 ps). The functional constraints
-  hold scan_en constant, so the flow's reports showed none of them, but the
-  sign-off reads the tree with the scan controls free: its first partial run
-  of the revision failed slew at SS with 270 pins over 120 ps, the worst at
-  144.3 ps. The other two are a SDFHx1 output at 120.0 ps (fanout 2, 4.5 um)
-  and an OAI22 at 112 ps.
+- Transition at SS: all 19 nets over 120 ps belong to the scan enable's
+  buffer tree, traced from the scan_en port through buffers and inverters
+  (BUFx2 to BUFx5 and INVx1 to INVx4 drivers with 4 to 32 loads and 15 to
+  86 um of wire, up to 146 ps). The functional constraints hold scan_en
+  constant, so the flow's reports showed none of them, but the sign-off
+  reads the tree with the scan controls free: its first partial run of the
+  revision failed slew at SS with 270 pins over 120 ps, the worst at
+  144.3 ps. Of the other 22 nets over 110 ps the worst is a SDFHx1 output
+  at 120.0 ps (fanout 2, 4.5 um).
 
 The round
 ---------
