@@ -71,9 +71,13 @@ clock nets held            2,388
 =========================  ==========  =================================
 
 The hold repair placed buffers at about 2,000 scan inputs whose slack under
-the new rule was 5 to 7 ps, above the 3 ps margin. The repair command's own
-target leaves every hold endpoint at least 5.9 ps, and we did not find the
-rule behind it. The buffers cost 0.8% of the cell area, inside the cap.
+the new rule was 5 to 7 ps, above the 3 ps margin. A scratch run of the same
+round with a margin of 0 ps (not kept) found one endpoint below 0 ps and
+still added 1,491 hold buffers, leaving every endpoint at +3.1 ps. The repair
+command therefore repairs to about 3 ps past the margin that it is given,
+and the round's 3 ps margin left every endpoint at 5.9 ps or more. We kept
+the margin, since the buffers cost 0.8% of the cell area and the sign-off's
+extraction may read a path a little faster than the router's.
 
 Where the cells went
 --------------------
