@@ -30,6 +30,7 @@ ECO round, scan_en   2703378    routed, GDS     +34.8     0         +5.9       n
 ECO check            2703378    three, PASS     +46.9     0         +5.9       n/a       0    120,602  19,505 um2
 base sign-off        e1fc71d    whole, PASS     +46.9     0         +4.4       0         0    118,510  19,343 um2
 ECO sign-off         e1fc71d    whole, PASS     +46.9     0         +5.9       n/a       0    120,602  19,504 um2
+base release         0634756    release, PASS   +46.9     0         +4.4       0         0    118,510  19,343 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 Placed rows give the synthesized cell count. The first routed run of
@@ -43,7 +44,9 @@ over 120 ps, up to 144.3 ps), and its figures were not kept. The second
 passed all three: 6 cells moved, data slew 111.0 ps at SS, hold +5.9 ps at
 FF against 10 ps of uncertainty. The two sign-off rows are the recorded
 ``make signoff`` of a clean checkout, which built and judged both revisions
-in one run.
+in one run. The release row is ``signoff run --release`` of the base in the
+working tree, on the same build, which also compared the lock and the
+record.
 
 CI, as .ci/run in a clean clone with an empty HOME: 1,328 s with the steps
 in sequence (commit a2ad1aa, a quiet machine), 1,178 s with make -j2 ci
@@ -58,7 +61,9 @@ Records:
 - rtl-reader.rst: the RTL check's reader out of memory, and the index tables.
 - mutants.rst: the seven surviving mutants and the tests that followed.
 - freeze-signoff.rst: the recorded whole sign-off of the frozen RTL.
-- signoff-pass.txt: the check lines of the confirming run, SIGNOFF PASS.
+- signoff-pass.txt: the check lines of the clean-checkout make signoff of
+  both revisions and of the base's release run. The confirming run of
+  a2ad1aa is in the file's history.
 - worst-paths.rst: the five worst setup and hold paths of the signed-off base.
 - lane-placement.rst: where the lanes sit, and why, with measured figures.
 - targets-check.rst: the targets' check and the inputs it was seen to fail on.
