@@ -180,11 +180,11 @@ lanes   configuration                no switching  switching   busiest lane
 The figures are at the pins, with 5 cycles of input pipeline and 70 of drain
 (64 beats). The RTL applies tile contributions while a block is still
 loading, which the model does not, and measures better. The bench at L = 4
-gives 580 and 3,787 cycles for the 512-contribution case (run ``banks``) and
-579 and 3,731 for the workload. The margin on the switching step is small
-(13 cycles in the worst case). The next levers are to start the forward pass
-in the last block's pivot tail (about 80 cycles) and to shorten the pivot
-chain.
+of the frozen RTL gives 580 and 3,788 cycles for the 512-contribution case
+(run ``banks``) and 579 and 3,731 for the workload, in the release runs'
+bench. The margin on the switching step is small (12 cycles in the worst
+case). The next levers are to start the forward pass in the last block's
+pivot tail (about 80 cycles) and to shorten the pivot chain.
 
 Size
 ----

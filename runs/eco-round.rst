@@ -165,6 +165,17 @@ DRC violations            0           0
 The command counts 4,513 nets rerouted, against the round's 4,175 nets
 left without wires. The router also moves wires of neighbouring nets around
 the new cells, which is the likely cause of the difference; it was not
-traced net by net. The lock check was not applicable in the
-clean checkout, which has no lock folder beside it. The release run of the
-base, in the working tree, compares the lock.
+traced net by net. The lock check was not applicable in the clean
+checkout, which has no lock folder beside it. The revision's release run
+(``signoff run signoff/ifs_eco.toml --release`` in the working tree at
+bdf9f27, on the same build, -j 8) compared the lock and the record and
+ended SIGNOFF PASS with 30 checks in 5,296 s:
+
+::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 981 s
+   PASS  slack        36 of 36 items passed, 2390 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ifs_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -31,6 +31,7 @@ ECO check            2703378    three, PASS     +46.9     0         +5.9       n
 base sign-off        e1fc71d    whole, PASS     +46.9     0         +4.4       0         0    118,510  19,343 um2
 ECO sign-off         e1fc71d    whole, PASS     +46.9     0         +5.9       n/a       0    120,602  19,504 um2
 base release         0634756    release, PASS   +46.9     0         +4.4       0         0    118,510  19,343 um2
+ECO release          bdf9f27    release, PASS   +46.9     0         +5.9       n/a       0    120,602  19,504 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 Placed rows give the synthesized cell count. The first routed run of
@@ -44,9 +45,10 @@ over 120 ps, up to 144.3 ps), and its figures were not kept. The second
 passed all three: 6 cells moved, data slew 111.0 ps at SS, hold +5.9 ps at
 FF against 10 ps of uncertainty. The two sign-off rows are the recorded
 ``make signoff`` of a clean checkout, which built and judged both revisions
-in one run. The release row is ``signoff run --release`` of the base in the
-working tree, on the same build, which also compared the lock and the
-record.
+in one run. The release rows are ``signoff run --release`` of each
+revision in the working tree, on the same bit-identical build, which also
+compared the lock and the record. The base's took 4,266 s and passed 29
+checks, the ECO revision's 5,296 s and 30, its [frozen] table among them.
 
 CI, as .ci/run in a clean clone with an empty HOME: 1,328 s with the steps
 in sequence (commit a2ad1aa, a quiet machine), 1,178 s with make -j2 ci
@@ -62,7 +64,7 @@ Records:
 - mutants.rst: the seven surviving mutants and the tests that followed.
 - freeze-signoff.rst: the recorded whole sign-off of the frozen RTL.
 - signoff-pass.txt: the check lines of the clean-checkout make signoff of
-  both revisions and of the base's release run. The confirming run of
+  both revisions and of both release runs. The confirming run of
   a2ad1aa is in the file's history.
 - worst-paths.rst: the five worst setup and hold paths of the signed-off base.
 - lane-placement.rst: where the lanes sit, and why, with measured figures.
