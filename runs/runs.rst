@@ -71,3 +71,4 @@ Records:
 - targets-check.rst: the targets' check and the inputs it was seen to fail on.
 - fast-corner-hold.rst: hold repair with the fast corner linked first.
 - eco-round.rst: the ECO round, its survey, changes, sign-off and figures.
+- review-draws.rst: other draws of the DRC windows and of the mutants.
