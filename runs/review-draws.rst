@@ -64,6 +64,36 @@ ifs_incidence.sv:102   an old link's end index kept on an incidence
                        rewrite (control)
 =====================  =================================================
 
-Each points at a gap in the testbench, since no run shows a difference at
-the ports for these mutations. The RTL stays as it is. Tests for them
-follow below as they are written.
+A third draw (``--seed 3``, ``-j 4``) did worse:
+
+::
+
+   PASS  bench        14 of 14 items passed, 105 s
+   FAIL  mutants      1 of 2 items passed, 885 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
+
+=====================  =================================================
+survivor               mutation
+=====================  =================================================
+ifs_fma.sv:40          lane 2's leading-zero count takes one half as
+                       never empty
+ifs_incidence.sv:71    one bit of a removed link end's index stuck at 1
+ifs_stream.sv:572      row bound of lane 1's load check off by one
+ifs_clock_gate.sv:12   one vector-word gate of lane 1 not forced on in
+                       reset
+ifs_recip.sv:77        bit 40 of the reciprocal's first addend inverted
+ifs_fma.sv:221         lane 3's NaN-operand flag stuck at 0
+ifs_xin.sv:243         tile 4, port 5 taken as unmapped in the full-block
+                       test
+ifs_xin.sv:243         one mask entry ignored in the full-block test
+ifs_lane.sv:977        bit 3 of lane 1's bus tag write condition
+                       inverted (control)
+ifs_axi.sv:139         the core's pending reset ignored when a request
+                       is raised (control)
+=====================  =================================================
+
+The default draw caught 28 of 30, so the bench measured about 83% over
+the three draws together (75 of 90). Each survivor points at a gap in the
+testbench, since no run shows a difference at the ports for these
+mutations. The RTL stays as it is. Tests for them follow below as they
+are written.
