@@ -1269,6 +1269,76 @@ def case_masks():
     return case
 
 
+def case_rewrites():
+    case = Case("rewrites", 11)
+    base = case.base_matrix(32)
+
+    def reconfigure(writes):
+        case.write(CONTROL, 0)
+        case.poll(STATUS, BUSY, 0, 1000)
+        for index, entry in writes:
+            case.write(ifs.INCIDENCE + 4 * index, entry)
+        case.write(CONTROL, 1)
+
+    def late_port_step(split):
+        """A solve whose last voltage, port 5 of tile 1, comes well after the others."""
+        assert case.mapped(1, 5) is not None
+        voltages = case.random_voltages()
+        case.step()
+        for tile in case.mapped_tiles():
+            for bits in case.voltage_beats(tile, voltages[tile]):
+                fields = ifs.split_beat(bits)
+                if (fields["tile"], fields["port"]) != (1, 4):
+                    case.beat(bits)
+                elif split:
+                    case.beat(make_beat(VOLTAGE, 1, 4, case.step_parity, voltages[1][4], None))
+        case.idle(200)
+        case.beat(make_beat(VOLTAGE, 1, 4, case.step_parity, None, voltages[1][5]))
+        case.wait_done(SOLVE_WAIT)
+
+    # Links with one end keep end slot 1 invalid, pointing at tile 0 port 0
+    # since reset, and link 12 has no end at all.
+    case.comment("thirty-two links, one end each at tiles 0 to 3, tile 1 port 4 unmapped")
+    ends = {(index // 8, index % 8): (index, index % 3 == 1) for index in range(32) if index != 12}
+    case.configure(32, ends, base)
+    case.write(CONTROL, 1)
+    case.run_step(case.blocks_for(range(4)), mark="switch", wait=SWITCH_WAIT)
+    case.comment("voltage of tile 1 port 5 alone and last")
+    late_port_step(False)
+    case.check_status(events=0)
+
+    case.comment("second ends at tiles 8 to 11, first end of link 12 at tile 1 port 4")
+    writes = [(12, incidence_entry(12, True))]
+    writes += [(64 + link, incidence_entry(link, link % 4 == 2)) for link in range(32)]
+    reconfigure(writes)
+    case.run_step(case.blocks_for((1, 8, 9, 10, 11)), mark="switch", wait=SWITCH_WAIT)
+    case.comment("ports 4 and 5 of tile 1 in separate beats, port 5 last")
+    late_port_step(True)
+    case.check_status(events=0)
+
+    # Every link loses its first end: links 0 to 15 by a cleared entry, links
+    # 16 to 31 by a port moved onto link k - 16.
+    case.comment("first ends of links 0 to 15 cleared, first ends of links 16 to 31 moved to links 0 to 15")
+    writes = [(link, 0) for link in range(16)]
+    writes += [(16 + link, incidence_entry(link, link % 2 == 0)) for link in range(16)]
+    reconfigure(writes)
+    case.run_step(case.blocks_for((2, 3)), mark="switch", wait=SWITCH_WAIT)
+    case.run_step(mark="solve")
+    case.check_status(events=0)
+
+    case.comment("second ends of links 0 to 7 cleared, first ends of links 8 to 15 cleared")
+    writes = [(64 + link, 0) for link in range(8)]
+    writes += [(16 + link, 0) for link in range(8, 16)]
+    reconfigure(writes)
+    case.run_step(mark="switch", wait=SWITCH_WAIT)
+    case.run_step(mark="solve")
+    case.check_status(events=0)
+    case.read(STEP_COUNT)
+    case.check_counters()
+    case.end()
+    return case
+
+
 def case_workload():
     case = Case("workload", 8)
 
@@ -1298,7 +1368,8 @@ def case_workload():
 
 
 CASES = [case_axi_regs, case_drops, case_partial, case_resets, case_overrun,
-         case_factor, case_banks, case_links, case_masks, case_workload]
+         case_factor, case_banks, case_links, case_masks, case_workload,
+         case_rewrites]
 
 
 def generate():
