@@ -49,6 +49,7 @@
       "+case=factor",
       "+case=links",
       "+case=masks",
+      "+case=numbers",
       "+case=overrun",
       "+case=partial",
       "+case=resets",

@@ -7,7 +7,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import ifs_model as ifs  # noqa: E402
-from fp32 import from_float  # noqa: E402
+from fp32 import NEG_INF, ONE, POS_INF, fma, from_float, from_fraction, to_fraction  # noqa: E402
 from ifs_model import (  # noqa: E402
     CONTROL, STATUS, EVENTS, IRQ_ENABLE, LINK_COUNT, STEP_COUNT, PIVOT_ROW,
     LATE_COUNT, UNMAPPED_COUNT, REPEAT_COUNT, ODD_PORT_COUNT, RESERVED_COUNT,
@@ -1297,8 +1297,142 @@ def case_workload():
     return case
 
 
+def pair_ends():
+    """Links 2m and 2m+1 join tile m ports 0-1 to tile m+8 (mod 16) ports 2-3."""
+    ends = {}
+    for pair in range(ifs.TILES):
+        far = (pair + 8) % ifs.TILES
+        for side in range(2):
+            ends[(pair, side)] = (2 * pair + side, False)
+            ends[(far, 2 + side)] = (2 * pair + side, True)
+    return ends
+
+
+def cancelling_voltages(multiplier, position, rng):
+    """Voltages u and w for which fma(multiplier, u, w) cancels deeply.
+
+    The exact sum has its leading one at the given bit of the 48-bit product
+    significand. Below the last bit of w, that takes a significand of u
+    chosen modulo 2^23 or 2^24, so that the product ends in the wanted bits.
+    """
+    significand = (multiplier & 0x7FFFFF) | 0x800000
+    assert significand & 1, "multiplier significand must be odd"
+    u_field = 127 + 6  # u from 64 to 128 V
+    for _ in range(1000):
+        u = rng.randrange(1 << 23, 1 << 24)
+        width = 24 if significand * u >> 47 else 23
+        if position < width:
+            low = rng.randrange(1 << position, 1 << (position + 1))
+            u = ((low * pow(significand, -1, 1 << width)) % (1 << width)) | (1 << 23)
+            product = significand * u
+            if product.bit_length() - 24 != width:
+                continue
+            residue = product % (1 << width)
+        else:
+            product = significand * u
+            residue = product % (1 << width) + (rng.randrange(1 << position, 1 << (position + 1)) >> width << width)
+        if residue.bit_length() != position + 1:
+            continue
+        u_bits = (u_field << 23) | (u & 0x7FFFFF)
+        exact = to_fraction(multiplier) * to_fraction(u_bits)
+        unit = exact / product
+        w_bits = from_fraction(residue * unit - exact)
+        assert to_fraction(w_bits) == residue * unit - exact
+        assert fma(multiplier, u_bits, w_bits) == from_fraction(residue * unit)
+        return u_bits, w_bits
+    raise ValueError("no voltages for position %d" % position)
+
+
+def case_numbers():
+    case = Case("numbers", 11)
+    link_count = ifs.LINKS
+    ends = pair_ends()
+
+    # Each tile block couples ports 0-1 and ports 2-3 only, and Zb couples
+    # links 2m and 2m+1 only, so M is block diagonal in 2 x 2 blocks. A
+    # forward step then meets one product and one voltage alone.
+    base = case.base_matrix(link_count)
+    blocks = {}
+    for tile in range(ifs.TILES):
+        block = [[None] * ifs.PORTS for _ in range(ifs.PORTS)]
+        for group in ((0, 1), (2, 3)):
+            part = case.tile_block(group, scale=4.0)
+            for p in group:
+                for q in group:
+                    block[p][q] = part[p][q]
+        for p in range(4):
+            for q in range(4):
+                if block[p][q] is None:
+                    block[p][q] = from_float(0.0)
+        blocks[tile] = block
+
+    # The substitution rows 3, 11, 19 and 27 belong to lane 3. Their
+    # multipliers L(b, b-1) need odd significands to reach the low bits.
+    targets = (3, 11, 19, 27)
+    incidence = [0] * (ifs.TILES * ifs.PORTS)
+    for (tile, port), (link, negative) in ends.items():
+        incidence[ifs.PORTS * tile + port] = incidence_entry(link, negative)
+    while True:
+        matrix = ifs.assemble(base, blocks, incidence, link_count)
+        lu, _ = ifs.factor(matrix, link_count)
+        even = [row for row in targets if not lu[row][row - 1] & 1]
+        if not even:
+            break
+        for row in even:
+            coupling = base[row][row - 1] + 1
+            base[row][row - 1] = coupling
+            base[row - 1][row] = coupling
+
+    case.comment("thirty-two links in two-by-two blocks, ends at tiles m and m+8")
+    case.configure(link_count, ends, base)
+    case.write(CONTROL, 1)
+    case.run_step(blocks, wait=SWITCH_WAIT)
+
+    def targeted_voltages(positions):
+        voltages = case.random_voltages()
+        for row, position in zip(targets, positions):
+            multiplier = ifs.neg(lu[row][row - 1])
+            u, w = cancelling_voltages(multiplier, position, case.rng)
+            voltages[row // 2][0] = u
+            voltages[row // 2][1] = w
+            far = (row // 2 + 8) % ifs.TILES
+            voltages[far][2] = from_float(0.0)
+            voltages[far][3] = from_float(0.0)
+        return voltages
+
+    case.comment("forward steps of rows 3, 11, 19 and 27 that cancel to the low product bits")
+    for positions in ((0, 1, 2, 3), (4, 6, 9, 13), (16, 19, 23, 28), (31, 35, 40, 44)):
+        case.run_step(voltages=targeted_voltages(positions))
+    case.check_status(events=0)
+
+    # With six links, row 5 is the last row and belongs to lane 2, so an
+    # infinity there reaches its current without meeting a zero multiplier.
+    case.comment("six links, infinite voltages at links 5 and 4")
+    case.write(CONTROL, 0)
+    case.poll(STATUS, BUSY, 0, 1000)
+    case.write(LINK_COUNT, 6)
+    case.write(CONTROL, 1)
+    case.run_step(wait=SWITCH_WAIT)
+    lu, _ = ifs.factor(ifs.assemble(base, blocks, incidence, 6), 6)
+
+    # r(5) and L(5, 4) are kept below 1, so that an infinity taken for a
+    # large finite number would give a finite current.
+    assert lu[5][5] < ONE and abs(to_fraction(lu[5][4])) < 1
+    for link, value in ((5, POS_INF), (4, NEG_INF)):
+        voltages = case.random_voltages()
+        voltages[link // 2][link % 2] = value
+        x = ifs.solve(lu, ifs.right_hand_side(voltages, incidence, 6), 6)
+        assert x[5] in (POS_INF, NEG_INF), (link, hex(x[5]))
+        case.run_step(voltages=voltages)
+    case.run_step()
+    case.check_status(events=0)
+    case.read(STEP_COUNT)
+    case.end()
+    return case
+
+
 CASES = [case_axi_regs, case_drops, case_partial, case_resets, case_overrun,
-         case_factor, case_banks, case_links, case_masks, case_workload]
+         case_factor, case_banks, case_links, case_masks, case_numbers, case_workload]
 
 
 def generate():
