@@ -49,11 +49,12 @@
       "+case=factor",
       "+case=links",
       "+case=masks",
+      "+case=numbers",
       "+case=overrun",
       "+case=partial",
       "+case=resets",
-      "+case=workload",
-      "+case=rewrites"
+      "+case=rewrites",
+      "+case=workload"
     ]
   },
   "spec": "doc/interface.rst",
