@@ -52,7 +52,8 @@
       "+case=overrun",
       "+case=partial",
       "+case=resets",
-      "+case=workload"
+      "+case=workload",
+      "+case=coverage2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1297,8 +1297,104 @@ def case_workload():
     return case
 
 
+def case_coverage2():
+    case = Case("coverage2", 11)
+
+    case.comment("links p join tile 4 port p to tile 10 port p, every port of both tiles mapped")
+    ends = {}
+    for port in range(ifs.PORTS):
+        ends[(4, port)] = (port, port in (1, 2, 7))
+        ends[(10, port)] = (port, port in (0, 3, 4))
+    case.configure(8, ends, case.dense_base(8))
+    case.write(CONTROL, 1)
+    tiles = case.mapped_tiles()
+    blocks = case.blocks_for(tiles)
+    case.run_step(blocks, wait=SWITCH_WAIT)
+    case.run_step()
+    case.check_status(events=0)
+
+    def incomplete_step(tile, p, q, repair):
+        missing = [row[:] for row in blocks[tile]]
+        missing[p][q] = None
+        case.step()
+        if repair is not None:
+            case.send(case.block_beats(repair, blocks[repair]))
+        case.send(case.block_beats(tile, missing))
+        voltages = case.random_voltages()
+        for mapped in tiles:
+            case.send(case.voltage_beats(mapped, voltages[mapped]))
+        case.wait_done(SOLVE_WAIT)
+
+    case.comment("tiles 10 and 4 without one entry, each entry in turn")
+    last = None
+    for tile in (10, 4):
+        for p in range(ifs.PORTS):
+            for q in range(ifs.PORTS):
+                incomplete_step(tile, p, q, last if last != tile else None)
+                last = tile
+        case.check_status(events=NO_SOLUTION)
+        case.clear_events()
+    case.run_step({last: blocks[last]}, wait=SWITCH_WAIT)
+    case.run_step()
+    case.check_status(events=0)
+    case.read(STEP_COUNT)
+
+    # Link 14 is row 2 of the last block, held by the second context of lane 1.
+    # Its contributions land in that lane's columns 1, 6 and 14 while rows 12
+    # and 13 have none, so row 14 loads its base words last.
+    case.comment("fifteen links, contributions only to row 14 of the last block")
+    case.write(CONTROL, 0)
+    case.poll(STATUS, BUSY, 0, 1000)
+    ends = {
+        (0, 1): (2, False), (0, 3): (2, True), (0, 4): (4, True), (0, 6): (7, True), (0, 7): (7, False),
+        (2, 0): (1, False), (2, 1): (8, True), (2, 4): (6, True), (2, 7): (14, False),
+    }
+    case.configure(15, ends, case.base_matrix(15))
+    case.write(CONTROL, 1)
+    tiles = case.mapped_tiles()
+    blocks = case.blocks_for(tiles)
+    for offset in range(4):
+        case.step()
+        for tile in tiles:
+            case.send(case.block_beats(tile, blocks[tile]))
+        if offset:
+            case.idle(offset)
+        voltages = case.random_voltages()
+        for tile in tiles:
+            case.send(case.voltage_beats(tile, voltages[tile]))
+        case.wait_done(SWITCH_WAIT)
+        blocks = case.blocks_for(tiles)
+    case.run_step()
+    case.check_status(events=0)
+
+    # The core carries out an access that it was handed before aresetn fell,
+    # and only its response is lost.
+    case.comment("AXI reset alone with an access in flight")
+    case.write(CONTROL, 0)
+    case.poll(STATUS, BUSY, 0, 1000)
+    for address, data in ((LINK_COUNT, 5), (base_address(2, 3), from_float(0.375)), (LINK_COUNT, 8),
+                          (base_address(2, 3), from_float(-0.125))):
+        case._access()
+        assert case.model.write(address, data) == OKAY
+        case._add("w_inflight %04x %08x" % (address, data))
+        case._add("reset_overlap 0 0 8")
+        case._elapse(8)
+        case.read(address)
+    case.read_in_flight(base_address(3, 2))
+    case._add("reset_overlap 0 0 8")
+    case._elapse(8)
+    case.read(base_address(3, 2))
+    case.write(base_address(3, 2), from_float(-0.125))
+    case.write(CONTROL, 1)
+    case.run_step(wait=SWITCH_WAIT)
+    case.run_step()
+    case.check_status(events=0)
+    case.end()
+    return case
+
+
 CASES = [case_axi_regs, case_drops, case_partial, case_resets, case_overrun,
-         case_factor, case_banks, case_links, case_masks, case_workload]
+         case_factor, case_banks, case_links, case_masks, case_workload, case_coverage2]
 
 
 def generate():
