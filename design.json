@@ -45,6 +45,7 @@
     "plusargs": [
       "+case=axi_regs",
       "+case=banks",
+      "+case=coverage2",
       "+case=drops",
       "+case=factor",
       "+case=links",
