@@ -50,11 +50,10 @@
       "+case=factor",
       "+case=links",
       "+case=masks",
-      "+case=numbers",
       "+case=overrun",
       "+case=partial",
       "+case=resets",
-      "+case=rewrites",
+      "+case=rewrites_numbers",
       "+case=workload"
     ]
   },

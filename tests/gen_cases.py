@@ -1269,8 +1269,7 @@ def case_masks():
     return case
 
 
-def case_rewrites():
-    case = Case("rewrites", 11)
+def rewrites_part(case):
     base = case.base_matrix(32)
 
     def reconfigure(writes):
@@ -1335,8 +1334,6 @@ def case_rewrites():
     case.check_status(events=0)
     case.read(STEP_COUNT)
     case.check_counters()
-    case.end()
-    return case
 
 
 def case_workload():
@@ -1413,8 +1410,7 @@ def cancelling_voltages(multiplier, position, rng):
     raise ValueError("no voltages for position %d" % position)
 
 
-def case_numbers():
-    case = Case("numbers", 11)
+def numbers_part(case):
     link_count = ifs.LINKS
     ends = pair_ends()
 
@@ -1497,6 +1493,18 @@ def case_numbers():
     case.run_step()
     case.check_status(events=0)
     case.read(STEP_COUNT)
+
+
+def case_rewrites_numbers():
+    case = Case("rewrites_numbers", 11)
+    rewrites_part(case)
+
+    # The banks keep their words through both resets, in the model as well.
+    case.comment("both resets, then number corners from a fresh draw")
+    case.reset_both(16)
+    case.parity = 0
+    case.rng = random.Random(11)
+    numbers_part(case)
     case.end()
     return case
 
@@ -1598,7 +1606,7 @@ def case_coverage2():
 
 
 CASES = [case_axi_regs, case_drops, case_partial, case_resets, case_overrun,
-         case_factor, case_banks, case_links, case_masks, case_numbers, case_rewrites,
+         case_factor, case_banks, case_links, case_masks, case_rewrites_numbers,
          case_coverage2, case_workload]
 
 
