@@ -93,7 +93,152 @@ ifs_axi.sv:139         the core's pending reset ignored when a request
 =====================  =================================================
 
 The default draw caught 28 of 30, so the bench measured about 83% over
-the three draws together (75 of 90). Each survivor points at a gap in the
-testbench, since no run shows a difference at the ports for these
-mutations. The RTL stays as it is. Tests for them follow below as they
-are written.
+the three draws together (75 of 90). No run showed a difference at the
+ports for these mutations. Each was read against the RTL, and most point
+at a gap in the testbench. The RTL stays as it is.
+
+New tests
+---------
+
+Each new test was seen to fail with its mutation applied by hand to a
+scratch copy of the RTL, while it ran as a case of its own, and passes on
+the frozen RTL. The mutant check's own runs of the draws (below) confirm
+the catches in the final runs. No existing case changed.
+
+The sign-off's bench allows twelve runs at most, so the two cases written
+for the draw with seed 2 share one run, ``rewrites_numbers``: the incidence
+rewrites first, then both resets, then the number corners with their own
+random draw. The banks keep their words through the resets, and the
+reference model keeps them too. A third run, ``coverage2``, answers the
+draw with seed 3.
+
+The number corners (32 links in 2 x 2 coupled pairs, then 6 links) make the
+forward update of rows 3, 11, 19 and 27 cancel so deeply that lane 3's
+sums put their leading one at product bits 0 to 4 and at 15 higher
+positions, where ordinary sums stay at bit 46 or above. Then they send
++inf and -inf voltages, so that lane 2 multiplies an infinity by a
+reciprocal below 1.
+
+- ifs_fma.sv:41 is caught: all 74 variants of the inverted bit (37 pairs,
+  both inputs) failed on scratch copies, the drawn one with ``BENCH FAIL
+  cycle 28042: beat 21072ac4c6934102dec8, line 1325 expects
+  210727c1bf954102dec8``.
+- ifs_fma.sv:221 (lane 2's infinity flag) is caught: lane 2 then reads an
+  infinity as 2^128, and z(5) came out 0x7DF47CE0 instead of +inf
+  (``BENCH FAIL cycle 30484``).
+
+The rewrites (32 links) change the incidence table three times with the
+solver disabled: one end per link with link 12 unmapped and tile 1 port 4
+free, a second end for every link, then every link's first end removed
+(entries cleared, or moved to another link without a clear), then more
+ends cleared. Each phase runs a switching step and a solve, and one solve
+sends tile 1's port 5 voltage alone, 200 cycles after the rest.
+
+- ifs_xin.sv:196 is caught: tile 1's voltage group completes without port
+  5, the solve starts early and uses the last step's voltage (``BENCH
+  FAIL cycle 27405``).
+- ifs_assemble.sv:125 is caught: the unused end slot of a one-ended link
+  still points at tile 0, port 0 from reset, and rows with ends in tile 0
+  pick up extra terms. The mutation failed for each of the 32 links on
+  scratch copies.
+- ifs_incidence.sv:102 is caught: the old link keeps the index of its
+  removed first end. It failed for each of the 32 links.
+
+ifs_lane.sv:945 (lane 3's reciprocal tag) still survives. The tag is read
+only to tell whether the reciprocal of a pivot has arrived. The operand
+itself comes from the reciprocal store, which does not use the tag. With
+the mutation, bit 3 of slot 2's tag toggles each cycle, so a waiting
+operation may wait one more cycle, and the toggled tag (the pivot plus or
+minus 8) never names another slot-2 pivot. On a scratch copy all runs
+passed with identical beats, and only latencies moved (the workload's
+switching step by -12 cycles, links by at most +12 in 8 of 95 steps). The
+specification leaves the cycles between beats free, so no test was added.
+
+``coverage2`` maps every port of tiles 4 and 10 and sends 128 steps, each
+with one entry of one block missing, which must end with no currents and
+the no-solution event. It also loads a late base word in lane 1's second
+context, and hands writes and a read to the core just before an AXI reset
+alone.
+
+- ifs_xin.sv:243, tile 4 port 5 taken as unmapped, is caught: a block
+  without row or column 5 counted as full and the step solved (``BENCH
+  FAIL line 3236: 1 expectations left after 48 cycles``).
+- ifs_xin.sv:243, one mask entry ignored, is caught. The netlist shows the
+  entry as tile 10, p = 0, q = 6, which the ``masks`` run never left out.
+- ifs_stream.sv:572 is caught. With the bound of 3 in place of 2, lane 1's
+  second context finishes loading without row 2 of a three-row block. A
+  word is lost only when that row loads last and a result write holds its
+  last slot, and a search over configurations found one (15 links, link 14
+  alone with tile contributions, four switching steps 0 to 3 idle cycles
+  apart). The factor then waits for the word forever (``BENCH FAIL line
+  6111: 8 expectations left after 8000 cycles``).
+
+Four of the draw's survivors were read against the RTL and left without a
+test:
+
+- ifs_clock_gate.sv:12 leaves lane 1's vector word 6 unclocked in reset.
+  Every solve starts by writing +0 to every vector word, nothing reads the
+  vector before that, and xout_data is 0 when it sends nothing. The
+  ``resets``, ``workload`` and ``coverage2`` runs pass on a scratch copy.
+- ifs_recip.sv:77 adds 2^40 to the 41-bit product sum in the first Newton
+  step. Bit 40 is read only in the second step, where the seed's leading
+  one already sets it, and the other steps read bits 30 and below. The
+  mutant is equivalent, and the proof likely ran out of time on the
+  multiplier.
+- ifs_lane.sv:977 corrupts the tag of bus index 31 once index 32 is
+  written. Index 31 is needed only in one backward step for n of 31 or
+  less, and index 32 comes at least 7 cycles after the operations that
+  wait for 31 have issued. A monitor on scratch copies found no case in
+  ``links`` or in 8 trial configurations. This rests on timing and runs,
+  not on a proof.
+- ifs_axi.sv:139 drops the request at the slave's first AXI reset edge.
+  The core takes a request within 1.5 aclk cycles of the handshake, and
+  the first reset edge comes at least 2 aclk cycles after it, so the
+  access completes in the core either way. ``coverage2`` now checks writes
+  and a read in flight across an AXI reset alone, and passes on a scratch
+  copy with the mutation.
+
+The draw's other survivors, ifs_fma.sv:40 (lane 2's leading-zero count),
+ifs_fma.sv:221 (lane 3's NaN flag) and ifs_incidence.sv:71 (a removed
+end's index bit), have no test of their own. The number corners' NaN
+results catch the second.
+
+After the tests
+---------------
+
+All three draws again, on commit 61afb23 (twelve runs), side by side at
+``-j 5`` each: ``signoff run signoff/ifs.toml --only bench,mutants,coverage
+-j 5`` for the default draw and ``--only bench,mutants --seed S -j 5`` for
+the others.
+
+=======  ====================  ====================  =========================
+draw     before, whole design  after, whole design   after, control
+=======  ====================  ====================  =========================
+default  28 of 30              28 of 30 (93.3%)      19 of 20 (95%)
+seed 2   25 of 30              28 of 30 (93.3%)      20 of 20 (100%)
+seed 3   22 of 30              26 of 30 (86.7%)      18 of 20 (90%)
+=======  ====================  ====================  =========================
+
+::
+
+   PASS  coverage     3 of 3 items passed, 83 s
+   PASS  bench        16 of 16 items passed, 125 s
+   PASS  mutants      2 of 2 items passed, 652 s
+
+Coverage rose from 99.16% to 99.38% of lines and from 97.67% to 98.11%
+of branches. The bench's twelve runs take 19.4 s together
+(tests/run_bench.sh).
+
+Survivors left in the three draws:
+
+- default: ifs_stream.sv:629, ifs_lane.sv:171 and ifs_axi.sv:140, as in
+  runs/mutants.rst.
+- seed 2: ifs_lane.sv:945, read above, and ifs_stream.sv:471 (lane 0's
+  second stream, a slot's part field left stuck in place of IDLE). The
+  first run of this draw proved the second one equivalent, and the later
+  runs did not decide it within the proof's time limit, so its verdict
+  depends on the machine's load. It was not read further.
+- seed 3: ifs_fma.sv:40, ifs_incidence.sv:71, ifs_clock_gate.sv:12,
+  ifs_recip.sv:77, ifs_lane.sv:977 and ifs_axi.sv:139. The last four are
+  read above. ifs_fma.sv:40 and ifs_incidence.sv:71 still need tests.
+
