@@ -2,6 +2,7 @@
 import os
 import random
 import sys
+from fractions import Fraction
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
@@ -1410,7 +1411,43 @@ def cancelling_voltages(multiplier, position, rng):
     raise ValueError("no voltages for position %d" % position)
 
 
-def numbers_part(case):
+def frame_position(a, b, c):
+    """Bit of the leading one of fma(a, b, c) in the FMA's sum frame.
+
+    Bit 0 of the frame has the weight of the product's LSB. The sum must lie
+    in the frame, with no addend bits below it.
+    """
+    unit = Fraction(2) ** (((a >> 23) & 0xFF) + ((b >> 23) & 0xFF) - 300)
+    exact = to_fraction(a) * to_fraction(b) + to_fraction(c)
+    magnitude = abs(exact) / unit
+    assert magnitude.denominator == 1
+    return int(magnitude).bit_length() - 1
+
+
+def dominant_voltages(multiplier, position, rng):
+    """Voltages u and w for which w outweighs the product in fma(multiplier, u, w).
+
+    The sum has its leading one at the given bit of the frame, above the
+    product, and w carries the sign of the product so that nothing cancels.
+    """
+    assert position >= 50
+    u_field = 127 + 6
+    for _ in range(1000):
+        u_bits = (u_field << 23) | rng.randrange(1 << 23)
+        exact = to_fraction(multiplier) * to_fraction(u_bits)
+        significand = (multiplier & 0x7FFFFF) | 0x800000
+        unit = abs(exact) / (significand * ((u_bits & 0x7FFFFF) | 0x800000))
+        w_units = ((1 << 23) | rng.randrange(1 << 23)) << (position - 23)
+        w_value = w_units * unit if exact > 0 else -w_units * unit
+        w_bits = from_fraction(w_value)
+        assert to_fraction(w_bits) == w_value
+        if frame_position(multiplier, u_bits, w_bits) == position:
+            return u_bits, w_bits
+    raise ValueError("no voltages for position %d" % position)
+
+
+def cancelling_setup(case, targets):
+    """Links in two-by-two blocks, with odd multipliers L(b, b-1) at the target rows."""
     link_count = ifs.LINKS
     ends = pair_ends()
 
@@ -1432,9 +1469,7 @@ def numbers_part(case):
                     block[p][q] = from_float(0.0)
         blocks[tile] = block
 
-    # The substitution rows 3, 11, 19 and 27 belong to lane 3. Their
-    # multipliers L(b, b-1) need odd significands to reach the low bits.
-    targets = (3, 11, 19, 27)
+    # Multipliers need odd significands to reach the low product bits.
     incidence = [0] * (ifs.TILES * ifs.PORTS)
     for (tile, port), (link, negative) in ends.items():
         incidence[ifs.PORTS * tile + port] = incidence_entry(link, negative)
@@ -1448,27 +1483,42 @@ def numbers_part(case):
             coupling = base[row][row - 1] + 1
             base[row][row - 1] = coupling
             base[row - 1][row] = coupling
+    return ends, base, blocks, incidence, lu
+
+
+def targeted_voltages(case, lu, targets, positions):
+    """Voltages that put the leading one of each target row's forward sum at a frame bit."""
+    voltages = case.random_voltages()
+    for row, position in zip(targets, positions):
+        multiplier = ifs.neg(lu[row][row - 1])
+        if position < 48:
+            u, w = cancelling_voltages(multiplier, position, case.rng)
+        else:
+            u, w = dominant_voltages(multiplier, position, case.rng)
+        assert frame_position(multiplier, u, w) == position
+        voltages[row // 2][0] = u
+        voltages[row // 2][1] = w
+        far = (row // 2 + 8) % ifs.TILES
+        voltages[far][2] = from_float(0.0)
+        voltages[far][3] = from_float(0.0)
+    return voltages
+
+
+def numbers_part(case):
+    link_count = ifs.LINKS
+
+    # The substitution rows 3, 11, 19 and 27 belong to lane 3.
+    targets = (3, 11, 19, 27)
+    ends, base, blocks, incidence, lu = cancelling_setup(case, targets)
 
     case.comment("thirty-two links in two-by-two blocks, ends at tiles m and m+8")
     case.configure(link_count, ends, base)
     case.write(CONTROL, 1)
     case.run_step(blocks, wait=SWITCH_WAIT)
 
-    def targeted_voltages(positions):
-        voltages = case.random_voltages()
-        for row, position in zip(targets, positions):
-            multiplier = ifs.neg(lu[row][row - 1])
-            u, w = cancelling_voltages(multiplier, position, case.rng)
-            voltages[row // 2][0] = u
-            voltages[row // 2][1] = w
-            far = (row // 2 + 8) % ifs.TILES
-            voltages[far][2] = from_float(0.0)
-            voltages[far][3] = from_float(0.0)
-        return voltages
-
     case.comment("forward steps of rows 3, 11, 19 and 27 that cancel to the low product bits")
     for positions in ((0, 1, 2, 3), (4, 6, 9, 13), (16, 19, 23, 28), (31, 35, 40, 44)):
-        case.run_step(voltages=targeted_voltages(positions))
+        case.run_step(voltages=targeted_voltages(case, lu, targets, positions))
     case.check_status(events=0)
 
     # With six links, row 5 is the last row and belongs to lane 2, so an
@@ -1601,8 +1651,72 @@ def case_coverage2():
     case.run_step(wait=SWITCH_WAIT)
     case.run_step()
     case.check_status(events=0)
+
+    case.comment("both resets, then first ends of link 14 removed and lane 2 sums normalized")
+    case.reset_both(16)
+    case.parity = 0
+    first_end_part(case)
+    lane_two_part(case)
     case.end()
     return case
+
+
+def first_end_part(case):
+    def reconfigure(writes):
+        case.write(CONTROL, 0)
+        case.poll(STATUS, BUSY, 0, 1000)
+        for index, entry in writes:
+            case.write(ifs.INCIDENCE + 4 * index, entry)
+        case.write(CONTROL, 1)
+        tiles = sorted({index // ifs.PORTS for index, _ in writes})
+        case.run_step(case.blocks_for(tiles), mark="switch", wait=SWITCH_WAIT)
+        case.run_step(mark="solve")
+
+    # Both ends of link 14 sit below tile 8 (indices 14 and 42), so bit 6 of
+    # its end indices is 0. Tile 13 port 2, index 42 + 64, is mapped to link
+    # 15, and link 13 keeps a single end for a port to move onto.
+    ends = {}
+    for link in range(16):
+        ends[(link // 2, link % 2)] = (link, False)
+        if link != 13:
+            ends[(8 + link // 2, 4 + link % 2)] = (link, True)
+    del ends[(7, 0)], ends[(15, 4)], ends[(7, 1)], ends[(15, 5)]
+    ends[(1, 6)] = (14, False)
+    ends[(5, 2)] = (14, True)
+    ends[(7, 1)] = (15, False)
+    ends[(13, 2)] = (15, True)
+    case.comment("sixteen links, link 14 from tile 1 port 6 to tile 5 port 2")
+    case.configure(16, ends, case.base_matrix(16))
+    case.write(CONTROL, 1)
+    case.run_step(case.blocks_for(case.mapped_tiles()), mark="switch", wait=SWITCH_WAIT)
+    case.run_step(mark="solve")
+
+    case.comment("first end of link 14 rewritten with the other sign")
+    reconfigure([(14, incidence_entry(14, True))])
+    case.comment("first end of link 14 cleared")
+    reconfigure([(14, 0)])
+    case.comment("tile 0 port 3 onto link 14 as its first end, then moved to link 13")
+    reconfigure([(3, incidence_entry(14, False))])
+    reconfigure([(3, incidence_entry(13, True))])
+    case.check_status(events=0)
+
+
+def lane_two_part(case):
+    # The odd rows of lane 2 are 5, 13, 21 and 29. Their sums put the leading
+    # one at frame bits 0 and 4k+2 up to 70, which gives every pair in the
+    # leading zero count a case with an empty upper half.
+    targets = (5, 13, 21, 29)
+    ends, base, blocks, incidence, lu = cancelling_setup(case, targets)
+    case.comment("thirty-two links in two-by-two blocks, forward steps of rows 5, 13, 21 and 29")
+    case.write(CONTROL, 0)
+    case.poll(STATUS, BUSY, 0, 1000)
+    case.configure(ifs.LINKS, ends, base)
+    case.write(CONTROL, 1)
+    case.run_step(blocks, wait=SWITCH_WAIT)
+    for positions in ((0, 2, 6, 10), (14, 18, 22, 26), (30, 34, 38, 42), (46, 50, 54, 58), (62, 66, 70, 1)):
+        case.run_step(voltages=targeted_voltages(case, lu, targets, positions))
+    case.check_status(events=0)
+    case.read(STEP_COUNT)
 
 
 CASES = [case_axi_regs, case_drops, case_partial, case_resets, case_overrun,
