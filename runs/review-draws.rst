@@ -240,5 +240,58 @@ Survivors left in the three draws:
   depends on the machine's load. It was not read further.
 - seed 3: ifs_fma.sv:40, ifs_incidence.sv:71, ifs_clock_gate.sv:12,
   ifs_recip.sv:77, ifs_lane.sv:977 and ifs_axi.sv:139. The last four are
-  read above. ifs_fma.sv:40 and ifs_incidence.sv:71 still need tests.
+  read above. The first two get tests below.
+
+Last two survivors
+------------------
+
+``coverage2`` gained a last part, after both resets, so that the bench
+keeps its twelve runs. The lines before it are unchanged.
+
+- ifs_incidence.sv:71 forces index bit 6 of link 14's second end slot to
+  1 (tiles 8 to 15) where a removal reads it. The rewrites above removed
+  only first ends whose second ends were on tiles 8 to 11, where the bit
+  is 1 anyway. The new part joins tile 1 port 6 to tile 5 port 2 on link
+  14, then rewrites the first end with the other sign, clears it, and
+  moves another port onto link 14 and away to link 13, each followed by
+  a switching step and a solve. On a scratch copy: ``BENCH FAIL cycle
+  23303: beat 210343a11d8cc227fcb6, line 6585 expects
+  21034390b701c2000e10``.
+- ifs_fma.sv:40 takes one pair of lane 2's leading-zero tree as never
+  empty. Lane 2's forward rows are 5, 13, 21 and 29, and five solves put
+  their sums' leading one at bits 0 to 70 in steps that give every pair
+  of levels 1 to 6 a case with an empty upper half. Deep cancellation
+  gives the low bits, and a voltage far above the product the high ones.
+  All 36 reachable pairs failed on scratch copies (for example level 6,
+  index 0: ``BENCH FAIL cycle 50702``).
+
+The voltage search of this part can fail for other random draws (``no
+voltages for position 1`` in one scratch layout), so a change to the
+case's draws may need another seed. The committed case builds and passes.
+
+``signoff run signoff/ifs.toml --only bench,mutants --seed 3 -j 6`` on
+commit 0e83759:
+
+::
+
+   PASS  bench        16 of 16 items passed, 44 s
+   PASS  mutants      2 of 2 items passed, 506 s
+
+It caught 28 of 30 (93.3%) and 18 of 20 in control logic. The survivors
+are the four read above as unreachable or equivalent.
+
+The three draws on commit 0e83759, the default one from a clean-clone run
+of the CI script (744 s in all):
+
+=======  ====================  ==================  ================
+draw     whole design          control             survivors
+=======  ====================  ==================  ================
+default  28 of 30 (93.3%)      19 of 20 (95%)      as in mutants.rst
+seed 2   29 of 30 (96.7%)      20 of 20 (100%)     ifs_lane.sv:945
+seed 3   28 of 30 (93.3%)      18 of 20 (90%)      the four above
+=======  ====================  ==================  ================
+
+In this run of seed 2 the proof settled ifs_stream.sv:471 as equivalent
+again. Coverage stays at 99.38% of lines and 98.11% of branches, and the
+twelve runs took 22.0 s together in the CI run.
 

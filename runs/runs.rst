@@ -53,7 +53,9 @@ checks, the ECO revision's 5,296 s and 30, its [frozen] table among them.
 CI, as .ci/run in a clean clone with an empty HOME: 1,328 s with the steps
 in sequence (commit a2ad1aa, a quiet machine), 1,178 s with make -j2 ci
 (commit cec0dcc) and 700 s with make -j3 ci (commit e1fc71d), both while a
-whole sign-off or other layout runs kept the machine's load near 12.
+whole sign-off or other layout runs kept the machine's load near 12. With the twelve
+bench runs, 744 s with make -j3 ci (commit 0e83759) while a mutant draw
+ran beside it.
 
 Records:
 
