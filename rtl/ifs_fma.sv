@@ -2,6 +2,7 @@
 module ifs_fma (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
     input  logic        in_valid,
     input  logic [31:0] a,
     input  logic [31:0] b,
@@ -56,6 +57,25 @@ module ifs_fma (
     endfunction
 
     logic [LATENCY-1:0] valid;
+
+    // STAGE CLOCKS
+
+    // A stage's registers are clocked only in the cycle an operation enters it, and hold while
+    // the lane is idle. Every user of y qualifies it with out_valid.
+    logic [LATENCY-1:0] stage_enable;
+    logic [LATENCY-1:0] stage_clk;
+
+    assign stage_enable = {valid[LATENCY-2:0], in_valid};
+
+    for (genvar s = 0; s < LATENCY; s++) begin : g_stage
+        ifs_clock_gate u_gate (
+            .clk      (clk),
+            .enable   (stage_enable[s]),
+            .force_on (1'b0),
+            .test_en  (scan_en),
+            .gclk     (stage_clk[s])
+        );
+    end
 
     // STAGE 1: UNPACK, EXPONENTS, BOOTH ROWS, CSA TREE
 
@@ -177,7 +197,7 @@ module ifs_fma (
     logic              s1_inf;
     logic              s1_inf_sign;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[0]) begin
         s1_row <= level5;
         s1_fraction_c <= c[22:0];
         s1_zero_c <= zero_c;
@@ -218,7 +238,7 @@ module ifs_fma (
     logic              s2_inf;
     logic              s2_inf_sign;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[1]) begin
         s2_product <= s1_row[0] + s1_row[1];
         s2_mant_c <= s1_zero_c ? 24'd0 : {1'b1, s1_fraction_c};
         s2_shift <= s1_shift;
@@ -251,7 +271,7 @@ module ifs_fma (
     logic              s3_inf;
     logic              s3_inf_sign;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[2]) begin
         s3_total <= {27'd0, s2_product} + addend;
         s3_sticky <= s2_sticky;
         s3_exp <= s2_exp;
@@ -287,7 +307,7 @@ module ifs_fma (
     logic              s4_inf;
     logic              s4_inf_sign;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[3]) begin
         s4_magnitude <= magnitude;
         s4_shift <= leading_zeros({magnitude, 1'b1, 53'd0});
         s4_zero <= magnitude == 74'd0;
@@ -320,7 +340,7 @@ module ifs_fma (
     logic              s5_inf;
     logic              s5_inf_sign;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[4]) begin
         s5_fraction <= normalized[72:50];
         s5_round_up <= guard & (sticky | normalized[50]);
         s5_exp <= s4_exp - $signed({3'b000, s4_shift});
@@ -342,7 +362,7 @@ module ifs_fma (
     assign rounded = {1'b0, s5_fraction} + 24'(s5_round_up);
     assign exp_final = s5_exp + $signed({9'd0, rounded[23]});
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[5]) begin
         if (s5_nan) begin
             y <= 32'h7FC0_0000;
         end else if (s5_inf) begin

@@ -871,6 +871,7 @@ module ifs_lane #(
   ifs_fma u_fma (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (x_valid),
     .a         (a_operand),
     .b         (b_operand),

@@ -16,6 +16,7 @@ module fma_tb;
     ifs_fma dut (
         .clk      (clk),
         .rst      (rst),
+        .scan_en  (1'b0),
         .in_valid (in_valid),
         .a        (a),
         .b        (b),

@@ -22,7 +22,7 @@ python3 "$root/tests/unit/gen_arith_vectors.py" recip --count 20000 "$out/recip_
 # BUILD
 # shellcheck disable=SC2086
 verilator --binary --timing $flags --top-module fma_tb -Mdir "$out/fma" -o fma_tb \
-  "$rtl/ifs_fma.sv" "$root/tests/unit/fma_tb.sv" >"$out/fma_build.log" 2>&1 &
+  "$rtl/ifs_fma.sv" "$rtl/ifs_clock_gate.sv" "$root/tb/ICGx1_ASAP7_75t_R.sv" "$root/tests/unit/fma_tb.sv" >"$out/fma_build.log" 2>&1 &
 fma_build=$!
 # shellcheck disable=SC2086
 verilator --cc --exe --build $flags -Mdir "$out/recip" -o recip_tb \
