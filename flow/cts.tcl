@@ -9,17 +9,25 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
 # BANK CLOCKS
-# The banks leave the tree builder's sinks, or it would put them on a macro tree of their own and
-# clock them well before the registers around them. They are hung on the register tree below.
+# Each bank is clocked through a clock gate of its own. The gates leave the tree builder's sinks, or
+# it would put the banks on a macro tree of their own and clock them well before the registers
+# around them. They are hung on the register tree below.
 set clock_net [[$block findBTerm clk] getNet]
-set bank_clocks {}
+set bank_gates {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend bank_clocks $iterm
-    $iterm disconnect
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$sink getInst] getMaster] isBlock]} {
+      lappend bank_gates [list $inst $sink]
+      $iterm disconnect
+      break
+    }
   }
 }
-puts "cts: [llength $bank_clocks] bank clock pins held off the tree"
+puts "cts: [llength $bank_gates] bank clock gates held off the tree"
 
 # TREES
 # The sign-off holds clock pins to 60 ps at the typical corner, about 70 ps at the slow one, so
@@ -30,9 +38,9 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
-# Each bank gets a buffer of its own at its clock pin, driven from the nearest net that feeds leaf
-# buffers of clk registers outside the clock gates. The bank then sits at a leaf of the register
-# tree and is clocked with the registers around it.
+# Each bank's gate is placed at the bank's clock pin and clocked from the nearest net that feeds
+# leaf buffers of clk registers outside the clock gates. The gate stands in the place of a leaf
+# buffer, so the bank is clocked with the registers around it.
 set leaves {}
 set pending [list $clock_net]
 while {[llength $pending]} {
@@ -56,8 +64,11 @@ while {[llength $pending]} {
     lappend leaves [$driver getInst]
   }
 }
-set index 0
-foreach iterm $bank_clocks {
+# The gate drives the bank's 25 fF clock pin. An ICGx1 takes 170 ps there at the slow corner, about
+# four times a leaf buffer, so the gate gets the drive of a leaf buffer.
+set bank_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach entry $bank_gates {
+  lassign $entry gate iterm
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance inf
@@ -70,16 +81,12 @@ foreach iterm $bank_clocks {
       set best_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block [$best getMaster] bank_clock_buffer_$index]
-  set net [odb::dbNet_create $block bank_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation [expr {$x + [dbu 2.0]}] $y
-  $buffer setPlacementStatus PLACED
+  [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+  $gate swapMaster $bank_gate_master
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  $gate setLocation [expr {$x + [dbu 2.0]}] $y
+  $gate setPlacementStatus PLACED
   puts [format "cts: %s clocked beside %s, %.1f um away" [[$iterm getInst] getName] [$best getName] [um $best_distance]]
-  incr index
 }
 global_connect
 detailed_placement
