@@ -5,6 +5,11 @@ OPENROAD_EXE := laypnr
 SIMULATOR := poppy
 export OPENROAD_EXE
 
+# The router's hold repair pads, by default, endpoints that already meet its margin narrowly:
+# on the routed base it added 2,081 buffers for 10 endpoints below the margin. The ECO round
+# repairs only the endpoints that miss it.
+ECO_HOLD_OPTIONS := -hold_missed_only
+
 # LIBRARIES
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SRAM_LIB := $(LIB_DIR)/fakeram7_256x32.lib
