@@ -21,7 +21,7 @@ ECO_HOLD_MARGIN := 3
 ECO_SETUP_MARGIN := 10
 ECO_SLEW_MARGIN := 5
 ECO_SETTINGS := ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)"
 
 ECO_ENV := RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_REPORTS) SDC_FILE=$(ECO_SDC) \
   ECO_START=$(FINAL_ODB) ECO_SPEF=$(BASE_SPEF) ECO_BASE_REPORTS=$(LAYOUT_REPORTS) $(ECO_SETTINGS)
@@ -31,7 +31,7 @@ ECO_ENV := RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_REPORTS) SDC_FILE=$(ECO_SDC)
 eco: $(ECO_DEF) $(ECO_GDS) $(ECO_DIR)/6_final.png eco-final-check
 
 # ROUND
-$(ECO_ODB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_SPEF) &: $(FINAL_ODB) $(BASE_SPEF) flow/eco.tcl flow/eco.mk \
+$(ECO_ODB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_SPEF) &: $(FINAL_ODB) $(BASE_SPEF) flow/eco.tcl flow/eco.mk tools/tools.mk \
     $(ECO_SDC_FILES) $(LAYOUT_COMMON)
 	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	$(ECO_ENV) $(OPENROAD_EXE) -exit flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
@@ -50,16 +50,18 @@ eco-final-check: $(ECO_DEF)
 	$(PYTHON) flow/check_floorplan.py $(ECO_DEF) --netlist $(LAYOUT_NETLIST) --power signoff/ifs_power.toml
 
 # SURVEY
-# The base as the revision's rules see it, a corner a session: hold endpoints below the round's
-# margin and data nets over 110 ps, with what drives them.
+# The base as the revision's rules see it, a mode and a corner a session: hold endpoints below
+# the round's margin and data nets over 110 ps, with what drives them.
 ECO_SURVEY_DIR := $(ECO_DIR)/survey
 
 eco-survey: $(FINAL_ODB) $(BASE_SPEF) flow/eco_survey.tcl
 	mkdir -p $(ECO_SURVEY_DIR)
-	for corner in fast typical slow; do \
-	  RESULTS_DIR=$(ECO_SURVEY_DIR) REPORTS_DIR=$(ECO_SURVEY_DIR) SDC_FILE=$(ECO_SDC) \
-	  SURVEY_CORNER=$$corner SURVEY_MARGIN=$(ECO_HOLD_MARGIN) SURVEY_ODB=$(FINAL_ODB) SURVEY_SPEF=$(BASE_SPEF) \
-	  $(OPENROAD_EXE) -exit flow/eco_survey.tcl > $(ECO_SURVEY_DIR)/$$corner.log 2>&1 \
-	    || { tail -30 $(ECO_SURVEY_DIR)/$$corner.log; exit 1; }; \
+	for mode in func shift; do \
+	  for corner in fast typical slow; do \
+	    RESULTS_DIR=$(ECO_SURVEY_DIR) REPORTS_DIR=$(ECO_SURVEY_DIR) SDC_FILE=constraints/eco/$$mode.sdc \
+	    SURVEY_MODE=$$mode SURVEY_CORNER=$$corner SURVEY_MARGIN=$(ECO_HOLD_MARGIN) SURVEY_ODB=$(FINAL_ODB) \
+	    SURVEY_SPEF=$(BASE_SPEF) $(OPENROAD_EXE) -exit flow/eco_survey.tcl > $(ECO_SURVEY_DIR)/$${mode}_$$corner.log 2>&1 \
+	      || { tail -30 $(ECO_SURVEY_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
 	cat $(ECO_SURVEY_DIR)/eco_survey_*.rpt

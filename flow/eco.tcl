@@ -53,7 +53,8 @@ foreach list_file [glob $::env(ECO_BASE_REPORTS)/*_hold_cells.txt] {
 }
 
 # ROUND
-# Slew first, then hold with a margin over the 10 ps, while setup keeps its own margin. The scan
+# Slew first, then hold at the endpoints that miss a margin over the 10 ps, and at no others,
+# while setup keeps its own margin. The scan
 # enable switches between the modes, so its tree is repaired with the scan controls free, as in
 # the base's placement and routing.
 remove_fillers
@@ -62,7 +63,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 read_sdc $::env(SDC_FILE)
 repair_hold_recorded $reports/eco_hold_cells.txt -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -setup_margin $::env(ECO_SETUP_MARGIN)
+  -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
 
 # PLACEMENT
 # Cells of the start state that kept their master are locked, so only added and resized cells

@@ -1,4 +1,4 @@
-# The base as the revision's rules see it, one corner a session: hold endpoints below the
+# The base as the revision's rules see it, one mode and corner a session: hold endpoints below the
 # round's margin over the 10 ps uncertainty, and data nets near or over the 120 ps limit.
 set flow_corners $::env(SURVEY_CORNER)
 source flow/setup.tcl
@@ -7,7 +7,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 read_spef $::env(SURVEY_SPEF)
 set corner $::env(SURVEY_CORNER)
-set report [open $reports/eco_survey_$corner.rpt w]
+set mode $::env(SURVEY_MODE)
+set report [open $reports/eco_survey_${mode}_$corner.rpt w]
 
 # KINDS
 proc pin_kind {pin} {
@@ -40,6 +41,7 @@ foreach path $paths {
   dict lappend classes $class [get_property $path slack]
 }
 set failing [llength [lsearch -all -inline -not [lmap path $paths { expr {[get_property $path slack] < 0.0 ? 1 : {}} }] {}]]
+puts $report "$mode mode, $corner corner"
 puts $report "hold endpoints below $margin ps: [llength $paths], below 0 ps: $failing"
 dict for {class slacks} $classes {
   set worst [tcl::mathfunc::min {*}$slacks]
@@ -82,4 +84,4 @@ dict for {name slew} $nets {
     [expr {[$net getITermCount] - 1}] $length $name]
 }
 close $report
-puts [read [open $reports/eco_survey_$corner.rpt]]
+puts [read [open $reports/eco_survey_${mode}_$corner.rpt]]
