@@ -322,10 +322,10 @@ Clock trees
 -----------
 
 clk's tree is built to 70 ps at the clock pins with BUFx4 to BUFx12f
-(LVT) buffers on M5-class wires. The banks are held off the tree builder's
-sinks and then each gets a buffer at its clock pin, fed from the nearest
-leaf net of registers outside the clock gates, so the banks are clocked
-with the registers around them. aclk is delayed at its root by buffers until
+(LVT) buffers on M5-class wires. The banks' clock gates are held off the
+tree builder's sinks and then each is placed at its bank's clock pin, fed
+from the nearest leaf net of registers outside the clock gates, so the banks
+are clocked with the registers around them. aclk is delayed at its root by buffers until
 its mean arrival is within 10 ps of clk's.
 
 ==========================  ===================  ===========================
@@ -340,6 +340,53 @@ port registers from mean    within 28.4 ps       routed, slow
 
 The figures are from the layout run of the frozen RTL, commit a2ad1aa
 (runs/runs.rst).
+
+Clock gating and power
+----------------------
+
+Release 1.0 drew 105.0 mW on the bench's workload run (func, typical
+corner). Half of it was the banks' clock pins: each fakeram7_256x32 charges
+its clock-pin energy at every edge, accessed or not, about 2.6 mW a bank,
+while a bank is accessed in 0.65% (vectors) to 7.7% (factor set B) of the
+workload's cycles. The specification adds 1.2 mW a bank on top, which no
+design change moves. Next came the clock tree's buffers (7.7 mW) and some
+10,000 registers clocked at every edge, among them the FMA pipelines (506 a
+lane). The run record "Power recovery" has the breakdown.
+
+Each bank has a clock gate of its own in ifs_sram. Its enable is the bank's
+access of the cycle (ce), so an edge reaches the macro only in a cycle in
+which it is read or written, and its test enable is scan_en, so scan shift
+clocks every bank as before, with ce_in held low.
+
+- ce comes from registers of the lanes, the window and the exchange input
+  through the crossbar's bank select, in the cycle before the edge that it
+  passes. The gate latches it while the clock is low, so it must meet setup
+  against the gate's own clock, which arrives a leaf buffer ahead of the
+  bank's pin.
+- The macro's output changes only at an access edge, and the crossbar
+  registers it at the next edge of the free clock, so a stopped clock keeps
+  the read data in place. No read data is used later than that edge.
+- The gate is held off the tree builder, like the bank's pin was, then
+  placed at the bank's clock pin and fed from the nearest net that drives
+  leaf buffers of registers, so the bank is still clocked with the registers
+  around it. The flow gives it the drive of a leaf buffer (ICGx4), since the
+  wrapper's ICGx1 takes 170 ps into the 25 fF pin at SS.
+
+Each FMA stage has a clock gate whose enable is the valid bit of the stage
+before it (in_valid for the first), so the pipeline registers are clocked
+only while an operation passes. The valid chain stays on the free clock and
+every user of y qualifies it with out_valid, so the stages' held values are
+never read. The six stages, the dependent issue within seven cycles and the
+registers' behaviour at the ports are unchanged.
+
+=====================  =======================  ==========================
+figure                 release 1.0              release 1.1 aim
+=====================  =======================  ==========================
+power, workload        105.0 mW                 at most 84.0 mW
+banks, Liberty         54.3 mW                  about 4 mW
+banks, specification   24.0 mW                  24.0 mW
+cell area              19,343 um2 (base)        no more
+=====================  =======================  ==========================
 
 Timing repair and hold cells
 ----------------------------

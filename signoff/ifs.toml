@@ -13,3 +13,14 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# RELEASE 1.1 TARGETS
+# Power on the bench's workload run (func, typical corner) at least 20% below release 1.0's
+# 105.0 mW, in no more cell area than release 1.0's.
+[[goal]]
+figure = "power_mw"
+max = 84.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 19343

@@ -32,3 +32,14 @@ reason = "hold and transition ECO on the routed base: cells are added or resized
 [[goal]]
 figure = "cells_moved"
 max = 3555
+
+# RELEASE 1.1 TARGETS
+# Power on the bench's workload run (func, typical corner) at least 20% below release 1.0's
+# 105.0 mW, in no more cell area than the revision had in release 1.0.
+[[goal]]
+figure = "power_mw"
+max = 84.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 19504
