@@ -26,7 +26,7 @@ ECO_SETTINGS := ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_
 ECO_ENV := RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_REPORTS) SDC_FILE=$(ECO_SDC) \
   ECO_START=$(FINAL_ODB) ECO_SPEF=$(BASE_SPEF) ECO_BASE_REPORTS=$(LAYOUT_REPORTS) $(ECO_SETTINGS)
 
-.PHONY: eco eco-survey eco-final-check
+.PHONY: eco eco-survey eco-final-check eco-probe
 
 eco: $(ECO_DEF) $(ECO_GDS) $(ECO_DIR)/6_final.png eco-final-check
 
@@ -55,6 +55,7 @@ eco-final-check: $(ECO_DEF)
 ECO_SURVEY_DIR := $(ECO_DIR)/survey
 
 eco-survey: $(FINAL_ODB) $(BASE_SPEF) flow/eco_survey.tcl
+	rm -rf $(ECO_SURVEY_DIR)
 	mkdir -p $(ECO_SURVEY_DIR)
 	for mode in func shift; do \
 	  for corner in fast typical slow; do \
@@ -65,3 +66,22 @@ eco-survey: $(FINAL_ODB) $(BASE_SPEF) flow/eco_survey.tcl
 	  done; \
 	done
 	cat $(ECO_SURVEY_DIR)/eco_survey_*.rpt
+
+# PROBE
+# Chosen endpoints' hold slack in the survey's session and in the round's, through the round's
+# steps. ECO_PROBE_ODB and ECO_PROBE_SPEF may name another routed base.
+ECO_PROBE_DIR := $(ECO_DIR)/probe
+ECO_PROBE_ODB ?= $(FINAL_ODB)
+ECO_PROBE_SPEF ?= $(BASE_SPEF)
+ECO_PROBE_PINS ?= u_incidence.end_valid[20]$$_DFFE_PP_/SI u_incidence.end_index[189]$$_DFFE_PP_/SI
+
+eco-probe: flow/eco_probe.tcl
+	mkdir -p $(ECO_PROBE_DIR)
+	for session in survey round; do \
+	  RESULTS_DIR=$(ECO_PROBE_DIR) REPORTS_DIR=$(ECO_PROBE_DIR) SDC_FILE=$(ECO_SDC) PROBE_SESSION=$$session \
+	  PROBE_ODB=$(ECO_PROBE_ODB) PROBE_SPEF=$(ECO_PROBE_SPEF) PROBE_PINS='$(ECO_PROBE_PINS)' \
+	  PROBE_MARGIN=$(ECO_HOLD_MARGIN) $(ECO_SETTINGS) \
+	  $(OPENROAD_EXE) -exit flow/eco_probe.tcl > $(ECO_PROBE_DIR)/$$session.log 2>&1 \
+	    || { tail -30 $(ECO_PROBE_DIR)/$$session.log; exit 1; }; \
+	done
+	grep -h '^probe:\|RSZ-00[34][0-9]' $(ECO_PROBE_DIR)/survey.log $(ECO_PROBE_DIR)/round.log
