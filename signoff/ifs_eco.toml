@@ -28,10 +28,10 @@ start = "build/ifs/6_final.def"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
 reason = "hold and transition ECO on the routed base: cells are added or resized and a few move, while the clock tree, every register, the banks and the pins stay"
 
-# At most 3% of the base's 118,510 cells (taps and fill left out) may move.
+# At most 3% of the base's 117,962 cells (taps and fill left out) may move.
 [[goal]]
 figure = "cells_moved"
-max = 3555
+max = 3538
 
 # RELEASE 1.1 TARGETS
 # Power on the bench's workload run (func, typical corner) at least 20% below release 1.0's
