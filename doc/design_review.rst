@@ -140,3 +140,40 @@ Cases found after the RTL freeze
 31   CI ran the tests and the flow in sequence and took 1,328 s    low       .ci/run runs make -j3 ci, so the tests run      CI dry run in a clean
      against the 20-minute aim.                                              beside the flow through placement.              clone (runs/runs.rst)
 ===  ============================================================  ========  ==============================================  ===========================
+
+Review of the clock gating change
+---------------------------------
+
+The banks' and FMA stages' clock gates changed the clocking after the RTL
+freeze, so the plan's section on them got the same kind of review, from the
+requirements and the plan alone. The ECO round's hold repair was found
+while rebuilding the revision.
+
+===  ============================================================  ========  ==============================================  ===========================
+#    failing case                                                  severity  fix                                             covered by
+===  ============================================================  ========  ==============================================  ===========================
+32   The plan gave scan_en as the test enable of the bank gates    high      Every FMA stage gate has scan_en as its test    scan shift simulation
+     only. With a 0 shifted into an FMA valid flop, the next                 enable, as every gate in the RTL does; the      through all 16 chains of
+     stage's gate would stay shut in shift, and its registers                plan now says so.                               the routed netlist
+     would drop bits from every chain through the lanes.
+33   The plan fed the bank gate from a leaf net in one section     medium    The gate is fed from the net that drives leaf   sign-off hold at the
+     and from the net above the leaf buffers in another. From a              buffers, in LVT at x4, and the plan says so in  banks' inputs, FF and SS
+     leaf net the bank's pin trails the registers that feed it by            both places.                                    (run record "Power
+     the gate's delay, and hold at the bank's inputs needs that                                                              recovery")
+     much more delay.
+34   An RVT ICGx4 at SS reaches about 95 ps into the bare 25 fF    medium    The flow uses ICGx4_ASAP7_75t_L.                sign-off clock transition
+     pin, against the 100 ps clock-transition limit, and the                                                                 at SS; targets' check
+     wrapper's ICGx1 about 357 ps.
+35   The 84 mW aim would still pass with ten of twenty bank gates  low       The power record compares each bank's power     run record "Power
+     never closing, so the aim alone does not show that the                  with its access share from the workload's       recovery"
+     gates work.                                                             activity.
+36   The FMA gating saves at most about 3.8 mW, and a stage-1      low       in_valid comes from a register (x_valid), so    sign-off setup slack
+     enable taken from the issue logic would move a critical                 the enable path is short; the saving is
+     endpoint onto a gate's earlier clock.                                   measured in the power record.
+37   The ECO round added 2,081 hold buffers for 10 endpoints       medium    The round repairs only the endpoints that miss  ``make eco-probe``; run
+     below its 3 ps margin. Its survey and its repair session saw            the margin (the option is in the tools'         record "ECO round"
+     the same slacks (a scan input at 7.65 ps in both); the                  include), and the survey reads both modes. On
+     router's hold repair pads endpoints that meet the margin                the new base the round adds 4 hold buffers.
+     unless told not to, and the record had blamed the margin.
+===  ============================================================  ========  ==============================================  ===========================
+

@@ -324,8 +324,8 @@ Clock trees
 clk's tree is built to 70 ps at the clock pins with BUFx4 to BUFx12f
 (LVT) buffers on M5-class wires. The banks' clock gates are held off the
 tree builder's sinks and then each is placed at its bank's clock pin, fed
-from the nearest leaf net of registers outside the clock gates, so the banks
-are clocked with the registers around them. aclk is delayed at its root by buffers until
+from the nearest net that drives leaf buffers of registers outside the
+clock gates, so the banks are clocked with the registers around them. aclk is delayed at its root by buffers until
 its mean arrival is within 10 ps of clk's.
 
 ==========================  ===================  ===========================
@@ -368,13 +368,17 @@ clocks every bank as before, with ce_in held low.
   the read data in place. No read data is used later than that edge.
 - The gate is held off the tree builder, like the bank's pin was, then
   placed at the bank's clock pin and fed from the nearest net that drives
-  leaf buffers of registers, so the bank is still clocked with the registers
-  around it. The flow gives it the drive of a leaf buffer (ICGx4), since the
-  wrapper's ICGx1 takes 170 ps into the 25 fF pin at SS.
+  leaf buffers of registers, so it stands where a leaf buffer would and the
+  bank is still clocked with the registers around it. The flow gives it the
+  drive of a leaf buffer in LVT (ICGx4_ASAP7_75t_L), since the wrapper's
+  ICGx1 takes 170 ps into the 25 fF pin at SS, with a transition near the
+  100 ps limit even at x4 in RVT.
 
 Each FMA stage has a clock gate whose enable is the valid bit of the stage
-before it (in_valid for the first), so the pipeline registers are clocked
-only while an operation passes. The valid chain stays on the free clock and
+before it (for the first, in_valid, which the lane takes from a register),
+and whose test enable is scan_en, as at every gate, so the pipeline
+registers are clocked only while an operation passes and shift every cycle
+in scan. The valid chain stays on the free clock and
 every user of y qualifies it with out_valid, so the stages' held values are
 never read. The six stages, the dependent issue within seven cycles and the
 registers' behaviour at the ports are unchanged.
