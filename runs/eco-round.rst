@@ -7,6 +7,10 @@ make eco (flow/eco.tcl). This record has the base as the new rules see it,
 the round's fixes, where the added cells went, and the figures before and
 after.
 
+The record has two rounds. The first, below, is release 1.0's, on the base
+of the frozen RTL. The second, "Release 1.1 round", is on the base with the
+banks' clock gates, with the hold repair corrected.
+
 The base under the new rules
 ----------------------------
 
@@ -73,11 +77,11 @@ clock nets held            2,388
 The hold repair placed buffers at about 2,000 scan inputs whose slack under
 the new rule was 5 to 7 ps, above the 3 ps margin. A scratch run of the same
 round with a margin of 0 ps (not kept) found one endpoint below 0 ps and
-still added 1,491 hold buffers, leaving every endpoint at +3.1 ps. The repair
-command therefore repairs to about 3 ps past the margin that it is given,
-and the round's 3 ps margin left every endpoint at 5.9 ps or more. We kept
-the margin, since the buffers cost 0.8% of the cell area and the sign-off's
-extraction may read a path a little faster than the router's.
+still added 1,491 hold buffers, leaving every endpoint at +3.1 ps. This
+record first put that down to the repair working to about 3 ps past its
+margin. That was wrong, and the section "Release 1.1 round" below gives the
+cause: the router's hold repair, by default, also pads endpoints that meet
+its margin narrowly.
 
 Where the cells went
 --------------------
@@ -179,3 +183,101 @@ ended SIGNOFF PASS with 30 checks in 5,296 s:
    PASS  goals        5 of 5 items passed, 0 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS ifs_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.1 round
+-----------------
+
+The survey and the repair
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first round's survey counted 11 hold endpoints at FF below the 3 ps
+margin, yet the round added 2,081 hold buffers, 1,949 of them at scan
+inputs. ``make eco-probe`` (flow/eco_probe.tcl) reads chosen endpoints in
+the survey's session (one corner, the base's extraction) and in the round's
+session (FF, SS and TT linked with FF first, the base's extraction read for
+each, case analysis on the scan controls taken off for slew repair and put
+back by reading the constraints again), through the round's steps. Both use
+the revision's func constraints, with 10 ps of hold uncertainty. On release
+1.0's routed base (commit e1fc71d's build), for two scan inputs that the
+round buffered:
+
+::
+
+   probe: survey   start          fast     u_incidence.end_valid[20]$_DFFE_PP_/SI 7.65 ps from u_incidence.end_valid[36]$_DFFE_PP_/QN
+   probe: survey   start          fast     u_incidence.end_index[189]$_DFFE_PP_/SI 15.30 ps from u_regs.read_q[24]$_DFFE_PP_/QN
+   probe: survey   start          fast     11 endpoints below 3 ps
+   probe: round    before_hold    fast     u_incidence.end_valid[20]$_DFFE_PP_/SI 7.65 ps from u_incidence.end_valid[36]$_DFFE_PP_/QN
+   probe: round    before_hold    fast     u_incidence.end_index[189]$_DFFE_PP_/SI 15.30 ps from u_regs.read_q[24]$_DFFE_PP_/QN
+   probe: round    before_hold    fast     10 endpoints below 3 ps
+   [INFO RSZ-0046] Found 10 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2081 hold buffers.
+   probe: round    after_hold     fast     u_incidence.end_valid[20]$_DFFE_PP_/SI 19.89 ps from u_incidence.end_valid[36]$_DFFE_PP_/QN
+   probe: round    after_hold     fast     u_incidence.end_index[189]$_DFFE_PP_/SI 28.63 ps from u_regs.read_q[24]$_DFFE_PP_/QN
+
+The two sessions read the same slack, so the repair saw no view that the
+survey or the sign-off did not. At SS and TT both endpoints have 20 ps and
+more. The round's session counts 9 or 10 endpoints below 3 ps where the
+survey counts 11: two AXI input endpoints read a little better with three
+corners linked, which the repair does not act on. The survey also reads
+shift mode now, and there it finds the same 11 endpoints, so it missed none.
+
+The repair's own progress table shows the cause. After its eighth pass the
+worst endpoint was at +3.08 ps, every endpoint met the margin, and 195
+buffers had been added. The next 17 passes added 1,886 more at endpoints
+that were already above it. The router's hold repair pads endpoints that
+meet the margin narrowly unless it is told to repair only the misses. With
+that option (set in the tools' make include) the same round on the same
+base adds 8 hold buffers and resizes 2 cells, and ends at +3.08 ps.
+
+The round on the new base
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base was rebuilt with the banks' clock gates, and the revision from it
+with the same script and rules, the hold repair limited to the misses.
+make eco-survey (both modes, each corner alone) found 5 endpoints at FF
+below 3 ps and none below 0 ps, the same in both modes, and 17 data nets
+over 120 ps at SS, all in the scan enable's tree. The round (make eco,
+commit 4561deb's flow) added only what the rules need:
+
+===========================  =====  ==================================================
+change                       count  why
+===========================  =====  ==================================================
+hold buffers (BUFx2)         2      AXI write data inputs (s_axi_wdata[7] and [15])
+                                    to their aclk registers, 1.2 and 1.6 ps at FF
+                                    with no outside hold delay
+hold buffers (BUFx2)         2      scan inputs fed straight from the chain's previous
+                                    register (u_assemble.hits[24], lane 2's
+                                    u_sweep.op_place[3]), 2.5 and 2.6 ps at FF
+slew buffers                 7      the scan enable's tree, read with the scan
+                                    controls free, over 120 ps at SS
+cells resized                38     drivers in the scan enable's tree and a few input
+                                    buffers, for slew and hold
+cells moved                  5      five inverters of the scan enable's tree, by one
+                                    site (0.27 um) each
+cells removed                0
+nets rerouted                32     (54 by the sign-off's count)
+clock nets held              1,859
+===========================  =====  ==================================================
+
+Round against round:
+
+============================  ==============  ==============
+figure                        release 1.0     release 1.1
+============================  ==============  ==============
+cells added                   2,092           11
+hold buffers added            2,081           4
+cells resized                 297             38
+cells moved                   6               5
+cells removed                 0               0
+nets rerouted (sign-off)      4,513           54
+hold slack at FF, sign-off    +5.9 ps         +2.2 ps
+setup slack at SS, sign-off   +46.9 ps        +31.8 ps
+============================  ==============  ==============
+
+The sign-off's figures are from ``signoff run signoff/ifs_eco.toml --only
+slack,frozen,electrical`` on the working build of commit 4561deb, whose
+base layout is bit-identical to the clean checkout's. Its worst hold path
+at FF is scan_in[2] to a lane 0 FMA register's scan input at +2.2 ps, and
+the repair's own view was +3.1 ps there, so the router reads that path
+about 1 ps better than the sign-off does.
+

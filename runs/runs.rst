@@ -32,6 +32,13 @@ base sign-off        e1fc71d    whole, PASS     +46.9     0         +4.4       0
 ECO sign-off         e1fc71d    whole, PASS     +46.9     0         +5.9       n/a       0    120,602  19,504 um2
 base release         0634756    release, PASS   +46.9     0         +4.4       0         0    118,510  19,343 um2
 ECO release          bdf9f27    release, PASS   +46.9     0         +5.9       n/a       0    120,602  19,504 um2
+bank gates, ICGx1    a35f45f    placed          -53.4     -1,745.5  n/a        n/a       n/a  97,009   n/a
+bank gates, ICGx1    a35f45f    tree, repaired  +8.2      0         +5.1       n/a       n/a  n/a      n/a
+bank gates, ICGx4    023735d    tree, repaired  +30.9     0         +5.1       n/a       n/a  116,010  19,121 um2
+bank gates           023735d    routed, GDS     +21.0     0         +6.3       0         0    117,962  19,266 um2
+base sign-off try    4561deb    whole, killed   +31.8     0         +6.2       0         0    117,962  19,266 um2
+ECO round, misses    4561deb    routed, GDS     +21.0     0         +3.1       n/a       0    117,973  19,267 um2
+ECO check            4561deb    three, PASS     +31.8     0         +2.2       n/a       0    117,973  19,267 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 Placed rows give the synthesized cell count. The first routed run of
@@ -49,6 +56,18 @@ in one run. The release rows are ``signoff run --release`` of each
 revision in the working tree, on the same bit-identical build, which also
 compared the lock and the record. The base's took 4,266 s and passed 29
 checks, the ECO revision's 5,296 s and 30, its [frozen] table among them.
+
+The bank-gate rows are release 1.1's. The ICGx1 rows kept the wrapper's
+gate cell at the banks, whose 174 ps into the bank's clock pin pushed the
+banks' clock 490 ps after the root and hold repair to 3,604 buffers; the
+flow then gave the gates ICGx4 (run record "Power recovery"). The placed
+WNS of the new RTL is on the assembly unit's current row into lane 0's
+operand registers, and repair after the tree closes it. The whole base
+sign-off of 4561deb in the working tree was killed for memory after its
+checks through drc had passed, because a partial sign-off of the revision
+ran beside it. Its base layout is bit-identical to the clean checkout's.
+The global router's 52 edges over the adjusted capacity all have free
+tracks (63 in release 1.0), so the overflow column stays 0.
 
 CI, as .ci/run in a clean clone with an empty HOME: 1,328 s with the steps
 in sequence (commit a2ad1aa, a quiet machine), 1,178 s with make -j2 ci
@@ -74,3 +93,5 @@ Records:
 - fast-corner-hold.rst: hold repair with the fast corner linked first.
 - eco-round.rst: the ECO round, its survey, changes, sign-off and figures.
 - review-draws.rst: other draws of the DRC windows and of the mutants.
+- power-recovery.rst: release 1.0's power by group, the banks' and FMA
+  stages' clock gates, and the figures before and after.
