@@ -331,66 +331,19 @@ its mean arrival is within 10 ps of clk's.
 ==========================  ===================  ===========================
 figure                      value                stage
 ==========================  ===================  ===========================
-clk insertion at registers  332.2 to 355.8 ps    tree, slow, placement RC
-clk skew                    23.7 ps              tree, slow, placement RC
-aclk mean arrival           331.5 ps, clk 341.4  tree, slow, placement RC
-worst clock pin slew        64.4 ps              routed, slow
-port registers from mean    within 28.4 ps       routed, slow
+clk insertion at registers  287.3 to 317.1 ps    tree, slow, placement RC
+clk skew                    29.7 ps              tree, slow, placement RC
+aclk mean arrival           302.8 ps, clk 297.5  tree, slow, placement RC
+worst clock pin slew        63.1 ps              routed, slow
+port registers from mean    within 34.9 ps       routed, slow
 ==========================  ===================  ===========================
 
-The figures are from the layout run of the frozen RTL, commit a2ad1aa
-(runs/runs.rst).
-
-Clock gating and power
-----------------------
-
-Release 1.0 drew 105.0 mW on the bench's workload run (func, typical
-corner). Half of it was the banks' clock pins: each fakeram7_256x32 charges
-its clock-pin energy at every edge, accessed or not, about 2.6 mW a bank,
-while a bank is accessed in 0.65% (vectors) to 7.7% (factor set B) of the
-workload's cycles. The specification adds 1.2 mW a bank on top, which no
-design change moves. Next came the clock tree's buffers (7.7 mW) and some
-10,000 registers clocked at every edge, among them the FMA pipelines (506 a
-lane). The run record "Power recovery" has the breakdown.
-
-Each bank has a clock gate of its own in ifs_sram. Its enable is the bank's
-access of the cycle (ce), so an edge reaches the macro only in a cycle in
-which it is read or written, and its test enable is scan_en, so scan shift
-clocks every bank as before, with ce_in held low.
-
-- ce comes from registers of the lanes, the window and the exchange input
-  through the crossbar's bank select, in the cycle before the edge that it
-  passes. The gate latches it while the clock is low, so it must meet setup
-  against the gate's own clock, which arrives a leaf buffer ahead of the
-  bank's pin.
-- The macro's output changes only at an access edge, and the crossbar
-  registers it at the next edge of the free clock, so a stopped clock keeps
-  the read data in place. No read data is used later than that edge.
-- The gate is held off the tree builder, like the bank's pin was, then
-  placed at the bank's clock pin and fed from the nearest net that drives
-  leaf buffers of registers, so it stands where a leaf buffer would and the
-  bank is still clocked with the registers around it. The flow gives it the
-  drive of a leaf buffer in LVT (ICGx4_ASAP7_75t_L), since the wrapper's
-  ICGx1 takes 170 ps into the 25 fF pin at SS, with a transition near the
-  100 ps limit even at x4 in RVT.
-
-Each FMA stage has a clock gate whose enable is the valid bit of the stage
-before it (for the first, in_valid, which the lane takes from a register),
-and whose test enable is scan_en, as at every gate, so the pipeline
-registers are clocked only while an operation passes and shift every cycle
-in scan. The valid chain stays on the free clock and
-every user of y qualifies it with out_valid, so the stages' held values are
-never read. The six stages, the dependent issue within seven cycles and the
-registers' behaviour at the ports are unchanged.
-
-=====================  =======================  ==========================
-figure                 release 1.0              release 1.1 aim
-=====================  =======================  ==========================
-power, workload        105.0 mW                 at most 84.0 mW
-banks, Liberty         54.3 mW                  about 4 mW
-banks, specification   24.0 mW                  24.0 mW
-cell area              19,343 um2 (base)        no more
-=====================  =======================  ==========================
+The figures are from the layout run of commit 4561deb (release 1.1,
+runs/runs.rst). The frozen RTL of release 1.0 had 332.2 to 355.8 ps of
+insertion, 23.7 ps of skew and its port registers within 28.4 ps. The tree
+is shorter now (54,943 um of wire against 62,994), because the banks' gates
+stand in for their buffers and the FMA stages' registers hang below their
+own gates.
 
 Timing repair and hold cells
 ----------------------------
@@ -432,10 +385,15 @@ SRAMs' ce_in is held low in shift, and scan_en gets a buffer tree.
 RTL freeze
 ----------
 
-The RTL is frozen at commit a2ad1aa. Later RTL changes need a reason from a
-report, a review or a failing test, named in their commit. The outline
-above is the one recorded at this freeze, and placement of the frozen RTL
-meets the clock at SS (WNS -0.05 ps before the tree).
+The RTL was frozen at commit a2ad1aa for release 1.0. Release 1.1 reopened
+the freeze for release 1.0's power report and added the banks' and FMA
+stages' clock gates (commit a35f45f), and the RTL is frozen again at that
+commit. Later RTL changes need a reason from a report, a review or a failing
+test, named in their commit. The outline above is the one recorded at the
+first freeze and is unchanged. Placement of the frozen RTL of release 1.0
+met the clock at SS (WNS -0.05 ps before the tree); that of release 1.1
+reads -53.4 ps before the tree, on the assembly unit's current row into
+lane 0's operands, and +30.9 ps after the tree and its repair.
 
 ECO revision
 ------------
@@ -453,16 +411,22 @@ RTL, constraints and scripts are unchanged, so make still rebuilds the base.
 - The base's cells that keep their master are locked during legalization,
   so only added and resized cells can move. At most 3% of the base's cells
   may move, and the sign-off configuration holds cells_moved to that.
-- Slew is repaired to 5% inside 120 ps and hold to 3 ps past the 10 ps
-  uncertainty, while a hold buffer may not bring setup within 10 ps of its
-  limit. The session links the fast corner first and loads the typical one,
+- Slew is repaired to 5% inside 120 ps. Hold is repaired at the endpoints
+  that miss 3 ps past the 10 ps uncertainty, and at no others, while a hold
+  buffer may not bring setup within 10 ps of its limit. Left to its
+  default, the router's hold repair also pads endpoints that meet the
+  margin narrowly, which cost release 1.0 about 2,000 buffers. The session links the fast corner first and loads the typical one,
   since the sign-off checks hold at TT too.
 - The scan enable switches between the modes, so its tree is repaired with
   the scan controls free, as in the base's placement and routing.
 - Nets whose pins changed are rerouted, and the rest keep their wires.
 
-Before the round the base was read under the new rules, one corner a
-session (make eco-survey). The router's extraction showed 11 hold endpoints
+Before the round the base is read under the new rules, one mode and one
+corner a session (make eco-survey). On release 1.1's base it found 5 hold
+endpoints at FF below 3 ps and none below 0 ps, in both modes, and 17 nets
+over 120 ps at SS in the scan enable's tree, and the round added 4 hold
+buffers and 7 slew buffers. For release 1.0's base, read one corner a
+session in func mode, the router's extraction showed 11 hold endpoints
 at FF below the 3 ps margin and one below 0 ps (s_axi_wdata[5], an AXI
 input with no outside hold delay), none at TT or SS. With the scan controls
 free, 19 nets stood over 120 ps at SS, all of them in the scan enable's
