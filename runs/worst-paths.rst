@@ -135,3 +135,50 @@ revision, against twice the uncertainty, the worst of them pass a hold
 buffer (three stages) and keep 6.1 ps or more, and the worst paths are short register-to-register
 paths inside the lanes' operation streams, which the round left at 5.9 to
 6.1 ps (its repair target).
+
+Release 1.1
+-----------
+
+The base with the banks' and FMA stages' clock gates, and the revision
+built from it with the hold repair limited to the misses. The base's tables
+are the reports of the whole sign-off of commit 4561deb in the working tree
+(its timing checks had passed when it was stopped), and the revision's are
+those of ``signoff run signoff/ifs_eco.toml --only slack,frozen,electrical``
+on the same build, printed by flow/worst_paths.py. The base layout is
+bit-identical to the clean checkout's. Slack in ps, hold against 5 ps of
+uncertainty in the base and 10 ps in the revision.
+
+=======================================================  =========  =========
+setup at SS (start to end)                               base       ECO
+=======================================================  =========  =========
+recip quotient[4] to quotient[21], 25 stages             31.8       31.8
+lane 1 stream 1 op[6] to a_operand[7], 30 stages         35.9       36.3
+recip seed[3] to quotient[14], 25 stages                 36.9       36.9
+recip error[19] to error[21], 28 stages                  37.3       37.3
+lane 1 links[0] to u_seq sweep_min[0], 27 stages         38.3       38.3
+=======================================================  =========  =========
+
+The reciprocal's Newton step now leads, 15 ps closer than in release 1.0,
+with the lanes' operand select from the stream's operation fields second.
+Placement and repair differ with the new netlist; no path through a bank or
+a clock gate's enable is among the worst.
+
+=======================================================  ====  ===========
+hold at FF (start to end)                                 ps   revision
+=======================================================  ====  ===========
+scan_in[2] to lane 0 FMA s2_product[11] (scan in)         6.2  base
+s_axi_wdata[7] to u_axi.req_wdata[7], 2 stages            6.7  base
+lane 2 sweep op_place[2] to op_place[3] (scan link)       7.2  base
+assemble hits[25] to hits[24] (scan link)                 7.4  base
+lane 2 FMA y[3] to context 0 word[8][28], 1 stage         7.5  base
+scan_in[2] to lane 0 FMA s2_product[11] (scan in)         2.2  ECO
+lane 2 FMA y[3] to context 0 word[8][28], 1 stage         2.5  ECO
+lane 3 b_operand[19] to multiplier word[3][6], 1 stage    2.8  ECO
+lane 2 context 1 word[30][5] to word[25][5] (scan link)   2.8  ECO
+s_axi_bready to u_axi.s_axi_bvalid, 3 stages              2.9  ECO
+=======================================================  ====  ===========
+
+With 5 ps more uncertainty the revision keeps the base's worst paths 4 to
+5 ps lower, as expected, since the round now repairs only the endpoints
+that miss 3 ps in the router's view. The router reads the worst one at
++3.1 ps and the sign-off at +2.2 ps.
