@@ -108,3 +108,16 @@ bench runs        10 pass                  10 pass
 The right-hand figures come from ``signoff run signoff/ifs.toml --only
 bench,mutants -j 6`` on commit 653b571, whose RTL is that of a2ad1aa.
 Coverage was not run.
+
+Release 1.1
+-----------
+
+The clock gates of release 1.1 (commit a35f45f) changed ifs_sram.sv,
+ifs_fma.sv and ifs_lane.sv. ``signoff run signoff/ifs.toml --only
+mutants,coverage -j 8`` on commit 4561deb, with the locked twelve-run
+bench, caught 28 of 30 mutants (93.3%) and 19 of 20 control mutants
+(95.0%). The survivors are the same three as before (ifs_stream.sv:629,
+ifs_lane.sv:171, ifs_axi.sv:140). Coverage was 99.27% of lines and 97.96%
+of branches. No mutant of the default draw fell on a gate's enable, and the
+other seeds were not drawn again. A mutant that holds a gate's enable at 1
+would change power only, which the bench does not judge.
