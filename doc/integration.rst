@@ -24,8 +24,9 @@ Clocks
   show them to the chip's timing run, so the limit is the integrator's to
   hold.
 - The mean clock arrival at the block's registers, from the pin at the slow
-  corner, is 309 ps for clk and 327 ps for aclk, and every port register is
-  within 28.2 ps of its clock's mean (``make finish`` at d317e65). The ECO round
+  corner, is 270 ps for clk and 280 ps for aclk, and every port register is
+  within 34.9 ps of its clock's mean (``make finish`` at 4561deb, release
+  1.1). Release 1.0 had 309 and 327 ps, within 28.2 ps. The ECO round
   holds every clock net, so the figures stand for both revisions. The chip's
   tree must allow for this latency, because the port budgets below count from
   it.
@@ -122,6 +123,15 @@ M2 rails, M5 and M6 straps, M7 risers, and an M8 and M9 mesh of 1.6 um
 straps at an 8 um pitch. The M9 straps are the block's only supply
 connection. The chip connects VDD and VSS to them from above and routes no
 signal over the block.
+
+On the bench's workload run (func, typical corner, 960 MHz) the block draws
+50.3 mW in either revision (release 1.1, recorded ``make signoff`` of
+4561deb), 24 mW of it the specification's 1.2 mW a bank. The banks' clocks are gated, so a bank draws its clock pin's
+energy only in the cycles in which it is accessed, and the FMA pipelines'
+registers are clocked only while an operation passes. Power therefore
+follows the solver's activity: an idle block draws little more than
+leakage, the specification's 1.2 mW a bank and the clock tree. The banks'
+figures rest on their typical-only Liberty view and are estimates.
 
 The sign-off models the chip's bump array as 16 um pads on a 40 um pitch,
 centred on the die, with VDD and VSS alternating (7 x 4 pads on the 256.5 x
@@ -225,24 +235,26 @@ hold uncertainty between clk and aclk      25 ps                   30 ps
 data-net transition limit                  160 ps                  120 ps
 clock-net transition limit                 100 ps                  100 ps
 setup uncertainty                          30 ps                   30 ps
-standard cells                             118,510                 120,602
-cell area                                  19,343.2 um2            19,504.5 um2
-hold buffers                               4,305 (1.78% of area)   6,386 (2.58% of area)
+standard cells                             117,962                 117,973
+cell area                                  19,266.3 um2            19,267.4 um2
+hold buffers                               3,696 (1.52% of area)   3,700 (1.52% of area)
 =========================================  ======================  ======================
 
 Standard cells leave out taps and fill, and the ECO revision's hold buffers
-include the base's. The base figures are from ``make finish`` at d317e65, and
-the ECO figures from ``make eco`` at 2703378, which reports the round as
-follows.
+include the base's. The figures are from ``make finish`` and ``make eco`` at
+4561deb (release 1.1), which reports the round as follows.
 
-- 2,092 cells were added: 2,081 hold buffers (2,070 of them
-  BUFx2_ASAP7_75t_R) and 11 buffers on the scan enable's tree and one
-  register output, which the 120 ps limit needs.
-- 297 cells were resized (252 of the base's hold buffers from BUFx2 to
-  BUFx4, 8 input buffers and the scan enable tree's drivers). Six cells
-  moved by at most 0.27 um in x and y (five drivers of the scan enable's
-  tree and one hold buffer), and no cell was removed.
-- 4,175 nets were routed again, and the 2,388 clock nets were held.
+- 11 cells were added: 4 hold buffers (two on AXI write data inputs, two on
+  scan inputs fed straight from the chain) and 7 buffers on the scan
+  enable's tree, which the 120 ps limit needs.
+- 38 cells were resized, mostly drivers of the scan enable's tree. Five
+  inverters of that tree moved by one site (0.27 um), and no cell was
+  removed.
+- 32 nets were routed again, and the 1,859 clock nets were held.
+
+Release 1.0 had 118,510 and 120,602 cells, 19,343.2 and 19,504.5 um2, and
+its round added 2,092 cells, 2,081 of them hold buffers that padded
+endpoints which already met the round's margin (run record "ECO round").
 
 SRAM timing
 -----------
