@@ -39,6 +39,8 @@ bank gates           023735d    routed, GDS     +21.0     0         +6.3       0
 base sign-off try    4561deb    whole, killed   +31.8     0         +6.2       0         0    117,962  19,266 um2
 ECO round, misses    4561deb    routed, GDS     +21.0     0         +3.1       n/a       0    117,973  19,267 um2
 ECO check            4561deb    three, PASS     +31.8     0         +2.2       n/a       0    117,973  19,267 um2
+base sign-off 1.1    4561deb    whole, PASS     +31.8     0         +6.2       0         0    117,962  19,266 um2
+ECO sign-off 1.1     4561deb    whole, PASS     +31.8     0         +2.2       n/a       0    117,973  19,267 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 Placed rows give the synthesized cell count. The first routed run of
@@ -69,12 +71,19 @@ ran beside it. Its base layout is bit-identical to the clean checkout's.
 The global router's 52 edges over the adjusted capacity all have free
 tracks (63 in release 1.0), so the overflow column stays 0.
 
+The two sign-off rows of 1.1 are the recorded ``make signoff`` of a clean
+checkout of 4561deb (build/ a fresh link, the lock folder beside it, -j 8,
+10,050 s), the first whole run with the twelve-run bench. Both ended
+SIGNOFF PASS (28 and 29 checks), lock and goals among them, and every own
+check passed; runs/signoff.csv is its record. Power was 50.34 mW in both.
+
 CI, as .ci/run in a clean clone with an empty HOME: 1,328 s with the steps
 in sequence (commit a2ad1aa, a quiet machine), 1,178 s with make -j2 ci
 (commit cec0dcc) and 700 s with make -j3 ci (commit e1fc71d), both while a
 whole sign-off or other layout runs kept the machine's load near 12. With the twelve
 bench runs, 744 s with make -j3 ci (commit 0e83759) while a mutant draw
-ran beside it.
+ran beside it, and 765 s (commit 4561deb) while the clean make signoff ran
+beside it.
 
 Records:
 
@@ -84,9 +93,9 @@ Records:
 - rtl-reader.rst: the RTL check's reader out of memory, and the index tables.
 - mutants.rst: the seven surviving mutants and the tests that followed.
 - freeze-signoff.rst: the recorded whole sign-off of the frozen RTL.
-- signoff-pass.txt: the check lines of the clean-checkout make signoff of
-  both revisions and of both release runs. The confirming run of
-  a2ad1aa is in the file's history.
+- signoff-pass.txt: the check lines of release 1.1's clean-checkout make
+  signoff of both revisions. Release 1.0's lines and its release runs are
+  in the file's history.
 - worst-paths.rst: the five worst setup and hold paths of the signed-off base.
 - lane-placement.rst: where the lanes sit, and why, with measured figures.
 - targets-check.rst: the targets' check and the inputs it was seen to fail on.
