@@ -14,7 +14,9 @@ Where the power went
 
 flow/power_breakdown.py groups the check's instances.tsv by cell kind and
 unit, and reads each bank's access share (the share of cycles with ce_in
-high) from the same run's activity. Release 1.0, from the recorded
+high) from the same run's activity. It stops with exit status 1 on a
+table without its header, on an unparsed row and when the banks in the
+table and in the activity differ, as it did on a cut copy of the table. Release 1.0, from the recorded
 ``make signoff`` of a clean checkout of commit e1fc71d (the layout of
 release 1.0):
 
