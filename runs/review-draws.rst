@@ -295,3 +295,43 @@ In this run of seed 2 the proof settled ifs_stream.sv:471 as equivalent
 again. Coverage stays at 99.38% of lines and 98.11% of branches, and the
 twelve runs took 22.0 s together in the CI run.
 
+
+Release 1.1's RTL
+-----------------
+
+The draws with seeds 2 and 3 again, on the RTL of commit a35f45f (the
+banks' and FMA stages' clock gates) with the locked bench, at commit
+2c04420: ``signoff run signoff/ifs.toml --only bench,mutants --seed S -j 3``,
+each with its own ``--out``, one after the other beside the base's release
+run.
+
+=======  ====================  ==================  =========
+draw     whole design          control             time
+=======  ====================  ==================  =========
+default  28 of 30 (93.3%)      19 of 20 (95%)      recorded run
+seed 2   28 of 30 (93.3%)      20 of 20 (100%)     855 s
+seed 3   28 of 30 (93.3%)      18 of 20 (90%)      974 s
+=======  ====================  ==================  =========
+
+::
+
+   PASS  bench        16 of 16 items passed, 195 s
+   PASS  mutants      2 of 2 items passed, 855 s
+           note: survivor 30 (all): rtl/ifs_stream.sv:471: ... part[0] stuck at 0 in 'after[take].part = IDLE;'
+           note: survivor 32 (all): rtl/ifs_lane.sv:946: bit 13 of the value after 'if (recip_valid) begin' inverted
+
+   PASS  bench        16 of 16 items passed, 254 s
+   PASS  mutants      2 of 2 items passed, 974 s
+           note: survivor 12 (all): rtl/ifs_clock_gate.sv:12: ... force_on stuck at 0 in 'enable | force_on'
+           note: survivor 14 (all): rtl/ifs_recip.sv:77: bit 40 of '{41{valid[1]}} & {10'd0, error, 4'd0}' inverted
+           note: survivor 93 (control): rtl/ifs_lane.sv:978: bit 3 of 'bus_tag[bus_index[1:0]] <= bus_index' inverted
+           note: survivor 103 (control): rtl/ifs_axi.sv:139: '~core_reset_pending' stuck at 0
+
+Every survivor is one read above. The lane's statements moved down one
+line when the FMA gained its scan_en port, so ifs_lane.sv:945 and :977 are
+now :946 and :978. Seed 2 left ifs_stream.sv:471 undecided this time, as
+the earlier runs under load did. Neither draw took a mutant of the new
+gates' enables in ifs_sram.sv or ifs_fma.sv, apart from a bank's scan_en
+term, which the check set aside by its scan-mode rule (mutants.csv of seed
+2, number 17). The bench is locked, so
+no test was added, and the survivors stay listed with the reasons above.
