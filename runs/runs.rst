@@ -41,6 +41,8 @@ ECO round, misses    4561deb    routed, GDS     +21.0     0         +3.1       n
 ECO check            4561deb    three, PASS     +31.8     0         +2.2       n/a       0    117,973  19,267 um2
 base sign-off 1.1    4561deb    whole, PASS     +31.8     0         +6.2       0         0    117,962  19,266 um2
 ECO sign-off 1.1     4561deb    whole, PASS     +31.8     0         +2.2       n/a       0    117,973  19,267 um2
+base release 1.1     2c04420    release, PASS   +31.8     0         +6.2       0         0    117,962  19,266 um2
+ECO release 1.1      259e883    release, PASS   +31.8     0         +2.2       n/a       0    117,973  19,267 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 Placed rows give the synthesized cell count. The first routed run of
@@ -76,6 +78,12 @@ checkout of 4561deb (build/ a fresh link, the lock folder beside it, -j 8,
 10,050 s), the first whole run with the twelve-run bench. Both ended
 SIGNOFF PASS (28 and 29 checks), lock and goals among them, and every own
 check passed; runs/signoff.csv is its record. Power was 50.34 mW in both.
+The release rows of 1.1 are ``signoff run --release -j 8`` of each
+revision in the working tree, one after the other, on that clean run's
+build. Their commits differ from 4561deb only in documents and run
+records. The base's took 4,946 s and passed 29 checks, the revision's
+5,093 s and 30, lock, goals and record among them. Each run's largest
+resident size was 22.6 and 23.8 GB. Power was 50.344 and 50.345 mW.
 
 CI, as .ci/run in a clean clone with an empty HOME: 1,328 s with the steps
 in sequence (commit a2ad1aa, a quiet machine), 1,178 s with make -j2 ci
@@ -94,8 +102,8 @@ Records:
 - mutants.rst: the seven surviving mutants and the tests that followed.
 - freeze-signoff.rst: the recorded whole sign-off of the frozen RTL.
 - signoff-pass.txt: the check lines of release 1.1's clean-checkout make
-  signoff of both revisions. Release 1.0's lines and its release runs are
-  in the file's history.
+  signoff of both revisions and of its two release runs. Release 1.0's
+  lines and its release runs are in the file's history.
 - worst-paths.rst: the five worst setup and hold paths of the signed-off base.
 - lane-placement.rst: where the lanes sit, and why, with measured figures.
 - targets-check.rst: the targets' check and the inputs it was seen to fail on.
