@@ -278,6 +278,45 @@ The sign-off's figures are from ``signoff run signoff/ifs_eco.toml --only
 slack,frozen,electrical`` on the working build of commit 4561deb, whose
 base layout is bit-identical to the clean checkout's. Its worst hold path
 at FF is scan_in[2] to a lane 0 FMA register's scan input at +2.2 ps, and
-the repair's own view was +3.1 ps there, so the router reads that path
-about 1 ps better than the sign-off does.
+the repair's own view was +3.1 ps there. The difference comes from the
+port budgets' reference register (below).
 
+
+Why the flow reads input paths better than the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the release, ``make eco-probe`` was pointed at the released
+revision's database and that one path (commit 818f9b7, the probe's
+defaults otherwise). The sign-off's figures are from the revision's release
+run (func, FF):
+
+=====================================  ==========  ============  ===========
+session                                slack       reference     arrival at
+                                                   register      reference
+=====================================  ==========  ============  ===========
+sign-off, FF alone, its extraction     +2.22 ps    lane 1 word   152.1 ps
+probe, FF alone, sign-off extraction   +6.04 ps    lane 1 queue  155.9 ps
+probe, FF alone, router extraction     +7.58 ps    lane 1 queue  156.8 ps
+probe, three corners, router           +3.61 ps    (not printed)
+extraction, the round's steps
+=====================================  ==========  ============  ===========
+
+Data arrival after the reference (38.3 ps), capture clock arrival
+(169.1 ps) and the scan input's hold time (9.1 ps) agree within 0.2 ps in
+every session. The whole difference is the launch reference. The port
+budgets count from the register whose clock arrives nearest the mean, and
+the constraints pick that register when they are read, from the timing of
+that moment. The sign-off reads its extraction first and one corner a
+session. The flow reads the constraints before the extraction, so the pick
+is made without wire parasitics, and the round reads them again after its
+slew repair with three corners linked, where the pick keeps the largest
+gap over the corners small. Each pick is a register near the mean, but
+on the same extraction the two picks' clocks differ by 3.8 ps at FF, and
+every input port's hold slack moves with it.
+
+The round's 3 ps margin covered the difference on this path (+3.1 ps in
+the round against +2.2 ps signed off), but the margin was not chosen for
+it. A later round should read the extraction before the constraints and
+repair hold with the fast corner alone, as the sign-off reads it. The
+revision was left as signed off, since changing the round changes the
+release.
