@@ -90,8 +90,9 @@ in sequence (commit a2ad1aa, a quiet machine), 1,178 s with make -j2 ci
 (commit cec0dcc) and 700 s with make -j3 ci (commit e1fc71d), both while a
 whole sign-off or other layout runs kept the machine's load near 12. With the twelve
 bench runs, 744 s with make -j3 ci (commit 0e83759) while a mutant draw
-ran beside it, and 765 s (commit 4561deb) while the clean make signoff ran
-beside it.
+ran beside it, 765 s (commit 4561deb) while the clean make signoff ran
+beside it, and 1,015 s (commit 36fc31d) with an empty environment apart
+from PATH and HOME, while two DRC draws ran beside it.
 
 Records:
 
