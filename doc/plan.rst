@@ -415,8 +415,15 @@ RTL, constraints and scripts are unchanged, so make still rebuilds the base.
   that miss 3 ps past the 10 ps uncertainty, and at no others, while a hold
   buffer may not bring setup within 10 ps of its limit. Left to its
   default, the router's hold repair also pads endpoints that meet the
-  margin narrowly, which cost release 1.0 about 2,000 buffers. The session links the fast corner first and loads the typical one,
-  since the sign-off checks hold at TT too.
+  margin narrowly, which cost release 1.0 about 2,000 buffers. The session
+  links the fast corner first and loads the typical one, since the sign-off
+  checks hold at TT too.
+- The 3 ps margin also absorbs a gap on input ports. Their budgets count
+  from the register whose clock arrives nearest the mean, and that register
+  is picked when the constraints are read. The round reads them with three
+  corners linked and the sign-off one corner at a time, so the two can pick
+  different registers. On release 1.1's revision the worst input path read
+  +3.1 ps in the round and +2.2 ps in the sign-off.
 - The scan enable switches between the modes, so its tree is repaired with
   the scan controls free, as in the base's placement and routing.
 - Nets whose pins changed are rerouted, and the rest keep their wires.
