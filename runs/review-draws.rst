@@ -335,3 +335,21 @@ gates' enables in ifs_sram.sv or ifs_fma.sv, apart from a bank's scan_en
 term, which the check set aside by its scan-mode rule (mutants.csv of seed
 2, number 17). The bench is locked, so
 no test was added, and the survivors stay listed with the reasons above.
+
+The DRC draws on release 1.1's layouts, on the build of the recorded run of
+commit 4561deb after both release runs: ``signoff run signoff/NAME.toml
+--only drc --seed S -j 6``, the two revisions side by side:
+
+========  ========  ================  ==========================  ========
+revision  seed      windows           result                      time
+========  ========  ================  ==========================  ========
+base      default   94 of 468         PASS, 3 of 3 items          release
+base      2         94 of 468         PASS, 3 of 3 items          1,650 s
+base      3         94 of 468         PASS, 3 of 3 items          1,546 s
+ECO       default   94 of 468         PASS, 3 of 3 items          release
+ECO       2         94 of 468         PASS, 3 of 3 items          1,667 s
+ECO       3         94 of 468         PASS, 3 of 3 items          1,539 s
+========  ========  ================  ==========================  ========
+
+As before, the three draws judged at most 282 of the 468 windows of each
+revision, and the rest were not checked by the deck.
