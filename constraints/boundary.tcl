@@ -3,7 +3,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # TRANSITION LIMITS
-set_max_transition 160 [current_design]
+set_max_transition $data_transition [current_design]
 set_max_transition 100 -clock_path [all_clocks]
 
 # DERATES

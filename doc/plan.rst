@@ -345,6 +345,100 @@ is shorter now (54,943 um of wire against 62,994), because the banks' gates
 stand in for their buffers and the FMA stages' registers hang below their
 own gates.
 
+Clock gating and power
+----------------------
+
+Every bank and every FMA stage has a clock gate of its own. A
+fakeram7_256x32 draws its clock pin's energy at every edge, accessed or not
+(1.345 pJ at each rise and each fall in its Liberty), while the busiest set
+of banks, factor set B, is accessed in 7.73% of the workload's cycles.
+Without the gates, release 1.0 spent about half of its power in the banks'
+clock pins.
+
+The bank's gate sits in ifs_sram. Its enable is the bank's ce of the cycle,
+so the macro gets an edge only in a cycle in which it is read or written.
+
+- ce is decoded from registers. The lanes register their factor, base and
+  vector requests together with the address and write data, the assembly
+  unit its tile read, the exchange input its voltage and impedance writes,
+  and the crossbar the register window's request. The crossbar's bank
+  select, driven by the sequencer's slot, phase and in-use registers, is
+  the only logic between those registers and the gate. ce is therefore
+  settled in the cycle before the edge that it passes.
+- The gate latches ce while its clock is low, and the sign-off times this
+  as a setup check at the gate's clock pin. That pin hangs on the net that
+  drives the leaf buffers, so it sees the edge about one leaf buffer ahead
+  of the registers that launch ce, and the enable path has that much less
+  of the cycle.
+- The macro's output changes only at an edge that reaches it, so between
+  accesses it keeps the last read word. The crossbar's read register of
+  each bank runs on the free clock and takes the output at the edge after
+  the access, and the lanes, the assembly unit and the window use only that
+  copy (the window through one more register). A lane's read decided in
+  cycle c is at its input in cycle c + 3. No user reads the macro's output
+  at a later edge, and the testbench's model of the macro drives it unknown
+  after a write, so that a later use would show in simulation.
+- The gate's test enable is scan_en, as at every gate in the RTL. In shift
+  the gate passes every edge and ifs_sram holds the macro's ce_in low, so
+  shifted patterns never write a bank. With scan_en low the gate follows
+  ce.
+- The bank and FMA stage gates tie force_on low, unlike the gates of the
+  register files and the incidence table, which open during reset. A bank
+  holds no reset state, and the FMA's valid chain, which is reset, runs on
+  the free clock.
+- Synthesis keeps the wrapper's ICGx1_ASAP7_75t_R. The clock tree step
+  holds the bank gates off the tree builder's sinks, then places each at its
+  bank's clock pin, feeds it from the nearest net that drives leaf buffers
+  of registers outside the clock gates and gives it ICGx4_ASAP7_75t_L. The
+  gate then stands where a leaf buffer would, and the bank is clocked with
+  the registers around it. In the layout run of commit a35f45f, which kept
+  the ICGx1, it took 174 ps into the bank's 25 fF pin at SS, put the banks'
+  clock 490 ps after the root against 268 ps at the registers, and grew
+  hold repair after the tree from 2,407 to 3,604 buffers. The gate is LVT
+  because an RVT ICGx4 reaches about 95 ps there at SS, near the 100 ps
+  clock-transition limit (the record "Design review", section "Review of
+  the clock gating change").
+
+Each FMA stage's gate is enabled by the valid bit of the stage before it,
+and the first stage's by in_valid, which the lane drives from a register
+(x_valid). A stage's registers therefore take an edge only when an
+operation enters the stage. The valid chain stays on the free clock and
+every user of y qualifies it with out_valid, so the stages' held values are
+never read. The test enable is scan_en, so the stage registers shift at
+every edge whatever the valid bits hold. The six stages, the dependent
+issue within seven cycles and the behaviour at the ports are unchanged.
+
+The figures below are from the recorded ``make signoff`` of a clean
+checkout of commit 4561deb for release 1.1, and of commit e1fc71d for
+release 1.0. Power is the sign-off's, on the bench's workload run in func
+mode at the typical corner, with the specification's 1.2 mW added for each
+bank. The banks' power rests on their typical-only Liberty, so the power
+figures are estimates.
+
+=======================  ============  ===============  ============
+figure                   release 1.0   release 1.1 aim  release 1.1
+=======================  ============  ===============  ============
+power, workload          105.02 mW     at most 84.0 mW  50.34 mW
+banks, Liberty           54.27 mW      about 4 mW       4.22 mW
+banks, specification     24.00 mW      24.00 mW         24.00 mW
+clock tree buffers       7.71 mW                        6.25 mW
+clock gates              0.35 mW                        0.53 mW
+cell area, base          19,343 um2    no more          19,266 um2
+=======================  ============  ===============  ============
+
+Each bank's internal power now follows its access share, 0.067 mW for a
+base bank at 2.58% of the cycles and 0.200 mW for a factor B bank at
+7.73%, so every one of the twenty gates closes in the cycles without an
+access. The FMA stages' 2,000 gated registers draw 0.86 mW together,
+against 2.5 mW in release 1.0. The ECO revision gives the same power and
+19,267 um2. In the same run the clock nets, the banks' clock pins among
+them, reach 83.7 ps at SS against 100 ps (targets' check), the clock pins
+39.0 ps at TT against 60 ps, and setup keeps +31.8 ps with the gates'
+enables among its endpoints. Still clocked at every edge are 8,102
+registers (8.9 mW with their clock pins) and the clock tree's buffers that
+drive them. The run record "Power recovery: the banks' and FMA stages'
+clock gates" has the power by group.
+
 Timing repair and hold cells
 ----------------------------
 

@@ -176,8 +176,8 @@ solver  21.9 / 23.1  28.0 / 29.3  36.2 / 53.7   32.5 / 51.6
 Timing
 ------
 
-The worst setup paths at SS (the record "Worst paths of the signed-off
-base") each stay inside one unit, in a box of at most 20 x 22 um:
+The worst setup paths at SS (the record "Worst setup and hold paths by
+release", part "Release 1.0, freeze run of a2ad1aa") each stay inside one unit, in a box of at most 20 x 22 um:
 
 ========  ====  ======================================  ======  ========================
 sign-off  flow  path                                    unit    box of its cells um

@@ -105,7 +105,8 @@ Records:
 - signoff-pass.txt: the check lines of release 1.1's clean-checkout make
   signoff of both revisions and of its two release runs. Release 1.0's
   lines and its release runs are in the file's history.
-- worst-paths.rst: the five worst setup and hold paths of the signed-off base.
+- worst-paths.rst: the five worst setup and hold paths of each release's
+  signed-off layouts.
 - lane-placement.rst: where the lanes sit, and why, with measured figures.
 - targets-check.rst: the targets' check and the inputs it was seen to fail on.
 - fast-corner-hold.rst: hold repair with the fast corner linked first.

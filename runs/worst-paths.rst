@@ -1,12 +1,18 @@
-Worst paths of the signed-off base
-==================================
+Worst setup and hold paths by release
+=====================================
 
-These are the five worst setup paths at SS and the five worst hold paths at
-FF in mode ``func`` of the base revision, as the sign-off timed them in its
-confirming whole run on the routed design of the frozen RTL, commit a2ad1aa
+Each part below gives the worst setup paths at SS and the worst hold paths
+at FF in mode ``func`` of one release, as the sign-off timed them in the run
+that the part names.
+
+Release 1.0, freeze run of a2ad1aa
+----------------------------------
+
+These are the five worst setup and hold paths of the base revision in the
+confirming whole sign-off of the frozen RTL of release 1.0, commit a2ad1aa
 (``make signoff`` settings, -j 6, SIGNOFF PASS). The source is that run's own
 timing reports, ``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``
-in its output folder. The ECO revision will be compared with these tables.
+in its output folder.
 
 The tables were printed by
 
@@ -23,7 +29,7 @@ register's clock-to-output (or the input buffer) to the capture pin, without
 the clock tree.
 
 Setup at SS
------------
+~~~~~~~~~~~
 
 ==  ========  =======================================================  =====================================================  ======  =========================================================
 #   slack ps  start                                                    end                                                    stages  what limits it
@@ -44,7 +50,7 @@ path starts or ends at an SRAM. The crossbar and broadcast paths have far
 more slack (see the record "Lane placement of the signed-off base").
 
 Hold at FF
-----------
+~~~~~~~~~~
 
 ==  ========  ==============  ==================  ======  =========================================================
 #   slack ps  start           end                 stages  what limits it
@@ -68,7 +74,7 @@ At the ECO's hold uncertainty of 10 ps, 5 ps more than the base's, path 1
 would fail by 2.5 ps and paths 2 to 5 keep 1.2 to 1.7 ps, all else equal.
 
 Checks and gaps
----------------
+~~~~~~~~~~~~~~~
 
 The script stops with an error, and exit status 1, on a missing or empty
 report, a path without its slack or arrival, a row that it does not know,
@@ -89,10 +95,10 @@ the run without an error.
   The report lists no cell inputs, so the wire delay is inside each stage
   and is not shown apart.
 - Setup at FF and TT, hold at SS and TT, and mode ``shift`` are not
-  tabulated here.
+  tabulated in any part.
 
-The rebuilt base and the ECO revision
--------------------------------------
+Release 1.0 rebuild and ECO, clean-checkout run of e1fc71d
+----------------------------------------------------------
 
 The base was rebuilt with hold repaired in fast-corner-first sessions
 (commit d317e65), and the ECO round then ran on it. Both were signed off in
@@ -136,8 +142,8 @@ buffer (three stages) and keep 6.1 ps or more, and the worst paths are short reg
 paths inside the lanes' operation streams, which the round left at 5.9 to
 6.1 ps (its repair target).
 
-Release 1.1
------------
+Release 1.1, sign-off runs of 4561deb
+-------------------------------------
 
 The base with the banks' and FMA stages' clock gates, and the revision
 built from it with the hold repair limited to the misses. The base's tables

@@ -1,0 +1,4 @@
+set rules [file dirname [info script]]
+
+source $rules/rules.tcl
+source $rules/../shift_mode.tcl
