@@ -353,3 +353,80 @@ ECO       3         94 of 468         PASS, 3 of 3 items          1,539 s
 
 As before, the three draws judged at most 282 of the 468 windows of each
 revision, and the rest were not checked by the deck.
+
+The survivor at ifs_stream.sv:471
+---------------------------------
+
+We ran the draw with seed 2 once more on the working tree of commit
+6677b12, whose RTL and bench are those of release 1.1, with ``signoff run
+signoff/ifs.toml --only mutants --seed 2 -j 4`` and an ``--out`` folder
+outside the checkout. This time the proof settled the mutant as
+equivalent, and its row of mutants.csv gives the change in full:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 486 s
+           note: survivor 32 (all): rtl/ifs_lane.sv:946: bit 13 of the value after 'if (recip_valid) begin' inverted ...
+
+   30,all,equivalent,,"rtl/ifs_stream.sv:471: u_solver.g_lane[0].u_lane.g_stream[1].u_stream.part[0]
+   stuck at 0 in 'after[take].part = IDLE;', in the logic of u_solver.g_lane[0].u_lane.g_stream[1].u_stream.after
+   (Yosys's $mux, pin A, bit 0 of 4)"
+
+The draw caught 29 of 30 (96.7%) and 20 of 20 in control logic.
+
+The mutated cell is the multiplexer of ``if (store_done)`` in lane 0's
+second context. Its pin A carries the current part, which is kept while
+stores are outstanding. The for loop over ``take`` gives two such cells in
+each context, and in the check's own netlist the mutated one drives bit 70
+of ``after``, which is ``after[1].part[0]``. Only the state taken when the
+context issues is changed, and ``after[0]`` is untouched. While the context
+is in STORE (4'b1011) with ``store_done`` low, ``after[1].part`` reads
+SCALE_NEXT (4'b1010) instead of STORE. In every other cycle both cells
+agree.
+
+The mutant changes no output of the block from any state, reachable or
+not, because a context never issues in STORE:
+
+- ``after[1]`` and ``offer[1]`` are read only where the registers load
+  ``after[issue]`` and ``offer[issue]`` (ifs_stream.sv lines 494 and 495).
+- The mutated value reaches ``after[1].part`` only when ``part`` is STORE
+  and neither ``rst``, ``clear`` nor ``start`` is high (lines 453 to 471).
+- ``running`` is low whenever ``part`` is STORE (line 514).
+- The lane's ``issue`` to the context is ``pick_stream[c]`` (ifs_lane.sv
+  line 745), which is set only when ``ready[c]`` is high (lines 737 to
+  740), and ``ready[c]`` needs ``s_running[c]`` (line 695).
+
+So the registers load ``after[0]`` in every cycle where the two versions
+differ, and every register, beat, step_done, AXI response, irq and counter
+stays the same. The verdict rests on these lines and not on the proof,
+whose outcome has varied with the machine's load.
+
+We also simulated scratch copies of the RTL outside the checkout, with the
+bench built and run as tests/run_bench.sh does. Each copy printed a digest
+of every output port at every clk and aclk edge, and a monitor counted the
+cycles of each context in STORE.
+
+=============================================  ==============================
+copy                                           bench runs
+=============================================  ==============================
+frozen RTL                                     12 pass
+drawn mutant (``after[1]``, lane 0 context 1)  12 pass, port digests equal to
+                                               the frozen RTL's in all 12
+same bit in ``after[0]``                       11 fail, ``axi_regs`` passes
+=============================================  ==============================
+
+Over the twelve runs lane 0's second context spent 3,540 cycles in STORE,
+3,362 of them with ``store_done`` low, where the mutated value differs. No
+context issued in any of the 32,080 STORE cycles of the eight contexts. The
+copy with the bit in ``after[0]`` leaves STORE for SCALE_NEXT with stores
+outstanding, and the runs that factor fail (``BENCH FAIL line 1405: 50
+expectations left after 8000 cycles`` in ``links``, and the solver's
+assertion at ifs_solver.sv line 314 in ``partial``). ``axi_regs`` never
+factors. The bench therefore reaches the cycles in question, and the
+survivor is equivalent and not a gap in the bench.
+
+We read the Steps, Latency and Results sections of the interface
+specification and the Schedule section of the plan, which the argument
+does not need, because no register changes. We did not run the netlist
+simulations or coverage, and did not repeat the default draw or the draw
+with seed 3.
