@@ -28,7 +28,12 @@ set_thread_count $env(SYNTH_THREADS)
 
 # CONSTRAINTS
 set clock_tree_built 0
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# A configuration's constraints source the shared mode files one folder up, and a line that
+# can't be read is only a warning here, so a missing clock stops the run.
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $env(SYNTH_SDC)
+if {[llength [get_clocks -quiet {clk aclk}]] != 2} {
+    error "synthesis: $env(SYNTH_SDC) defined no clk and aclk"
+}
 
 # An always-enabled gate would otherwise be removed with its enable.
 set clock_gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]

@@ -9,6 +9,14 @@ export OPENROAD_EXE
 # on the routed base it added 2,081 buffers for 10 endpoints below the margin. The ECO round
 # repairs only the endpoints that miss it.
 ECO_HOLD_OPTIONS := -hold_missed_only
+# The port hold session on the global routes follows the register paths' hold repair, so it takes
+# only the endpoints that miss. The setup session on the global routes follows the tree's, and
+# changes only the cells of failing paths: left to its default, the router's setup repair before
+# detailed routing resizes and rebuffers the whole design, and in a session of the slow corner
+# alone it took out 2,357 hold buffers that the fast corner needs.
+PORT_HOLD_OPTIONS := -hold_missed_only
+PORT_SETUP_OPTIONS := -few_cells
+export PORT_HOLD_OPTIONS PORT_SETUP_OPTIONS
 
 # LIBRARIES
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -33,7 +41,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* 
 SYNTH_DIR := $(IFS_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/ifs.v
 SYNTH_REFERENCE := $(SYNTH_DIR)/ref.v
-SYNTH_SETTINGS := $(SYNTH_VT) | $(SYNTH_DONT_USE) | $(SYNTH_THREADS)
+SYNTH_SETTINGS := $(SYNTH_VT) | $(SYNTH_DONT_USE) | $(SYNTH_THREADS) | $(FUNC_SDC)
 
 $(SYNTH_DIR)/inputs.sha: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/cell_counts.py FORCE
 	@$(STAMP) $@ --value "$(SYNTH_SETTINGS)" $(SYNTH_LIBS) $(filter-out FORCE,$^)
@@ -46,7 +54,7 @@ $(SYNTH_DIR)/synth.done: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_RUN)
 	mkdir -p $(SYNTH_RUN)
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_THREADS=$(SYNTH_THREADS) \
-	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(FUNC_SDC) \
 	  $(GATESYN) tools/synth.tcl $(SYNTH_RUN) $(RTL_FILES) > $(SYNTH_RUN)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_RUN)/synth.log; exit 1; }
 	grep -E 'FLOW-04[012]|PROOF-001' $(SYNTH_RUN)/synth.log
