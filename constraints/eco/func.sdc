@@ -1,4 +1,4 @@
-set rules [file dirname [info script]]
+set rules_dir [file dirname [info script]]
 
-source $rules/rules.tcl
-source $rules/../func_mode.tcl
+source $rules_dir/rules.tcl
+source $rules_dir/../func_mode.tcl
