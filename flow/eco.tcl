@@ -3,18 +3,18 @@
 set flow_corners {fast slow typical}
 source flow/setup.tcl
 read_db $::env(ECO_START)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
 # BASE PARASITICS
-# Every corner reads the base's extraction. Nets that the round changes are estimated from
-# their global routes.
+# Every corner reads the base's extraction, before the constraints, as sign-off reads them. Nets
+# that the round changes are estimated from their global routes.
 foreach corner {fast slow typical} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 report_worst_slack -max
 report_worst_slack -min
 
@@ -159,22 +159,13 @@ write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v
 
-# TIMING
-# The revision is judged on its own extraction, at each corner in its own session by the
-# targets' check and the sign-off; these are the combined session's figures.
+# EXTRACTION
+# The revision's timing is reported in sessions of one corner each, after this one.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
 foreach corner {fast slow typical} {
   read_spef -corner $corner $results/6_final.spef
 }
-foreach corner {slow fast} {
-  report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \
-    > $reports/eco_setup_$corner.rpt
-  report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded \
-    > $reports/eco_hold_$corner.rpt
-}
-report_worst_slack -max
-report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 report_regions $reports/eco_regions.rpt
 report_cell_mix $reports/eco_cells.rpt

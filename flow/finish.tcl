@@ -1,9 +1,8 @@
-# Fast corner first, so that hold through the XOR cells reads as at sign-off.
-set flow_corners {fast slow typical}
+# The typical corner alone, for the static drop. Timing is reported in sessions of one corner
+# each, after this one.
+set flow_corners typical
 source flow/setup.tcl
 read_db $results/4_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
 # FILL
@@ -17,23 +16,14 @@ write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v
 
-# TIMING
+# EXTRACTION
+# The constraints are read after the extraction, as sign-off reads them.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
 read_spef $results/6_final.spef
-foreach corner {slow fast} {
-  report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \
-    > $reports/6_final_setup_$corner.rpt
-  report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded \
-    > $reports/6_final_hold_$corner.rpt
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 report_design_area
-report_cell_mix $reports/6_final_cells.rpt
-report_port_registers $reports/6_final_port_registers.rpt
-report_clock_slews $reports/6_final_clock_slews.rpt
 
 # STATIC DROP
 # An estimate before the sign-off's own: typical corner, a tenth of the cycles switching, and

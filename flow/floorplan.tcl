@@ -17,11 +17,11 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 
 # OUTLINE
-# The core is sized once, from the synthesized cells before scan plus the macros, at 52% and 1.5:1.
-set utilization 0.52
-set aspect 1.5
-set row_height 0.270
-set site_width 0.054
+# The outline was sized at RTL freeze, from the synthesized cells before scan plus the macros, at
+# 52% and 1.5:1: 628 rows of 4,710 sites. It is fixed since, so that every configuration has the
+# same outline and the speed grade drops in for the 960 MHz block.
+set rows 628
+set sites 4710
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -33,9 +33,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_target / $aspect) / $row_height)}]
-set sites [expr {round($aspect * $rows * $row_height / $site_width)}]
 set core_margin 1.08
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
@@ -66,7 +63,7 @@ if {[dict size $banks] != 20} {
 }
 
 # LANE AREA
-# Cells of the lanes, by instance path, for the width of the lane area below.
+# Cells of the lanes, by instance path, against the lane area's width below.
 set lane_area 0.0
 foreach inst [$block getInsts] {
   if {[regexp {^u_solver\.g_lane\[\d+\]\.} [string map {\\ {}} [$inst getName]]]} {
@@ -78,10 +75,10 @@ foreach inst [$block getInsts] {
 # MACROS
 # Banks stand in facing pairs, pins toward a shared channel: the west bank of a pair is mirrored
 # (MY), so that its pin edge faces east. All twelve factor and vector banks line the north edge.
-# The lane area takes the east of the core, as wide as the lanes' cells need at 55% below the
-# north row, or as the four factor pairs abutting if that is more, and the factor pairs are
-# spread evenly along its north edge. No lane is tied to a pair: the crossbar connects every
-# lane to every bank, so the placer lays each lane as a band along the row. The vector pairs
+# The lane area takes the east of the core, as wide as the lanes' cells needed at 55% below the
+# north row at freeze, and the factor pairs are spread evenly along its north edge. No lane is
+# tied to a pair: the crossbar connects every lane to every bank, so the placer lays each lane
+# as a band along the row. The vector pairs
 # stand west of the lane area, above the base and tile pairs of the west cluster, and the west
 # band keeps the rest for the AXI side. Rows of banks are 0.48 um apart, because a bank's lowest
 # pin lies 48 nm from its edge and the router cannot reach it beside the obstruction of a bank
@@ -90,10 +87,11 @@ set bank_width 8.36
 set bank_height 42.0
 set channel 14.04
 set row_gap 0.48
-set lane_density 0.55
 set pair_width [expr {2 * $bank_width + $channel}]
-set lane_width [expr {max(4 * $pair_width, $lane_area / ($lane_density * ($core_height - $bank_height)))}]
-set lane_width [expr {max(4 * $pair_width, min($lane_width, $core_width - 2 * $pair_width - 14.0))}]
+# The width was set at RTL freeze from the lanes' synthesized cells (11,649 um2) and is fixed
+# since, with the outline, so that the banks and the exchange pins stand where they did in every
+# configuration.
+set lane_width 166.037
 set cluster_east [expr {$core_x + $core_width - $lane_width}]
 set pairs [list [expr {$cluster_east - 2 * $pair_width}] [expr {$cluster_east - $pair_width}]]
 for {set lane 0} {$lane < 4} {incr lane} {
@@ -107,8 +105,8 @@ set west_band [expr {[lindex $columns 0] - $core_x}]
 if {$west_band < 5.0} {
   error [format "west band of %.2f um: the core is too narrow for six bank pairs" $west_band]
 }
-puts [format "macros: lanes %.1f um wide for %.0f um2 of lane cells, west band %.1f um" \
-  $lane_width $lane_area $west_band]
+puts [format "macros: lanes %.1f um wide for %.0f um2 of lane cells (%.0f%% below the north row), west band %.1f um" \
+  $lane_width $lane_area [expr {100.0 * $lane_area / ($lane_width * ($core_height - $bank_height))}] $west_band]
 
 set north_row {
   {vector 0} {vector 1} {vector 2} {vector 3}

@@ -9,13 +9,24 @@ LAYOUT_COMMON := flow/setup.tcl flow/banks.txt $(SDC_FILES)
 LAYOUT_ENV := RESULTS_DIR=$(IFS_DIR) REPORTS_DIR=$(LAYOUT_REPORTS) \
   NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC)
 
+# TIMING REPORTS
+# Each stage's timing is reported in sessions of one corner, setup at the slow corner and hold at
+# the fast one, with the extraction (or the placement estimate) read before the constraints.
+# Usage: $(call timing_reports,PREFIX) names the port path files of both sessions.
+timing_reports = $(LAYOUT_REPORTS)/$(1)_ports_setup_slow.txt $(LAYOUT_REPORTS)/$(1)_ports_hold_fast.txt
+timing_spef = $(if $(filter 3_cts,$(1)),,REPORT_SPEF=$(IFS_DIR)/$(1).spef)
+
 FLOORPLAN_ODB := $(IFS_DIR)/1_floorplan.odb
 PLACE_ODB := $(IFS_DIR)/2_place.odb
 PLACE_DEF := $(IFS_DIR)/2_place.def
 PLACE_NETLIST := $(IFS_DIR)/2_place.v
 CTS_TREE_ODB := $(IFS_DIR)/3_cts_tree.odb
+CTS_SETUP_ODB := $(IFS_DIR)/3_cts_setup.odb
 CTS_ODB := $(IFS_DIR)/3_cts.odb
+ROUTE_SETUP_ODB := $(IFS_DIR)/4_route_setup.odb
+ROUTE_HOLD_ODB := $(IFS_DIR)/4_route_hold.odb
 ROUTE_ODB := $(IFS_DIR)/4_route.odb
+ROUTE_SPEF := $(IFS_DIR)/4_route.spef
 FINAL_ODB := $(IFS_DIR)/6_final.odb
 FINAL_DEF := $(IFS_DIR)/6_final.def
 FINAL_GDS := $(IFS_DIR)/6_final.gds
@@ -24,14 +35,20 @@ FINAL_GDS := $(IFS_DIR)/6_final.gds
 
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACE_DEF) $(PLACE_NETLIST) place-checks
-cts: $(CTS_ODB)
-route: $(ROUTE_ODB)
-finish: $(FINAL_DEF) $(FINAL_GDS) $(IFS_DIR)/6_final.png final-check
+cts: $(CTS_ODB) $(call timing_reports,3_cts)
+route: $(ROUTE_ODB) $(call timing_reports,4_route)
+finish: $(FINAL_DEF) $(FINAL_GDS) $(IFS_DIR)/6_final.png $(call timing_reports,6_final) final-check
 
-# Usage: $(call layout_stage,SCRIPT,LOG)
+# Usage: $(call layout_stage,SCRIPT,LOG[,SETTINGS])
 layout_stage = mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS) && \
-  $(LAYOUT_ENV) $(OPENROAD_EXE) -exit $(1) > $(LAYOUT_LOGS)/$(2).log 2>&1 \
+  $(LAYOUT_ENV) $(3) $(OPENROAD_EXE) -exit $(1) > $(LAYOUT_LOGS)/$(2).log 2>&1 \
   || { tail -30 $(LAYOUT_LOGS)/$(2).log; exit 1; }
+
+$(LAYOUT_REPORTS)/%_ports_setup_slow.txt: $(IFS_DIR)/%.odb flow/report_timing.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,flow/report_timing.tcl,$*_report_slow,REPORT_PREFIX=$* REPORT_ODB=$< REPORT_CORNER=slow $(call timing_spef,$*))
+
+$(LAYOUT_REPORTS)/%_ports_hold_fast.txt: $(IFS_DIR)/%.odb flow/report_timing.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,flow/report_timing.tcl,$*_report_fast,REPORT_PREFIX=$* REPORT_ODB=$< REPORT_CORNER=fast $(call timing_spef,$*))
 
 # STAGES
 $(FLOORPLAN_ODB): $(LAYOUT_NETLIST) flow/floorplan.tcl flow/pin_order.txt $(LAYOUT_COMMON)
@@ -43,13 +60,25 @@ $(PLACE_ODB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(FLOORPLAN_ODB) flow/place.tcl $(
 $(CTS_TREE_ODB): $(PLACE_ODB) flow/cts.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,flow/cts.tcl,3_cts)
 
-$(CTS_ODB): $(CTS_TREE_ODB) flow/cts_repair.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,flow/cts_repair.tcl,3_cts_repair)
+# The tree's repair: setup at the slow corner alone, then the register paths' hold at both.
+$(CTS_SETUP_ODB): $(CTS_TREE_ODB) flow/cts_repair.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,flow/cts_repair.tcl,3_cts_setup,REPAIR_STEP=setup REPAIR_ODB=$< REPAIR_OUT=$@)
 
-$(ROUTE_ODB): $(CTS_ODB) flow/route.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,flow/route.tcl,4_route)
+$(CTS_ODB): $(CTS_SETUP_ODB) flow/cts_repair.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,flow/cts_repair.tcl,3_cts_hold,REPAIR_STEP=hold REPAIR_ODB=$< REPAIR_OUT=$@)
 
-$(FINAL_ODB) $(FINAL_DEF) &: $(ROUTE_ODB) flow/finish.tcl $(LAYOUT_COMMON)
+# Global route: setup at the slow corner alone, the register paths' hold at both corners, then
+# port hold at the fast corner alone and detailed routing.
+$(ROUTE_SETUP_ODB): $(CTS_ODB) flow/route.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,flow/route.tcl,4_route_setup,ROUTE_STEP=setup ROUTE_IN=$< ROUTE_OUT=$@)
+
+$(ROUTE_HOLD_ODB): $(ROUTE_SETUP_ODB) flow/route.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,flow/route.tcl,4_route_hold,ROUTE_STEP=hold ROUTE_IN=$< ROUTE_OUT=$@)
+
+$(ROUTE_ODB) $(ROUTE_SPEF) &: $(ROUTE_HOLD_ODB) flow/route.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,flow/route.tcl,4_route,ROUTE_STEP=ports ROUTE_IN=$< ROUTE_OUT=$(ROUTE_ODB))
+
+$(FINAL_ODB) $(FINAL_DEF) $(IFS_DIR)/6_final.spef &: $(ROUTE_ODB) flow/finish.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,flow/finish.tcl,5_finish)
 
 $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py

@@ -171,7 +171,9 @@ foreach chain [lsort -real -index 0 $chains] {
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 buffer_ports
-repair_design
+# Slew is repaired to 5% inside the limit, since the sign-off's extraction reads a few
+# picoseconds above the router's estimate.
+repair_design -slew_margin 5
 read_sdc $::env(SDC_FILE)
 
 # DETAILED PLACEMENT

@@ -13,20 +13,17 @@ proc dbu {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsP
 # their releases are the platform's; a later SIMPLE release at FF is left out.
 set corner_tag {slow SS fast FF typical TT}
 set cell_groups {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-if {[llength $flow_corners] > 1} {
-  define_corners {*}$flow_corners
-}
+define_corners {*}$flow_corners
 foreach corner $flow_corners {
   set tag [dict get $corner_tag $corner]
-  set corner_option [expr {[llength $flow_corners] > 1 ? "-corner $corner" : ""}]
   foreach vt {RVT LVT SLVT} {
     foreach {group release} $cell_groups {
-      read_liberty {*}$corner_option \
+      read_liberty -corner $corner \
         [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${release}.lib*] 0]
     }
   }
   # The memory has a typical view only, so every corner reads the same file.
-  read_liberty {*}$corner_option $platform/lib/NLDM/fakeram7_256x32.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
 }
 
 # DONT USE
@@ -355,4 +352,22 @@ proc report_clock_slews {file} {
   puts $report [format "clock pin slew: %.1f ps at %s, %d pins over 70 ps" $worst $where $over]
   close $report
   puts [read [open $file]]
+}
+
+# PORT PATHS
+# The port budgets count from the register nearest the mean clock arrival, which the constraints
+# pick when they are read, from the corners then loaded. Sign-off reads one corner a session, so
+# a session with both corners picks another register and reads port paths a few picoseconds off.
+# Setup is therefore repaired in sessions of the slow corner alone, and port hold in sessions of
+# the fast corner alone. A session with both corners repairs the register paths' hold and leaves
+# the ports' hold out.
+proc leave_out_port_hold {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk aclk}} {
+      lappend inputs $port
+    }
+  }
+  set_false_path -hold -from $inputs
+  set_false_path -hold -to [all_outputs]
 }

@@ -4,7 +4,8 @@
 TARGETS_SESSIONS := cells slow typical fast
 TARGETS_LIMITS ?= signoff/ifs.limits.toml
 TARGETS_DIR ?= $(IFS_DIR)/targets
-TARGETS_BASE_HOLD_LISTS = $(LAYOUT_REPORTS)/3_cts_hold_cells.txt $(LAYOUT_REPORTS)/4_route_hold_cells.txt
+TARGETS_BASE_HOLD_LISTS = $(addprefix $(LAYOUT_REPORTS)/,3_cts_hold_cells.txt 4_route_hold_cells.txt \
+  4_route_port_hold_cells.txt)
 
 # Usage: $(call check_targets,ODB,SPEF,HOLD_LISTS,DATA_LIMIT_PS,OUT_DIR)
 check_targets = ( mkdir -p $(5) && rm -f $(foreach session,$(TARGETS_SESSIONS),$(5)/$(session).rpt) $(5)/check.txt; \
@@ -19,4 +20,4 @@ check_targets = ( mkdir -p $(5) && rm -f $(foreach session,$(TARGETS_SESSIONS),$
 
 .PHONY: targets
 targets: $(FINAL_ODB)
-	$(call check_targets,$(FINAL_ODB),$(IFS_DIR)/6_final.spef,$(TARGETS_BASE_HOLD_LISTS),160,$(TARGETS_DIR))
+	$(call check_targets,$(FINAL_ODB),$(IFS_DIR)/6_final.spef,$(TARGETS_BASE_HOLD_LISTS),$(DATA_LIMIT),$(TARGETS_DIR))
