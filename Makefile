@@ -10,9 +10,16 @@ IFS_DIR := $(BUILD)/ifs
 STAMP := $(PYTHON) flow/stamp.py
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
-FUNC_SDC := constraints/func.sdc
+# A configuration is a build folder, a constraints folder (its rules and mode files) and a
+# sign-off configuration. The base's are the defaults; the speed grade's are set below.
+CONSTRAINTS := constraints
+SDC_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl $(CONSTRAINTS)/*.sdc $(CONSTRAINTS)/*.tcl))
+FUNC_SDC := $(CONSTRAINTS)/func.sdc
 SIGNOFF_CONFIG := signoff/ifs.toml
+# The data-net transition limit and the hold uncertainty within a clock (ps), which the
+# configuration's targets and written views are held to.
+DATA_LIMIT := 160
+HOLD_UNCERTAINTY := 5
 # The whole run's RTL check and the layout checks need most of the memory at
 # more jobs. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_JOBS ?= 3
@@ -58,25 +65,79 @@ equiv-synth: $(SYNTH_NETLIST) $(SYNTH_REFERENCE)
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff-early
 
-# Both revisions are built first and judged one after the other: the command, then the
-# project's own checks. Every check runs even where one before it failed, so that one run
-# lists every miss.
+# The three configurations are built first, then judged: the command, then the project's own
+# checks on each. Every check runs even where one before it failed, so that one run lists every
+# miss. The judgements run one after the other, or side by side with SIGNOFF_SIDE_BY_SIDE=3 and
+# SIGNOFF_JOBS=4 (the memory takes three at four jobs each).
 ECO_SIGNOFF_CONFIG := signoff/ifs_eco.toml
+SIGNOFF_SIDE_BY_SIDE ?= 1
+CONFIG_NAME = $(notdir $(IFS_DIR))
+
+.PHONY: signoff-level signoff-base signoff-eco signoff-grade dropin grade-views
 
 signoff: finish eco
+	$(GRADE_MAKE) finish $(GRADE_LEF)
+	$(MAKE) $(BASE_VIEWS)/ifs.lef
+	$(MAKE) -k -j $(SIGNOFF_SIDE_BY_SIDE) signoff-base signoff-eco signoff-grade \
+	  && echo "make signoff: every check passed" || { echo "make signoff: FAILED, see above"; exit 1; }
+
+# One configuration built by the whole flow: the command, then the own checks on its layout.
+signoff-level:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifs || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(CONFIG_NAME) || status=1; \
 	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) --netlist $(LAYOUT_NETLIST) || status=1; \
-	bash tests/scan_shift.sh $(IFS_DIR)/6_final.v $(BUILD)/owncheck/scan_shift || status=1; \
-	bash tests/xprop.sh $(IFS_DIR)/6_final.v $(BUILD)/owncheck/xprop || status=1; \
-	$(call check_targets,$(FINAL_ODB),$(IFS_DIR)/6_final.spef,$(TARGETS_BASE_HOLD_LISTS),160,$(IFS_DIR)/targets) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifs_eco || status=1; \
-	$(PYTHON) flow/check_floorplan.py $(ECO_DEF) --netlist $(LAYOUT_NETLIST) || status=1; \
-	bash tests/scan_shift.sh $(ECO_NETLIST) $(BUILD)/owncheck/scan_shift_eco || status=1; \
-	bash tests/xprop.sh $(ECO_NETLIST) $(BUILD)/owncheck/xprop_eco || status=1; \
-	$(call check_targets,$(ECO_ODB),$(ECO_SPEF),$(TARGETS_BASE_HOLD_LISTS) $(ECO_REPORTS)/eco_hold_cells.txt,120,$(ECO_DIR)/targets) || status=1; \
-	if [ $$status = 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: FAILED, see above"; fi; \
+	bash tests/scan_shift.sh $(IFS_DIR)/6_final.v $(BUILD)/owncheck/scan_shift_$(CONFIG_NAME) || status=1; \
+	bash tests/xprop.sh $(IFS_DIR)/6_final.v $(BUILD)/owncheck/xprop_$(CONFIG_NAME) || status=1; \
+	$(call check_targets,$(FINAL_ODB),$(IFS_DIR)/6_final.spef,$(TARGETS_BASE_HOLD_LISTS),$(DATA_LIMIT),$(IFS_DIR)/targets) || status=1; \
 	exit $$status
+
+signoff-base: signoff-level
+
+signoff-eco:
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifs_eco || status=1; \
+	$(PYTHON) flow/check_floorplan.py $(ECO_DEF) --netlist $(BASE_NETLIST) || status=1; \
+	bash tests/scan_shift.sh $(ECO_NETLIST) $(BUILD)/owncheck/scan_shift_ifs_eco || status=1; \
+	bash tests/xprop.sh $(ECO_NETLIST) $(BUILD)/owncheck/xprop_ifs_eco || status=1; \
+	$(call check_targets,$(ECO_ODB),$(ECO_SPEF),$(TARGETS_BASE_HOLD_LISTS) $(ECO_REPORTS)/eco_hold_cells.txt,120,$(ECO_DIR)/targets) || status=1; \
+	exit $$status
+
+signoff-grade: $(GRADE_DESIGN)
+	status=0; \
+	$(GRADE_MAKE) signoff-level || status=1; \
+	$(PYTHON) flow/check_dropin.py $(BASE_VIEWS)/ifs.lef $(GRADE_LEF) || status=1; \
+	exit $$status
+
+# DROP-IN
+# The grade's abstract against the base's: outline, pin names, shapes and layers.
+dropin: $(BASE_VIEWS)/ifs.lef
+	$(GRADE_MAKE) $(GRADE_LEF)
+	$(PYTHON) flow/check_dropin.py $(BASE_VIEWS)/ifs.lef $(GRADE_LEF)
+
+# SPEED GRADE
+# The 1,056 MHz grade runs the same flow from the same RTL, in a build folder of its own and
+# with its own constraints folder, so any target of the base is built for it as grade-TARGET
+# (grade-finish, grade-views, grade-targets).
+GRADE_DIR := $(BUILD)/ifs_1056
+GRADE_CONFIG := signoff/ifs_1056.toml
+GRADE_LEF := $(GRADE_DIR)/views/ifs.lef
+GRADE_MAKE := $(MAKE) IFS_DIR=$(GRADE_DIR) CONSTRAINTS=constraints/1056 SIGNOFF_CONFIG=$(GRADE_CONFIG) \
+  DATA_LIMIT=120 HOLD_UNCERTAINTY=10
+
+grade-%:
+	$(GRADE_MAKE) $*
+
+# The grade has no ECO revision, so its views are those of its own folder alone.
+grade-views:
+	$(GRADE_MAKE) views-base
+
+# The grade's design description is the base's with its clocks, for the bench, the netlist runs
+# and the workload's power at its period.
+GRADE_DESIGN := $(GRADE_DIR)/design.json
+
+$(GRADE_DESIGN): design.json flow/grade_design.py constraints/1056/rules.tcl
+	mkdir -p $(@D)
+	$(PYTHON) flow/grade_design.py design.json $@ --rules constraints/1056/rules.tcl --sdc constraints/1056/func.sdc
 
 # CI
 ci: test synth place equiv early floorplan-check

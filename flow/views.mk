@@ -16,7 +16,7 @@ VIEW_NAMES := ifs.lef ifs.v ifs.gds ifs_pins.txt \
 # (ps) that its written constraints must carry.
 BASE_VIEWS := $(IFS_DIR)/views
 ECO_VIEWS := $(BUILD)/ifs_eco/views
-BASE_RULES := 160 5
+BASE_RULES := $(DATA_LIMIT) $(HOLD_UNCERTAINTY)
 ECO_RULES := 120 10
 
 .PHONY: views views-base views-eco views-check
@@ -79,5 +79,5 @@ $(1)/views/ifs_%.lib: $(1)/6_final.odb $(1)/views/ifs_%.spef $(1)/views/work/tim
 	$$(call view_session,$(1),flow/view_timing.tcl,lib_$$*,VIEW_CORNER=$$* VIEW_SDC=$(1)/views/work/timing_model.sdc)
 endef
 
-$(eval $(call revision_views,$(IFS_DIR),constraints))
+$(eval $(call revision_views,$(IFS_DIR),$(CONSTRAINTS)))
 $(eval $(call revision_views,$(BUILD)/ifs_eco,constraints/eco))

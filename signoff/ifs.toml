@@ -1,4 +1,5 @@
 include = ["signoff/ifs.limits.toml", "signoff/ifs_power.toml", "signoff/ifs_design.toml"]
+design = "design.json"
 
 [files]
 synth = "build/ifs/synth/ifs.v"
