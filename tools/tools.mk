@@ -9,14 +9,16 @@ export OPENROAD_EXE
 # on the routed base it added 2,081 buffers for 10 endpoints below the margin. The ECO round
 # repairs only the endpoints that miss it.
 ECO_HOLD_OPTIONS := -hold_missed_only
-# The port hold session on the global routes follows the register paths' hold repair, so it takes
-# only the endpoints that miss. The setup session on the global routes follows the tree's, and
-# changes only the cells of failing paths: left to its default, the router's setup repair before
-# detailed routing resizes and rebuffers the whole design, and in a session of the slow corner
-# alone it took out 2,357 hold buffers that the fast corner needs.
-PORT_HOLD_OPTIONS := -hold_missed_only
-PORT_SETUP_OPTIONS := -few_cells
-export PORT_HOLD_OPTIONS PORT_SETUP_OPTIONS
+# The hold session on the tree's estimate and the port hold session on the global routes take only
+# the endpoints that miss their margin. The register paths' hold session on the global routes
+# keeps the router's default, which also pads endpoints that meet the margin narrowly: with it at
+# misses only too, the routed base read -9.8 ps of hold at FF. The setup session on the global
+# routes follows the tree's and changes only the cells of failing paths: left to its default, the
+# router's setup repair before detailed routing resizes and rebuffers the whole design, and in a
+# session of the slow corner alone it took out 2,357 hold buffers that the fast corner needs.
+HOLD_OPTIONS := -hold_missed_only
+ROUTE_SETUP_OPTIONS := -few_cells
+export HOLD_OPTIONS ROUTE_SETUP_OPTIONS
 
 # LIBRARIES
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
