@@ -20,7 +20,7 @@ if {$step eq "setup"} {
   repair_timing -setup
 } else {
   leave_out_port_hold
-  repair_hold_recorded $reports/3_cts_hold_cells.txt -hold_margin 5
+  repair_hold_recorded $reports/3_cts_hold_cells.txt -hold_margin 5 {*}$::env(HOLD_OPTIONS)
 }
 detailed_placement
 check_placement

@@ -38,13 +38,14 @@ eco: $(ECO_DEF) $(ECO_GDS) $(ECO_DIR)/6_final.png $(ECO_REPORTS)/eco_ports_setup
   $(ECO_REPORTS)/eco_ports_hold_fast.txt eco-final-check
 
 # TIMING REPORTS
-# One corner a session, with the revision's extraction read before its constraints.
+# One corner a session in the open timer, which extracts the revision's layout and reads its
+# constraints after, as for the base.
 $(ECO_REPORTS)/eco_ports_setup_slow.txt $(ECO_REPORTS)/eco_ports_hold_fast.txt: $(ECO_REPORTS)/eco_ports_%.txt: \
-    $(ECO_ODB) flow/report_timing.tcl $(ECO_SDC_FILES) $(LAYOUT_COMMON)
+    $(ECO_DEF) flow/report_timing.tcl $(ECO_SDC_FILES) $(LAYOUT_COMMON)
 	corner=$(lastword $(subst _, ,$*)); \
 	RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_REPORTS) SDC_FILE=$(ECO_SDC) REPORT_PREFIX=eco \
-	  REPORT_ODB=$(ECO_ODB) REPORT_SPEF=$(ECO_SPEF) REPORT_CORNER=$$corner \
-	  $(OPENROAD_EXE) -exit flow/report_timing.tcl > $(ECO_LOGS)/eco_report_$$corner.log 2>&1 \
+	  REPORT_DEF=$(ECO_DEF) REPORT_CORNER=$$corner \
+	  $(OPEN_TIMER) -exit flow/report_timing.tcl > $(ECO_LOGS)/eco_report_$$corner.log 2>&1 \
 	  || { tail -30 $(ECO_LOGS)/eco_report_$$corner.log; exit 1; }
 
 # ROUND

@@ -10,11 +10,12 @@ LAYOUT_ENV := RESULTS_DIR=$(IFS_DIR) REPORTS_DIR=$(LAYOUT_REPORTS) \
   NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC)
 
 # TIMING REPORTS
-# Each stage's timing is reported in sessions of one corner, setup at the slow corner and hold at
-# the fast one, with the extraction (or the placement estimate) read before the constraints.
-# Usage: $(call timing_reports,PREFIX) names the port path files of both sessions.
+# The routed stages' timing is reported in sessions of one corner, setup at the slow corner and
+# hold at the fast one, in the open timer, which extracts the layout itself and reads the
+# constraints after (see flow/report_timing.tcl for why). Usage: $(call timing_reports,PREFIX) names the port path
+# files of both sessions.
+OPEN_TIMER := openroad -no_splash
 timing_reports = $(LAYOUT_REPORTS)/$(1)_ports_setup_slow.txt $(LAYOUT_REPORTS)/$(1)_ports_hold_fast.txt
-timing_spef = $(if $(filter 3_cts,$(1)),,REPORT_SPEF=$(IFS_DIR)/$(1).spef)
 
 FLOORPLAN_ODB := $(IFS_DIR)/1_floorplan.odb
 PLACE_ODB := $(IFS_DIR)/2_place.odb
@@ -35,7 +36,7 @@ FINAL_GDS := $(IFS_DIR)/6_final.gds
 
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACE_DEF) $(PLACE_NETLIST) place-checks
-cts: $(CTS_ODB) $(call timing_reports,3_cts)
+cts: $(CTS_ODB)
 route: $(ROUTE_ODB) $(call timing_reports,4_route)
 finish: $(FINAL_DEF) $(FINAL_GDS) $(IFS_DIR)/6_final.png $(call timing_reports,6_final) final-check
 
@@ -44,11 +45,17 @@ layout_stage = mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS) && \
   $(LAYOUT_ENV) $(3) $(OPENROAD_EXE) -exit $(1) > $(LAYOUT_LOGS)/$(2).log 2>&1 \
   || { tail -30 $(LAYOUT_LOGS)/$(2).log; exit 1; }
 
-$(LAYOUT_REPORTS)/%_ports_setup_slow.txt: $(IFS_DIR)/%.odb flow/report_timing.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,flow/report_timing.tcl,$*_report_slow,REPORT_PREFIX=$* REPORT_ODB=$< REPORT_CORNER=slow $(call timing_spef,$*))
+$(LAYOUT_REPORTS)/%_ports_setup_slow.txt: $(IFS_DIR)/%.def flow/report_timing.tcl $(LAYOUT_COMMON)
+	$(call timing_session,$*,slow)
 
-$(LAYOUT_REPORTS)/%_ports_hold_fast.txt: $(IFS_DIR)/%.odb flow/report_timing.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,flow/report_timing.tcl,$*_report_fast,REPORT_PREFIX=$* REPORT_ODB=$< REPORT_CORNER=fast $(call timing_spef,$*))
+$(LAYOUT_REPORTS)/%_ports_hold_fast.txt: $(IFS_DIR)/%.def flow/report_timing.tcl $(LAYOUT_COMMON)
+	$(call timing_session,$*,fast)
+
+# Usage: $(call timing_session,PREFIX,CORNER)
+timing_session = mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS) && \
+  $(LAYOUT_ENV) REPORT_PREFIX=$(1) REPORT_DEF=$(IFS_DIR)/$(1).def \
+  REPORT_CORNER=$(2) $(OPEN_TIMER) -exit flow/report_timing.tcl > $(LAYOUT_LOGS)/$(1)_report_$(2).log 2>&1 \
+  || { tail -30 $(LAYOUT_LOGS)/$(1)_report_$(2).log; exit 1; }
 
 # STAGES
 $(FLOORPLAN_ODB): $(LAYOUT_NETLIST) flow/floorplan.tcl flow/pin_order.txt $(LAYOUT_COMMON)
@@ -75,7 +82,7 @@ $(ROUTE_SETUP_ODB): $(CTS_ODB) flow/route.tcl $(LAYOUT_COMMON)
 $(ROUTE_HOLD_ODB): $(ROUTE_SETUP_ODB) flow/route.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,flow/route.tcl,4_route_hold,ROUTE_STEP=hold ROUTE_IN=$< ROUTE_OUT=$@)
 
-$(ROUTE_ODB) $(ROUTE_SPEF) &: $(ROUTE_HOLD_ODB) flow/route.tcl $(LAYOUT_COMMON)
+$(ROUTE_ODB) $(IFS_DIR)/4_route.def $(ROUTE_SPEF) &: $(ROUTE_HOLD_ODB) flow/route.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,flow/route.tcl,4_route,ROUTE_STEP=ports ROUTE_IN=$< ROUTE_OUT=$(ROUTE_ODB))
 
 $(FINAL_ODB) $(FINAL_DEF) $(IFS_DIR)/6_final.spef &: $(ROUTE_ODB) flow/finish.tcl $(LAYOUT_COMMON)

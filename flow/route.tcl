@@ -2,7 +2,8 @@
 # corner alone and port hold at the fast corner alone, where the port budgets' reference
 # register is the one that sign-off picks at each. The register paths' hold is repaired between
 # them at both corners, fast corner first for the XOR cells' hold arcs, so that a hold buffer keeps
-# the slow corner's setup. The last session routes.
+# the slow corner's setup, and slew is repaired after it at the slow corner's. The last session
+# routes.
 set step $::env(ROUTE_STEP)
 set flow_corners [dict get {setup slow hold {fast slow} ports fast} $step]
 source flow/setup.tcl
@@ -30,19 +31,24 @@ switch $step {
     # The routed tree runs faster than its estimate, clk's far more than aclk's, so aclk is
     # balanced again on the global routes. The scan_en tree is repaired with the scan controls
     # free, and slew to 5% inside the limit, as in placement. The constraints are read again
-    # after, and setup is repaired on the paths that miss.
+    # after, and setup is repaired on the paths that miss. Slew is repaired once more after, for
+    # the buffers that the setup repair added. Then slack beyond 10 ps goes back to area and
+    # leakage, before hold repair, which takes both corners.
     balance_aclk -global_routing
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin 5
     read_sdc $::env(SDC_FILE)
-    repair_timing -setup {*}$::env(PORT_SETUP_OPTIONS)
+    repair_timing -setup {*}$::env(ROUTE_SETUP_OPTIONS)
+    repair_design -slew_margin 5
+    repair_timing -recover_power 100 -setup_margin 10
   }
   hold {
     leave_out_port_hold
     repair_hold_recorded $reports/4_route_hold_cells.txt -hold_margin 5
+    repair_design -slew_margin 5
   }
   ports {
-    repair_hold_recorded $reports/4_route_port_hold_cells.txt -hold_margin 5 {*}$::env(PORT_HOLD_OPTIONS)
+    repair_hold_recorded $reports/4_route_port_hold_cells.txt -hold_margin 5 {*}$::env(HOLD_OPTIONS)
   }
 }
 detailed_placement
