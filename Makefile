@@ -67,8 +67,9 @@ early: $(PLACE_DEF)
 
 # The three configurations are built first, then judged: the command, then the project's own
 # checks on each. Every check runs even where one before it failed, so that one run lists every
-# miss. The judgements run one after the other, or side by side with SIGNOFF_SIDE_BY_SIDE=3 and
-# SIGNOFF_JOBS=4 (the memory takes three at four jobs each).
+# miss. The judgements run one after the other, or side by side with SIGNOFF_SIDE_BY_SIDE=2 and
+# SIGNOFF_JOBS=5: two whole runs at four jobs took 23 GB in their timing sessions alone, so three
+# risk the memory when their reader of the RTL check runs beside them.
 ECO_SIGNOFF_CONFIG := signoff/ifs_eco.toml
 SIGNOFF_SIDE_BY_SIDE ?= 1
 CONFIG_NAME = $(notdir $(IFS_DIR))
@@ -78,7 +79,7 @@ CONFIG_NAME = $(notdir $(IFS_DIR))
 signoff: finish eco
 	$(GRADE_MAKE) finish $(GRADE_LEF)
 	$(MAKE) $(BASE_VIEWS)/ifs.lef
-	$(MAKE) -k -j $(SIGNOFF_SIDE_BY_SIDE) signoff-base signoff-eco signoff-grade \
+	$(MAKE) -k -j $(SIGNOFF_SIDE_BY_SIDE) signoff-grade signoff-base signoff-eco \
 	  && echo "make signoff: every check passed" || { echo "make signoff: FAILED, see above"; exit 1; }
 
 # One configuration built by the whole flow: the command, then the own checks on its layout.

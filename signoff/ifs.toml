@@ -15,13 +15,13 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# RELEASE 1.1 TARGETS
-# Power on the bench's workload run (func, typical corner) at least 20% below release 1.0's
-# 105.0 mW, in no more cell area than release 1.0's.
+# RELEASE 1.2 TARGETS
+# Power on the bench's workload run (func, typical corner) at most release 1.1's budget, in no
+# more cell area than release 1.1's base (19,266.3 um2).
 [[goal]]
 figure = "power_mw"
 max = 84.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 19343
+max = 19266.3

@@ -34,13 +34,13 @@ reason = "hold and transition ECO on the routed base: cells are added or resized
 figure = "cells_moved"
 max = 3538
 
-# RELEASE 1.1 TARGETS
-# Power on the bench's workload run (func, typical corner) at least 20% below release 1.0's
-# 105.0 mW, in no more cell area than the revision had in release 1.0.
+# RELEASE 1.2 TARGETS
+# Power on the bench's workload run (func, typical corner) at most release 1.1's budget, in no
+# more cell area than the revision had in release 1.1 (19,267.4 um2).
 [[goal]]
 figure = "power_mw"
 max = 84.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 19504
+max = 19267.4
