@@ -177,3 +177,103 @@ while rebuilding the revision.
      unless told not to, and the record had blamed the margin.
 ===  ============================================================  ========  ==============================================  ===========================
 
+Review of the 1,056 MHz speed grade
+-----------------------------------
+
+The speed grade got the same kind of review, from the requirements, the
+architecture plan, the plan and the interface note's sections "Speed grade",
+with the constraints, the flow's scripts and the sign-off configuration read
+beside them. The budgets were worked again by hand, and the step control,
+AXI and shift budgets, the cycle budgets and the SLVT and hold-buffer caps
+gave no failing case. Rows 51 to 54 come from a read of release 1.1 and are
+fixed or being fixed.
+
+===  ============================================================  ========  ==============================================  ===========================
+#    failing case                                                  severity  fix                                             covered by
+===  ============================================================  ========  ==============================================  ===========================
+38   At SS the exchange inputs' 237 ps, less the flop's setup      high      The plan budgets the OCV and the hold buffers   the grade's whole sign-off
+     (15), the pin buffer (30), OCV on both clocks with no                   and bounds the port registers' offset. A        in ``make signoff``;
+     common-path credit (29) and a port register 35 ps ahead of              session at SS alone repairs port setup after    runs/speed-grade.rst
+     the mean (as in release 1.1), leave 128 ps. Input hold at FF            port hold, and the port report fails on a
+     then needs about 34 ps of buffers, some 85 ps at SS. The                negative slack.
+     plan counts neither, and port hold is repaired at FF alone
+     with no port setup repair after it. A trial layout of the
+     grade missed by 34.9 ps on xin_data[49], behind five hold
+     buffers.
+39   The grade's configuration takes design.json, where clk is     high      The grade's configuration reads a design        the bench at 0.947 ns
+     1.041 ns, so the workload runs at 960 MHz. The power check              description that make writes from design.json   (design and bench passed);
+     needs clk at the SDC's 0.947 ns within 1%, so the grade's               with the clocks of the grade's rules            the grade's whole sign-off
+     power and IR checks fail, or judge 960 MHz activity against             (flow/grade_design.py).
+     84.0 mW.
+40   ``make grade-views`` also builds the ECO revision's views.    high      The ECO rules name the base's folder            make -n grade-views runs no
+     The ECO round writes to build/ifs_eco but starts from                   (flow/eco.mk), and make grade-views builds the  ECO round
+     IFS_DIR's database, so it runs on the grade's layout and                grade's own views alone.
+     overwrites the 960 MHz revision (``make -n`` shows the
+     round's start as build/ifs_1056/6_final.odb).
+41   ``make dropin`` compares the grade's abstract with the base   medium    Release 1.1's floorplan, rebuilt from its       runs/speed-grade.rst; make
+     rebuilt from the same floorplan script, which now fixes the             commit, gives the same abstract as the base     dropin in make signoff
+     outline and lane width. A change to those, the pin order or             and the grade (outline, 322 pins), and make
+     the grid moves both alike and passes, though the                        signoff then compares the grade's abstract
+     specification names release 1.1's abstract.                             with the base's.
+42   Only the abstract is compared. The chip's tree is balanced    medium    The specification bounds the grade's mean       open
+     to the base's mean arrival (270 ps for clk, 280 ps for aclk,            arrival against the base's, or has the chip
+     at SS) and the budgets count from it, so a grade whose mean             time the grade with its own views. The
+     differs by d moves the chip's side of every exchange path by            integration notes list the grade's views and
+     d. The grade's arrival, timing views and power are given                figures.
+     nowhere.
+43   The plan keeps an RTL change for a path that the flow cannot  medium    The plan says that such a change is a patch     open
+     close, but the grade shares its RTL with both frozen                    applied to a copy, as the ECO's are, and that
+     revisions. An added input or drain stage also moves the                 it keeps every cycle figure of the interface
+     interface note's four-cycle windows, although the 20 and 12             note.
+     cycle margins would absorb it.
+44   The ECO round repairs slew 5% inside 120 ps, because the      medium    Placement and the global routes repair slew to  the grade's sign-off slew
+     sign-off's extraction reads a few picoseconds above the                 5% inside the limit, in every configuration.    check; targets' check at
+     router's. The grade repairs to 120 ps with no margin at                                                                 120 ps
+     placement and on the global routes, and nothing repairs slew
+     after detailed routing.
+45   The grade keeps 1.2 mW a bank for power and IR drop. If that  low       The specification states whether the figure     open
+     is the bank's power at 960 MHz, it is 1.32 mW at 1,056 MHz,             scales with the clock.
+     2.4 mW more in all. The drop (0.71% in release 1.1) stays
+     far below 3%, so no check fails.
+46   Of release 1.1's 50.34 mW, 24 mW is the banks' fixed figure,  low       The grade's power record compares each bank's   runs/speed-grade.rst
+     and the rest (26.3 mW) comes to about 29 mW at 1,056 MHz, so            power with its access share, as release 1.1's
+     the grade should draw about 53 mW. The 84.0 mW goal still               did, and gives the expected figure.
+     passes with ten bank gates never closing (about 80 mW).
+47   The aclk chain's scan_in and scan_out are timed in func from  low       The interface note gives 377 ps for the aclk    the grade's sign-off setup
+     clk to aclk, with 50 ps of setup uncertainty, so their 520              chain's ports, and the plan's port table drops  in func
+     ps leave 377 ps, not the interface note's 397 (471 at 960               "held by case analysis".
+     MHz, not 491). The flow's port reports time the scan input
+     pins with scan_en at 0, so the plan's "held by case
+     analysis" is wrong.
+48   The grade's configuration binds clk at 0.947 ns and 10 ps of  low       A goal period_aclk_ns of at most 1.894. The     the goals check; the
+     hold uncertainty. aclk binds only at the limits' 2.082 ns,              view check still reads only the hold            between-clock figures stay
+     and the 50 and 30 ps between the clocks only in the SDC, so             uncertainty within a clock.                     open
+     an SDC with aclk at 2,082 ps or without the 20 ps pin skew
+     would pass. The 120 ps data-net limit binds through the SDC
+     and the targets' check.
+49   Software cannot tell the grade from the 960 MHz block. ID     low       None in the block, which is the same RTL. The   a read of the interface
+     reads 0x49465301 in both and no register differs, so a                  interface note says so, and the chip            note
+     bring-up check of ID passes with the wrong block fitted.                identifies its grade.
+50   The plan's floorplan section gives a 166.6 um lane area and   low       The section gives the fixed values.             a read of the plan against
+     a 26.2 um west band, but the floorplan script fixes 166.037                                                             the floorplan log
+     um (26.8 um), the value from release 1.1's 11,649 um2 of
+     lane cells.
+51   README cited the plan's section "Clock gating and power",     low       The section is restored with release 1.1's      a read of the citations,
+     which an earlier revision of the plan had dropped.                      figures, and every section that README cites    listed in the commit
+                                                                             exists.
+52   The worst-path record opened with release 1.0's run as "the   low       The record is titled by release and run.        a read of the record's
+     signed-off base".                                                                                                       titles
+53   The mutant survivor at ifs_stream.sv:471 had not been read.   low       It was read in full and changes no specified    run record "Other draws of
+                                                                             output.                                         the sampled checks",
+                                                                                                                             section "The survivor at
+                                                                                                                             ifs_stream.sv:471"
+54   The flow's sessions read the constraints before their         medium    Every session that repairs or reports port      the flow's and the
+     extraction, or with three corners linked, so the port                   paths reads the extraction or its estimate      sign-off's five worst input
+     budgets' reference register differed from the sign-off's and            first and has one corner, and sessions with     and output port paths on
+     input hold read 0.9 to 5.4 ps better than the sign-off (run             two corners leave port paths out of repair      one layout
+     record "ECO round").                                                    (flow/setup.tcl leave_out_port_paths,           (runs/speed-grade.rst)
+                                                                             cts_repair.tcl, route.tcl, report_timing.tcl).
+                                                                             The ECO round (flow/eco.tcl) reads the
+                                                                             extraction first but still repairs with three
+                                                                             corners linked, port paths included.
+===  ============================================================  ========  ==============================================  ===========================

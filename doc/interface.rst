@@ -2,11 +2,12 @@ Interface solver: ports, registers and results
 ==============================================
 
 The interface solver (level ``ifs``) joins the sixteen subnetwork tiles of the
-real-time EMT chip. In each 200 kHz step it collects the Thevenin voltages of
-the tiles' link ports, and after a switching event their impedance blocks, on
-the exchange input. It solves the interface system of up to 32 links and sends
-each link current back to the tile ports at both ends of the link on the
-exchange output. Configuration and status sit behind an AXI4-Lite slave.
+real-time EMT chip. In each step of the network (200 kHz at 960 MHz) it
+collects the Thevenin voltages of the tiles' link ports, and after a switching
+event their impedance blocks, on the exchange input. It solves the interface
+system of up to 32 links and sends each link current back to the tile ports at
+both ends of the link on the exchange output. Configuration and status sit
+behind an AXI4-Lite slave.
 
 This note is what is seen at the ports and registers. The testbench and the
 reference model are written from it, so every rule that affects an output bit
@@ -18,11 +19,11 @@ Ports
 Every port is a scalar or a packed vector. Inputs are sampled and outputs are
 driven on the rising edge of the clock given.
 
-=================  ====  =====  ==========================================================
+=================  ====  =====  ==============================================================================
 port               dir   clock  function
-=================  ====  =====  ==========================================================
-clk                in           core clock, 1,041 ps
-aclk               in           AXI clock, 2,082 ps, rising edges on every second clk edge
+=================  ====  =====  ==============================================================================
+clk                in           core clock, 1,041 ps in the 960 MHz block (see Speed grade)
+aclk               in           AXI clock, 2,082 ps in the 960 MHz block, rising edges on every second clk edge
 rst_n              in    async  core reset, active low
 aresetn            in    async  AXI reset, active low
 step_start         in    clk    one-cycle pulse at the start of each step
@@ -42,7 +43,7 @@ scan_en            in    clk    scan shift enable, 0 in functional mode
 scan_mode          in    clk    scan test mode, 0 in functional mode
 scan_in[15:0]      in    clk    scan chain inputs
 scan_out[15:0]     out   clk    scan chain outputs
-=================  ====  =====  ==========================================================
+=================  ====  =====  ==============================================================================
 
 The exchange ports have no back-pressure. A beat is taken in every cycle in
 which xin_valid is 1. xout_data holds 0 in every cycle in which xout_valid is 0.
@@ -405,3 +406,87 @@ pins. Paths between the two are timed, with no synchronizer. The chip must
 hold the skew between the clk and aclk pins within 20 ps in either direction.
 The block's constraints add this to the uncertainty of every path between the
 two clocks.
+
+Speed grade
+-----------
+
+A faster product steps the network at 220 kHz with the same 4,800 cycles a
+step, so the block also comes as a 1,056 MHz speed grade. It is delivered in
+release 1.2 beside the two 960 MHz revisions, the base and the ECO revision.
+The speed grade is a new layout for the next stepping and is signed off under
+that stepping's rules from the start, not by an ECO. It has the ports,
+registers and behaviour of this note, and it must drop into the chip in place
+of the 960 MHz block.
+
+The latency bounds of Latency are counted in cycles and stay as they are,
+and the time they allow shrinks with the period. Each lane keeps six stages
+or fewer, with a dependent issue within 7 cycles.
+
+Clocks and timing rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+clk and aclk keep the relation given in Clocks, and scan shift stays at
+100 MHz.
+
+=======  =========  ========
+clock    frequency  period
+=======  =========  ========
+clk      1,056 MHz  947 ps
+aclk     528 MHz    1,894 ps
+=======  =========  ========
+
+Setup is checked at SS, 0.63 V and 100 C, with OCV and the same derates as
+the 960 MHz revisions. Hold is checked at every corner, FF included. The
+uncertainties below apply at every corner, and those between clk and aclk
+include the pin skew allowed in Clocks.
+
+======================================  ======
+rule                                    limit
+======================================  ======
+setup uncertainty within a clock        30 ps
+hold uncertainty within a clock         10 ps
+setup uncertainty between clk and aclk  50 ps
+hold uncertainty between clk and aclk   30 ps
+data-net transition                     120 ps
+clock-net transition                    100 ps
+======================================  ======
+
+Port budgets
+~~~~~~~~~~~~
+
+The outside delays are those of the 960 MHz revisions in ps, because the
+exchange network's wires and the tiles' flops get no faster with the block.
+They count from the mean clock arrival at the registers. What is left inside
+is the period less the outside delay and the setup uncertainty.
+
+=======================  ========  =========  ========
+port                     outside   period     inside
+=======================  ========  =========  ========
+xin_*, xout_*            680 ps    947 ps     237 ps
+step_start, step_parity  470 ps    947 ps     447 ps
+step_done                420 ps    947 ps     497 ps
+s_axi_*, irq             1,000 ps  1,894 ps   864 ps
+scan_* (func)            520 ps    947 ps     397 ps
+all (shift)              4,000 ps  10,000 ps  5,970 ps
+=======================  ========  =========  ========
+
+Layout and targets
+~~~~~~~~~~~~~~~~~~
+
+The speed grade keeps the outline of the 960 MHz block (256.50 x 171.72 um),
+the same pin places and pin order, and the same layers. Its LEF abstract has
+the outline, pin names, pin shapes and pin layers of release 1.1's base
+revision.
+
+==============================================  ================
+target                                          limit
+==============================================  ================
+SLVT cells                                      32% of cells
+hold buffers                                    10% of cell area
+static IR drop, with 1.2 mW per bank            3% per rail
+signal routing                                  M1 to M7
+power on the testbench's workload               84.0 mW
+==============================================  ================
+
+The power is measured on the testbench's workload run at the speed grade's
+period, in functional mode at the typical corner.

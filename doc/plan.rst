@@ -233,9 +233,10 @@ The core edge is 1.08 um inside the die on every side.
 - The base and tile-block banks form two more rows of facing pairs below the
   vector pairs, the west cluster, with assembly, the incidence table and the
   exchange input's storage around them.
-- The lane area takes the east 166.6 um of the core, sized for the lanes'
-  cells at about 55% density below the north row. The west band left of the
-  cluster (26.2 um) holds the AXI slave and the registers.
+- The lane area takes the east 166.037 um of the core, sized at RTL freeze
+  for the lanes' 11,649 um2 of synthesized cells at 55% density below the
+  north row, and fixed since with the outline. The west band left of the
+  cluster (26.8 um) holds the AXI slave and the registers.
 - Bank rows are 0.48 um apart and heights are rounded to 48 nm, so that every
   bank pin lies on an M4 track and the lowest pin of an upper bank is
   reachable beside the bank below.
@@ -537,3 +538,56 @@ runs/eco-round.rst. Every region kept more than a third of its rows free
 after the round, so the whitespace that the floorplan left for it stays.
 Both revisions passed a whole sign-off in one make signoff run.
 
+
+Speed grade
+-----------
+
+The 1,056 MHz speed grade is a third configuration of the same RTL, built
+by the whole flow in a folder of its own (make grade-finish) and signed off
+under the next stepping's rules from the start (signoff/ifs_1056.toml). Its
+specification is in the interface note, section "Speed grade". The
+constraints have one source: constraints/rules.tcl, eco/rules.tcl and
+1056/rules.tcl set the period, the hold uncertainty within a clock and the
+data-net transition of each configuration, and the mode files, clocks, port
+budgets, derates and resets are shared.
+
+The period drops by 94 ps. The schedule's cycle counts stay, so the latency
+margins of 20 and 12 cycles do too, and no stage can be added on the
+substitution recurrence or the panel schedule. The grade closes by the
+flow alone where it can: threshold voltage, sizing, placement and the
+tree. An RTL change is kept for a path that none of those closes, and it
+must then hold every cycle count.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis maps to RVT and LVT, with the flops and clock buffers in the
+first flavour named. Repair may then swap any cell to LVT or SLVT, and does
+so only on paths that miss. We expect SLVT on the lanes' operand select
+from the stream's operation fields, the FMA's alignment shift and product
+sum, and the reciprocal's Newton step, which are the 960 MHz base's worst
+paths at 22 to 30 stages, and on the exchange input and output paths. The
+960 MHz base has 10% SLVT after routing. At 0.947 ns we expect about 15%
+against the cap of 32%, with more leakage but no change in the workload's
+switching power per cycle.
+
+Floorplan, ports and tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the base's outline, banks, pins and grid, so that its
+abstract matches the base's. The floorplan therefore fixes the outline (628
+rows of 4,710 sites) and the width of the lane area (166.037 um) at their
+freeze values, where they were derived from the synthesized area before.
+The grade's netlist differs in area, and derived values had moved the
+banks and every exchange pin by 1.68 um. make dropin compares the two
+abstracts.
+
+The exchange ports leave 237 ps inside. Their registers sit at the pins, so
+a port path is the pin buffer, the register's setup and its clock's offset
+from the mean. Input hold is the tighter side: the inputs have no outside
+hold delay, and the port registers hang on plain buffers while most
+registers hang below clock gates, so their clock arrives earlier than the
+mean at SS and later at FF. Hold buffers that cover the FF offset cost
+about two and a half times their FF delay at SS. Port hold is therefore
+repaired once, on the global routes, at the fast corner alone and only at
+the endpoints that miss.
