@@ -63,7 +63,7 @@ equiv-synth: $(SYNTH_NETLIST) $(SYNTH_REFERENCE)
 
 # SIGN-OFF
 early: $(PLACE_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff-early/$(CONFIG_NAME)
 
 # The three configurations are built first, then judged: the command, then the project's own
 # checks on each. Every check runs even where one before it failed, so that one run lists every
@@ -74,7 +74,7 @@ ECO_SIGNOFF_CONFIG := signoff/ifs_eco.toml
 SIGNOFF_SIDE_BY_SIDE ?= 1
 CONFIG_NAME = $(notdir $(IFS_DIR))
 
-.PHONY: signoff-level signoff-base signoff-eco signoff-grade dropin grade-views
+.PHONY: signoff-level signoff-base signoff-eco signoff-grade dropin grade-views grade-ci
 
 signoff: finish eco
 	$(GRADE_MAKE) finish $(GRADE_LEF)
@@ -141,9 +141,13 @@ $(GRADE_DESIGN): design.json flow/grade_design.py constraints/1056/rules.tcl
 	$(PYTHON) flow/grade_design.py design.json $@ --rules constraints/1056/rules.tcl --sdc constraints/1056/func.sdc
 
 # CI
-ci: test synth place equiv early floorplan-check
+# The speed grade's constraints and placement are held to the same early checks.
+ci: test synth place equiv early floorplan-check grade-ci
+
+grade-ci: $(GRADE_DESIGN)
+	$(GRADE_MAKE) place early floorplan-check
 
 clean:
-	rm -rf $(IFS_DIR) $(ECO_DIR) $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/signoff
+	rm -rf $(IFS_DIR) $(ECO_DIR) $(GRADE_DIR) $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/signoff
 
 FORCE:
