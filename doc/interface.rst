@@ -422,6 +422,10 @@ The latency bounds of Latency are counted in cycles and stay as they are,
 and the time they allow shrinks with the period. Each lane keeps six stages
 or fewer, with a dependent issue within 7 cycles.
 
+The ID register reads 0x49465301 in every configuration, so software cannot
+tell the speed grade from the 960 MHz block. The chip identifies the grade
+that it carries.
+
 Clocks and timing rules
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -469,6 +473,10 @@ s_axi_*, irq             1,000 ps  1,894 ps   864 ps
 scan_* (func)            520 ps    947 ps     397 ps
 all (shift)              4,000 ps  10,000 ps  5,970 ps
 =======================  ========  =========  ========
+
+The scan chain on aclk takes its scan_in and scan_out budgets from clk, so
+its two ports are timed between the clocks with 50 ps of setup uncertainty
+and keep 377 ps inside.
 
 Layout and targets
 ~~~~~~~~~~~~~~~~~~

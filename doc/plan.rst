@@ -444,19 +444,38 @@ Timing repair and hold cells
 ----------------------------
 
 Setup and hold are repaired after the tree and again on the global routes,
-each time in a session that reads the fast, slow and (for the final
-reports) typical libraries with the fast corner first. The platform's RVT
+in sessions of their own. Setup is repaired with the slow library alone:
+after the tree over the whole design, on the global routes only on the
+paths that miss, and then the slack beyond 10 ps goes back to area and
+leakage. Hold on the register paths is repaired next, with the fast and
+slow libraries linked fast corner first, so that a hold buffer keeps the
+slow corner's setup, and slew is repaired after it. Port hold is repaired
+last, on the global routes, with the fast library alone. The platform's RVT
 XOR2 and XNOR2 cells at FF have an arc that the slow library lacks, and a
 session that links the slow corner first drops it, which read hold through
-those cells up to 8.6 ps better than the sign-off does. Linked at FF, the
-slow corner's setup moves by under 0.1 ps (runs/fast-corner-hold.rst). The
-tree itself is still built in its own session, slow corner first.
+those cells up to 8.6 ps better than the sign-off does
+(runs/fast-corner-hold.rst). The tree itself is still built in its own
+session, slow corner first.
 
-Hold repair adds 5 ps over the 5 ps uncertainty. Every cell that a hold
-repair adds is listed, with its master, in that stage's hold cell file, and
-these lists define the hold buffers. A buffer that setup repair or slew
-repair adds is not a hold buffer, whatever its name. The targets are counted
-over the routed design's standard cells:
+The split follows the port budgets. They count from the register nearest
+the mean clock arrival, which the constraints pick when they are read, from
+the parasitics and the corners then loaded. Sign-off reads one corner a
+session after its extraction, so a session with both corners reads port
+paths a few picoseconds off, and the two-corner hold session leaves the
+ports' hold out. The routed stages are reported in the open timer, with its
+own extraction and the constraints read after it, which gives the
+sign-off's port paths within 0.01 ps (runs/speed-grade.rst). The router's
+sessions can still pick another of the registers that lie within a
+hundredth of a picosecond of the mean, a few picoseconds apart in latency,
+and credit no common clock path on an input's hold, which the 5 ps hold
+margin covers.
+
+Hold repair adds 5 ps over the configuration's uncertainty (5 ps in the
+base, 10 ps in the speed grade). Every cell that a hold repair adds is
+listed, with its master, in that stage's hold cell file, and these lists
+define the hold buffers. A buffer that setup repair or slew repair adds is
+not a hold buffer, whatever its name. The targets are counted over the
+routed design's standard cells:
 
 - cells are every standard cell, the clock tree's buffers and the hold
   buffers included, and taps, fillers, decaps and the 20 banks left out,
@@ -515,10 +534,12 @@ RTL, constraints and scripts are unchanged, so make still rebuilds the base.
   checks hold at TT too.
 - The 3 ps margin also absorbs a gap on input ports. Their budgets count
   from the register whose clock arrives nearest the mean, and that register
-  is picked when the constraints are read. The round reads them with three
-  corners linked and the sign-off one corner at a time, so the two can pick
-  different registers. On release 1.1's revision the worst input path read
-  +3.1 ps in the round and +2.2 ps in the sign-off.
+  is picked when the constraints are read. The round now reads the base's
+  extraction before the constraints, but it still links three corners while
+  the sign-off reads one at a time, so the two can pick different
+  registers. On release 1.1's revision the worst input path read +3.1 ps in
+  the round and +2.2 ps in the sign-off. The revision's reports run one
+  corner a session in the open timer, as the base's do.
 - The scan enable switches between the modes, so its tree is repaired with
   the scan controls free, as in the base's placement and routing.
 - Nets whose pins changed are rerouted, and the rest keep their wires.
