@@ -430,8 +430,9 @@ for net, connections in nets.items():
         net_of[(inst, pin)] = net
 
 
+# Timing repair also takes the clock inverters (CKINVDC) as repeaters on data nets, scan links too.
 def repeater(inst):
-    return re.match(r"(BUF|INV|HB)", instance_master[inst]) is not None
+    return re.match(r"(BUF|INV|HB|CKINVDC)", instance_master[inst]) is not None
 
 
 def forward(net, pin_name):
