@@ -20,6 +20,16 @@ SIGNOFF_CONFIG := signoff/ifs.toml
 # configuration's targets and written views are held to.
 DATA_LIMIT := 160
 HOLD_UNCERTAINTY := 5
+
+# The 1,056 MHz speed grade: its build folder, configuration and design description, and the
+# make call that builds it (see SPEED GRADE below). Prerequisites below name these, so they stand
+# ahead of every rule.
+GRADE_DIR := $(BUILD)/ifs_1056
+GRADE_CONFIG := signoff/ifs_1056.toml
+GRADE_LEF := $(GRADE_DIR)/views/ifs.lef
+GRADE_MAKE := $(MAKE) IFS_DIR=$(GRADE_DIR) CONSTRAINTS=constraints/1056 SIGNOFF_CONFIG=$(GRADE_CONFIG) \
+  DATA_LIMIT=120 HOLD_UNCERTAINTY=10
+GRADE_DESIGN := $(GRADE_DIR)/design.json
 # The whole run's RTL check and the layout checks need most of the memory at
 # more jobs. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_JOBS ?= 3
@@ -119,11 +129,6 @@ dropin: $(BASE_VIEWS)/ifs.lef
 # The 1,056 MHz grade runs the same flow from the same RTL, in a build folder of its own and
 # with its own constraints folder, so any target of the base is built for it as grade-TARGET
 # (grade-finish, grade-views, grade-targets).
-GRADE_DIR := $(BUILD)/ifs_1056
-GRADE_CONFIG := signoff/ifs_1056.toml
-GRADE_LEF := $(GRADE_DIR)/views/ifs.lef
-GRADE_MAKE := $(MAKE) IFS_DIR=$(GRADE_DIR) CONSTRAINTS=constraints/1056 SIGNOFF_CONFIG=$(GRADE_CONFIG) \
-  DATA_LIMIT=120 HOLD_UNCERTAINTY=10
 
 grade-%:
 	$(GRADE_MAKE) $*
@@ -134,8 +139,6 @@ grade-views:
 
 # The grade's design description is the base's with its clocks, for the bench, the netlist runs
 # and the workload's power at its period.
-GRADE_DESIGN := $(GRADE_DIR)/design.json
-
 $(GRADE_DESIGN): design.json flow/grade_design.py constraints/1056/rules.tcl
 	mkdir -p $(@D)
 	$(PYTHON) flow/grade_design.py design.json $@ --rules constraints/1056/rules.tcl --sdc constraints/1056/func.sdc
