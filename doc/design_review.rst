@@ -191,12 +191,12 @@ fixed or being fixed.
 ===  ============================================================  ========  ==============================================  ===========================
 #    failing case                                                  severity  fix                                             covered by
 ===  ============================================================  ========  ==============================================  ===========================
-38   At SS the exchange inputs' 237 ps, less the flop's setup      high      The plan budgets the OCV and the hold buffers   the grade's whole sign-off
-     (15), the pin buffer (30), OCV on both clocks with no                   and bounds the port registers' offset. A        in ``make signoff``;
-     common-path credit (29) and a port register 35 ps ahead of              session at SS alone repairs port setup after    runs/speed-grade.rst
-     the mean (as in release 1.1), leave 128 ps. Input hold at FF            port hold, and the port report fails on a
-     then needs about 34 ps of buffers, some 85 ps at SS. The                negative slack.
-     plan counts neither, and port hold is repaired at FF alone
+38   At SS the exchange inputs' 237 ps, less the flop's setup      high      Setup is repaired at SS alone, the register     the grade's whole sign-off
+     (15), the pin buffer (30), OCV on both clocks with no                   paths' hold at both corners, and port hold      in make signoff;
+     common-path credit (29) and a port register 35 ps ahead of              once, on the global routes, at FF alone and     runs/speed-grade.rst
+     the mean (as in release 1.1), leave 128 ps. Input hold at FF            only where it misses. The routed stages are
+     then needs about 34 ps of buffers, some 85 ps at SS. The                reported in the open timer, which gives the
+     plan counts neither, and port hold is repaired at FF alone              sign-off's port paths within 0.01 ps.
      with no port setup repair after it. A trial layout of the
      grade missed by 34.9 ps on xin_data[49], behind five hold
      buffers.
@@ -215,33 +215,33 @@ fixed or being fixed.
      outline and lane width. A change to those, the pin order or             and the grade (outline, 322 pins), and make
      the grid moves both alike and passes, though the                        signoff then compares the grade's abstract
      specification names release 1.1's abstract.                             with the base's.
-42   Only the abstract is compared. The chip's tree is balanced    medium    The specification bounds the grade's mean       open
-     to the base's mean arrival (270 ps for clk, 280 ps for aclk,            arrival against the base's, or has the chip
-     at SS) and the budgets count from it, so a grade whose mean             time the grade with its own views. The
-     differs by d moves the chip's side of every exchange path by            integration notes list the grade's views and
-     d. The grade's arrival, timing views and power are given                figures.
+42   Only the abstract is compared. The chip's tree is balanced    medium    The integration notes give the grade's mean     a read of the integration
+     to the base's mean arrival (270 ps for clk, 280 ps for aclk,            arrival (273 and 304 ps against 279 and 303     notes, section "Speed
+     at SS) and the budgets count from it, so a grade whose mean             ps) and require the chip to read and balance    grade"
+     differs by d moves the chip's side of every exchange path by            to the grade's own views.
+     d. The grade's arrival, timing views and power are given
      nowhere.
-43   The plan keeps an RTL change for a path that the flow cannot  medium    The plan says that such a change is a patch     open
-     close, but the grade shares its RTL with both frozen                    applied to a copy, as the ECO's are, and that
-     revisions. An added input or drain stage also moves the                 it keeps every cycle figure of the interface
-     interface note's four-cycle windows, although the 20 and 12             note.
+43   The plan keeps an RTL change for a path that the flow cannot  medium    The grade closed with no RTL change, so the     the RTL's history since
+     close, but the grade shares its RTL with both frozen                    freeze at a35f45f stands for all three          a35f45f (no change)
+     revisions. An added input or drain stage also moves the                 configurations. A later change would keep
+     interface note's four-cycle windows, although the 20 and 12             every cycle figure of the interface note.
      cycle margins would absorb it.
 44   The ECO round repairs slew 5% inside 120 ps, because the      medium    Placement and the global routes repair slew to  the grade's sign-off slew
      sign-off's extraction reads a few picoseconds above the                 5% inside the limit, in every configuration.    check; targets' check at
      router's. The grade repairs to 120 ps with no margin at                                                                 120 ps
      placement and on the global routes, and nothing repairs slew
      after detailed routing.
-45   The grade keeps 1.2 mW a bank for power and IR drop. If that  low       The specification states whether the figure     open
-     is the bank's power at 960 MHz, it is 1.32 mW at 1,056 MHz,             scales with the clock.
-     2.4 mW more in all. The drop (0.71% in release 1.1) stays
+45   The grade keeps 1.2 mW a bank for power and IR drop. If that  low       None: the specification's 1.2 mW a bank stands  the grade's ir check
+     is the bank's power at 960 MHz, it is 1.32 mW at 1,056 MHz,             for every configuration, and the grade is
+     2.4 mW more in all. The drop (0.71% in release 1.1) stays               judged with it.
      far below 3%, so no check fails.
 46   Of release 1.1's 50.34 mW, 24 mW is the banks' fixed figure,  low       The grade's power record compares each bank's   runs/speed-grade.rst
      and the rest (26.3 mW) comes to about 29 mW at 1,056 MHz, so            power with its access share, as release 1.1's
      the grade should draw about 53 mW. The 84.0 mW goal still               did, and gives the expected figure.
      passes with ten bank gates never closing (about 80 mW).
 47   The aclk chain's scan_in and scan_out are timed in func from  low       The interface note gives 377 ps for the aclk    the grade's sign-off setup
-     clk to aclk, with 50 ps of setup uncertainty, so their 520              chain's ports, and the plan's port table drops  in func
-     ps leave 377 ps, not the interface note's 397 (471 at 960               "held by case analysis".
+     clk to aclk, with 50 ps of setup uncertainty, so their 520              chain's scan ports.                             in func
+     ps leave 377 ps, not the interface note's 397 (471 at 960
      MHz, not 491). The flow's port reports time the scan input
      pins with scan_en at 0, so the plan's "held by case
      analysis" is wrong.
@@ -252,8 +252,8 @@ fixed or being fixed.
      would pass. The 120 ps data-net limit binds through the SDC
      and the targets' check.
 49   Software cannot tell the grade from the 960 MHz block. ID     low       None in the block, which is the same RTL. The   a read of the interface
-     reads 0x49465301 in both and no register differs, so a                  interface note says so, and the chip            note
-     bring-up check of ID passes with the wrong block fitted.                identifies its grade.
+     reads 0x49465301 in both and no register differs, so a                  interface note says so, and the chip's records  note, section "Speed grade"
+     bring-up check of ID passes with the wrong block fitted.                identify the grade.
 50   The plan's floorplan section gives a 166.6 um lane area and   low       The section gives the fixed values.             a read of the plan against
      a 26.2 um west band, but the floorplan script fixes 166.037                                                             the floorplan log
      um (26.8 um), the value from release 1.1's 11,649 um2 of

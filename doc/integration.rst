@@ -7,8 +7,10 @@ two revisions. The base revision is signed off against the first stepping's
 rules. The ECO revision is the same routed block after one scripted round of
 hold and transition repair for the next stepping's rules. Both have the same
 ports, pins, outline, clock tree, registers and banks, so the chip integrates
-either one the same way. These notes list what the chip must provide and what
-it can rely on. Ports, registers and behaviour are in "Interface solver:
+either one the same way. A third configuration, the 1,056 MHz speed grade,
+is a layout of its own under the next stepping's rules that drops in for
+either, with its own timing views (section "Speed grade"). These notes list
+what the chip must provide and what it can rely on. Ports, registers and behaviour are in "Interface solver:
 ports, registers and results".
 
 Clocks
@@ -24,9 +26,10 @@ Clocks
   show them to the chip's timing run, so the limit is the integrator's to
   hold.
 - The mean clock arrival at the block's registers, from the pin at the slow
-  corner, is 270 ps for clk and 280 ps for aclk, and every port register is
-  within 34.9 ps of its clock's mean (``make finish`` at 4561deb, release
-  1.1). Release 1.0 had 309 and 327 ps, within 28.2 ps. The ECO round
+  corner, is 279 ps for clk and 303 ps for aclk, and every port register is
+  within 29.5 ps of its clock's mean (release 1.2, the recorded ``make
+  signoff`` of commit d58a40b). Release 1.1 had 270 and 280 ps, within
+  34.9 ps, and release 1.0 309 and 327 ps, within 28.2 ps. The ECO round
   holds every clock net, so the figures stand for both revisions. The chip's
   tree must allow for this latency, because the port budgets below count from
   it.
@@ -235,26 +238,72 @@ hold uncertainty between clk and aclk      25 ps                   30 ps
 data-net transition limit                  160 ps                  120 ps
 clock-net transition limit                 100 ps                  100 ps
 setup uncertainty                          30 ps                   30 ps
-standard cells                             117,962                 117,973
-cell area                                  19,266.3 um2            19,267.4 um2
-hold buffers                               3,696 (1.52% of area)   3,700 (1.52% of area)
+standard cells                             117,851                 117,948
+cell area                                  19,251.4 um2            19,259.0 um2
+hold buffers                               3,705 (1.52% of area)   3,796 (1.55% of area)
 =========================================  ======================  ======================
 
 Standard cells leave out taps and fill, and the ECO revision's hold buffers
-include the base's. The figures are from ``make finish`` and ``make eco`` at
-4561deb (release 1.1), which reports the round as follows.
+include the base's. The figures are from the recorded ``make signoff`` of
+commit d58a40b (release 1.2), whose round reports as follows.
 
-- 11 cells were added: 4 hold buffers (two on AXI write data inputs, two on
-  scan inputs fed straight from the chain) and 7 buffers on the scan
-  enable's tree, which the 120 ps limit needs.
-- 38 cells were resized, mostly drivers of the scan enable's tree. Five
-  inverters of that tree moved by one site (0.27 um), and no cell was
-  removed.
-- 32 nets were routed again, and the 1,859 clock nets were held.
+- 97 cells were added: 91 hold buffers and 6 buffers for slew.
+- 25 cells were resized and 5 moved, and no cell was removed.
+- 204 nets were routed again, and the 1,788 clock nets were held.
 
-Release 1.0 had 118,510 and 120,602 cells, 19,343.2 and 19,504.5 um2, and
-its round added 2,092 cells, 2,081 of them hold buffers that padded
-endpoints which already met the round's margin (run record "ECO round").
+Release 1.1 had 117,962 and 117,973 cells and 19,266.3 and 19,267.4 um2,
+and its round added 11 cells (4 hold buffers). The release 1.2 base comes
+from the flow that repairs setup and hold in sessions by corner, and why its
+round finds more endpoints to pad was not traced. Release 1.0 had 118,510 and 120,602 cells and its round
+added 2,092 cells, 2,081 of them hold buffers that padded endpoints which
+already met the round's margin (run record "ECO round").
+
+Speed grade
+-----------
+
+The 1,056 MHz speed grade (947 ps, aclk 1,894 ps) drops into the chip in
+place of the 960 MHz block: the same outline, pins, pin order, layers and
+abstract (flow/check_dropin.py compares its LEF with the base's: outline
+and all 322 pins, supplies included), and the same ports and behaviour. It
+is built by ``make grade-finish`` under build/ifs_1056/ and its views by
+``make grade-views`` under build/ifs_1056/views/, with the same files as
+the base's. The figures below are from the recorded ``make signoff`` of
+commit d58a40b.
+
+- The chip must read the grade with its own views. Its netlist, parasitics
+  and timing models differ from the base's, and so does its clock latency:
+  the mean arrival at its registers is 273 ps for clk and 304 ps for aclk
+  at the slow corner, against 279 and 303 ps in the base, and its port
+  registers lie within 34.7 ps of the mean. A chip tree balanced to the
+  base's mean sees the grade's exchange paths 6 ps later at the block, so
+  it must be balanced to the grade's.
+- The outside budgets in ps are those of the 960 MHz block (Port budgets),
+  so the exchange ports leave 237 ps inside the block after uncertainty.
+- The clk and aclk pins must keep the same 20 ps skew, and aclk's rising
+  edges still coincide with every second rising edge of clk.
+- The grade is signed off under the next stepping's rules from the start:
+  10 ps of hold uncertainty within a clock (30 ps between clk and aclk) and
+  120 ps on data nets. Its written constraints carry them.
+- Software sees the same registers, and ID reads 0x49465301 in both blocks,
+  so the chip's records must say which grade it carries.
+
+=========================================  ======================  ======================
+                                           960 MHz base            speed grade
+=========================================  ======================  ======================
+clk period                                 1,041 ps                947 ps
+hold uncertainty within a clock            5 ps                    10 ps
+data-net transition limit                  160 ps                  120 ps
+standard cells                             117,851                 128,848
+cell area                                  19,251.4 um2            20,030.8 um2
+hold buffers                               3,705 (1.52% of area)   5,434 (2.11% of area)
+SLVT share                                 5.8%                    11.3%
+irq clock-to-output, SS / TT / FF          446 / 319 / 244 ps      441 / 316 / 243 ps
+=========================================  ======================  ======================
+
+The clock-to-output figures are those of the views' timing models (the
+views' check prints them), written from the working tree's build of the
+same layouts, which are identical to the recorded run's. Power is in the
+README's targets table.
 
 SRAM timing
 -----------

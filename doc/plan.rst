@@ -332,15 +332,17 @@ its mean arrival is within 10 ps of clk's.
 ==========================  ===================  ===========================
 figure                      value                stage
 ==========================  ===================  ===========================
-clk insertion at registers  287.3 to 317.1 ps    tree, slow, placement RC
-clk skew                    29.7 ps              tree, slow, placement RC
-aclk mean arrival           302.8 ps, clk 297.5  tree, slow, placement RC
-worst clock pin slew        63.1 ps              routed, slow
-port registers from mean    within 34.9 ps       routed, slow
+clk insertion at registers  299.8 to 329.8 ps    tree, slow, placement RC
+clk skew                    30.0 ps              tree, slow, placement RC
+aclk mean arrival           303.0 ps, clk 309.3  tree, slow, placement RC
+worst clock pin slew        63.4 ps              routed, slow
+port registers from mean    within 29.5 ps       routed, slow
 ==========================  ===================  ===========================
 
-The figures are from the layout run of commit 4561deb (release 1.1,
-runs/runs.rst). The frozen RTL of release 1.0 had 332.2 to 355.8 ps of
+The figures are from the recorded ``make signoff`` of a clean checkout of
+commit d58a40b (release 1.2). Release 1.1 (commit 4561deb) had 287.3 to
+317.1 ps of insertion, 29.7 ps of skew and its port registers within
+34.9 ps. The frozen RTL of release 1.0 had 332.2 to 355.8 ps of
 insertion, 23.7 ps of skew and its port registers within 28.4 ps. The tree
 is shorter now (54,943 um of wire against 62,994), because the banks' gates
 stand in for their buffers and the FMA stages' registers hang below their
@@ -584,13 +586,26 @@ Threshold voltage
 
 Synthesis maps to RVT and LVT, with the flops and clock buffers in the
 first flavour named. Repair may then swap any cell to LVT or SLVT, and does
-so only on paths that miss. We expect SLVT on the lanes' operand select
-from the stream's operation fields, the FMA's alignment shift and product
-sum, and the reciprocal's Newton step, which are the 960 MHz base's worst
-paths at 22 to 30 stages, and on the exchange input and output paths. The
-960 MHz base has 10% SLVT after routing. At 0.947 ns we expect about 15%
-against the cap of 32%, with more leakage but no change in the workload's
-switching power per cycle.
+so only on paths that miss, on the slow corner's timing. We expected SLVT on
+the lanes' operand select from the stream's operation fields, the FMA's
+alignment shift and product sum, and the reciprocal's Newton step, which
+are the 960 MHz base's worst paths at 22 to 30 stages, and on the exchange
+input and output paths, about 15% of the cells against the cap of 32%.
+After setup repair the slack beyond 10 ps goes back to area and leakage,
+which also takes SLVT cells back to slower flavours where they are not
+needed.
+
+=================  ===============  ===============  ===============
+share of cells     960 MHz base     speed grade      cap
+=================  ===============  ===============  ===============
+RVT                77.6%            69.5%
+LVT                16.6%            19.2%
+SLVT               5.8%             11.3%            32%
+=================  ===============  ===============  ===============
+
+The figures are the flow's own count over the routed designs of the
+recorded ``make signoff`` of a clean checkout of commit d58a40b (taps and
+fill left out), which the targets' check repeats.
 
 Floorplan, ports and tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -612,3 +627,25 @@ mean at SS and later at FF. Hold buffers that cover the FF offset cost
 about two and a half times their FF delay at SS. Port hold is therefore
 repaired once, on the global routes, at the fast corner alone and only at
 the endpoints that miss.
+
+The grade's tree is the base's, with aclk delayed at its root to clk's mean
+arrival. Its hold repair works against 10 ps of uncertainty, so it adds
+more buffers than the base's.
+
+==============================  ======================  ======================
+figure                          960 MHz base            speed grade
+==============================  ======================  ======================
+clk insertion at registers      299.8 to 329.8 ps       293.1 to 322.7 ps
+clk skew                        30.0 ps                 29.6 ps
+mean arrival, clk and aclk      278.7 and 302.9 ps      272.7 and 304.0 ps
+port registers from the mean    within 29.5 ps          within 34.7 ps
+worst clock pin slew            63.4 ps                 63.0 ps
+hold buffers                    3,705, 1.52% of area    5,434, 2.11% of area
+cells, cell area                117,851, 19,251 um2     128,848, 20,031 um2
+==============================  ======================  ======================
+
+Insertion and skew are the tree step's, at the slow corner on placement
+parasitics, and the rest are the routed design's at the slow corner, from
+the same run's reports.
+The grade's hold buffers came 2,324 from the tree's repair, 2,818 from the
+register paths' repair on the global routes and 292 from port hold.

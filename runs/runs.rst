@@ -43,6 +43,15 @@ base sign-off 1.1    4561deb    whole, PASS     +31.8     0         +6.2       0
 ECO sign-off 1.1     4561deb    whole, PASS     +31.8     0         +2.2       n/a       0    117,973  19,267 um2
 base release 1.1     2c04420    release, PASS   +31.8     0         +6.2       0         0    117,962  19,266 um2
 ECO release 1.1      259e883    release, PASS   +31.8     0         +2.2       n/a       0    117,973  19,267 um2
+grade trial 1        work tree  placed          -36.2     -720      n/a        n/a       n/a  98,679   n/a
+grade trial 2        work tree  routed, GDS     -34.9     -914.5    +2.1       0         0    128,421  20,053 um2
+grade trial 3        work tree  three, FAIL     +3.0      0         -1.7       0         0    n/a      n/a
+grade trial 5        work tree  routed, GDS     +22.4     0         +2.0       0         0    129,774  20,108 um2
+base trial 5         work tree  routed, GDS     +25.1     0         +0.1       0         0    118,428  19,329 um2
+grade trial 7        work tree  three, FAIL     +19.4     0         +1.2       0         0    128,878  20,033 um2
+base trial 7         work tree  three, PASS     +35.6     0         +1.3       0         0    117,815  19,284 um2
+grade trial 9        work tree  routed, GDS     +7.6      0         +1.1       0         0    128,848  20,031 um2
+base trial 9         work tree  routed, GDS     +29.7     0         +1.4       0         0    117,851  19,251 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 Placed rows give the synthesized cell count. The first routed run of
@@ -85,6 +94,16 @@ records. The base's took 4,946 s and passed 29 checks, the revision's
 5,093 s and 30, lock, goals and record among them. Each run's largest
 resident size was 22.6 and 23.8 GB. Power was 50.344 and 50.345 mW.
 
+The trial rows are the speed grade's and the rebuilt base's runs in the
+working tree between commits 6677b12 and 9d2c510, at 6 to 8 threads (trial
+9 at 8), with the flow changes that the record "Speed grade: 1,056 MHz"
+gives by number. Their routed rows are the flow's own figures, trial 9's
+from the open timer's reports. Their check rows are ``--only
+slack,clocks,electrical`` on the same layouts: trial 3 failed hold on one
+scan link, and trials 5 and 7 failed the grade's slew at 120 ps (4 and 12
+pins) while their slack and the base's checks passed. Trial 9's layouts are
+bit-identical to those of the clean checkout's build at d58a40b.
+
 CI, as .ci/run in a clean clone with an empty HOME: 1,328 s with the steps
 in sequence (commit a2ad1aa, a quiet machine), 1,178 s with make -j2 ci
 (commit cec0dcc) and 700 s with make -j3 ci (commit e1fc71d), both while a
@@ -107,6 +126,8 @@ Records:
   lines and its release runs are in the file's history.
 - worst-paths.rst: the five worst setup and hold paths of each release's
   signed-off layouts.
+- speed-grade.rst: the 1,056 MHz speed grade's runs, the flow's sessions by
+  corner and the flow's view against the sign-off's.
 - lane-placement.rst: where the lanes sit, and why, with measured figures.
 - targets-check.rst: the targets' check and the inputs it was seen to fail on.
 - fast-corner-hold.rst: hold repair with the fast corner linked first.
