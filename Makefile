@@ -77,9 +77,10 @@ early: $(PLACE_DEF)
 
 # The three configurations are built first, then judged: the command, then the project's own
 # checks on each. Every check runs even where one before it failed, so that one run lists every
-# miss. The judgements run one after the other, or side by side with SIGNOFF_SIDE_BY_SIDE=2 and
-# SIGNOFF_JOBS=5: two whole runs at four jobs took 23 GB in their timing sessions alone, so three
-# risk the memory when their reader of the RTL check runs beside them.
+# miss. The judgements run one after the other. SIGNOFF_SIDE_BY_SIDE=2 runs two at once, which
+# this machine's 47 GB does not hold: side by side at six jobs each, the command's own process
+# reached 15 to 18 GB in each run and the RTL check's readers 10 GB each, and both readers and
+# then one run were killed for memory.
 ECO_SIGNOFF_CONFIG := signoff/ifs_eco.toml
 SIGNOFF_SIDE_BY_SIDE ?= 1
 CONFIG_NAME = $(notdir $(IFS_DIR))
