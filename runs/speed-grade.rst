@@ -28,7 +28,7 @@ with 13.9% SLVT. The worst paths there:
 =======  ===========================================================  ===========================================
 ps       path                                                         what limits it
 =======  ===========================================================  ===========================================
--36.2    lane 0 owned[0] to factor_wdata[27], through stream 1       logic depth: the stream's operation fields
+-36.2    lane 0 owned[0] to factor_wdata[27], through stream 1        logic depth: the stream's operation fields
                                                                       select the write data
 -31.4    assembly hits[31] to negative                                logic depth: the hit scan of the assembly
 -30.6    AXI s_axi_rdata[26] to scan_out[11]                          wire: scan chain 11 ends at an AXI register
@@ -134,3 +134,94 @@ The failing comparison is also the script's failing case. It stops with an
 error on a line that is not a port path, on a file without paths, and on a
 path that the sign-off's facts do not hold (seen on the first version, which
 did not know the facts' name for output checks).
+
+Sign-off of release 1.2's build
+-------------------------------
+
+A clean checkout (build/ a fresh link, the lock folder beside it) built the
+three configurations with ``make signoff SIGNOFF_FLAGS=--record`` at
+commit ca80697. Its first pass stopped before the judgements on the
+grade's floorplan check, which did not follow a scan link through a clock
+inverter (CKINVDCx16) that timing repair had placed there, and it was
+resumed at commits e524e2a (the check's fix) and d58a40b (the Makefile
+wrote no design description for the grade), with no layout stage run
+again. The judgements then ran two at a time, which the machine's memory
+did not hold (see runs/runs.rst). The grade was judged again alone with
+``make signoff-grade SIGNOFF_FLAGS=--record SIGNOFF_JOBS=5`` in the same
+checkout and build:
+
+::
+
+   SIGNOFF PASS ifs_1056: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  goals        7 of 7 items passed
+   floorplan check: 166 passed, 0 failed
+   xprop: PASS, no control output of build/ifs_1056/6_final.v unknown after reset
+   targets: 11 passed, 0 failed, 0 input faults
+   dropin: PASS, 322 pins and the outline agree
+
+The scan shift passed through all 16 chains. The grade's layout is
+bit-identical to trial 9's.
+
+=====================================  ============  =====================
+figure (sign-off unless named)         limit         speed grade
+=====================================  ============  =====================
+period clk, aclk                       0.947, 1.894  0.947, 1.894 ns
+setup slack (func, shift; SS/TT/FF)    >= 0          +7.6 ps
+hold slack, 10 ps uncertainty          >= 0          +1.1 ps (FF)
+data-net transition (targets)          120 ps        112.7 ps at SS
+clock-net transition (targets)         100 ps        within it at SS, TT, FF
+port registers from the mean           5% or 30 ps   9.7 ps of skew
+SLVT share (targets)                   <= 32%        11.3%
+hold buffers (targets)                 <= 10%        2.11% of cell area
+static IR drop                         3% per rail   0.73%
+power, workload at 0.947 ns            <= 84.0 mW    52.79 mW
+solve and switch latency (bench)       600, 3,800    580 and 3,788 cycles
+mutants caught                         85%, 70%      93.3%, 95%
+=====================================  ============  =====================
+
+The bench ran unchanged at the grade's period on the RTL and on both
+netlists (gatesim, 24 items), since the grade's design description gives
+clk at 0.947 ns. The workload's activity for power comes from that run, at
+0.947 ns, so its power counts 1,056 MHz switching. Of the 52.79 mW,
+28.38 mW are the banks' (their Liberty and the specification's 1.2 mW a
+bank), 7.25 mW the clock tree, 12.87 mW sequential and 4.29 mW
+combinational; the 960 MHz base draws 50.12 mW on the same workload at its
+period. The banks' power rests on their typical-only view, so these are
+estimates.
+
+The flow's view against the sign-off's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On this layout the flow's open-timer reports (build/ifs_1056/reports) and
+the sign-off's timing facts agree on every reported port path:
+
+::
+
+   compare_ports: PASS, 22 setup paths, largest difference 0.00 ps (limit 0.5 ps)
+   compare_ports: PASS, 20 hold paths, largest difference 0.00 ps (limit 0.5 ps)
+
+The five worst inputs at SS are the exchange inputs xin_data[42], [67],
+[61], [56] and [72] at +14.0 to +17.5 ps, and the worst outputs are
+exchange outputs and scan_out. The base's comparison on its own layout in
+the same run gave 0.01 ps on 22 and 20 paths.
+
+Worst paths before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================================================  ==========  ==========  ============================
+path                                                 trial 1 ps  signed off  what limits it
+===================================================  ==========  ==========  ============================
+lane 0 owned[0] to factor_wdata[27]                  -36.2       above +7.6  logic depth, stream's fields
+assembly hits[31] to negative                        -31.4       above +7.6  logic depth, hit scan
+AXI s_axi_rdata[26] to scan_out[11]                  -30.6       above +7.6  wire across the die
+assembly r[1] to negative                            n/a         +7.6        logic depth, 28 stages
+xin_data[42] to its pin register                     n/a         +14.0       input port: pin buffer and
+                                                                             hold buffers at SS
+===================================================  ==========  ==========  ============================
+
+Trial 1's figures are at placement, before the tree and its repair. The
+signed-off worst path is the assembly unit's hit scan, 28 stages and
+869 ps, and the exchange inputs follow, each behind the hold buffers that
+its FF hold needs. The worst hold paths are one-stage scan links inside the
+lanes' queues and multiplier words at +1.1 to +2.4 ps against 10 ps of
+uncertainty.

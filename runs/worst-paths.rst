@@ -188,3 +188,53 @@ With 5 ps more uncertainty the revision keeps the base's worst paths 4 to
 5 ps lower, as expected, since the round now repairs only the endpoints
 that miss 3 ps in the router's view. The router reads the worst one at
 +3.1 ps and the sign-off at +2.2 ps.
+
+Release 1.2, clean-checkout runs of d58a40b
+-------------------------------------------
+
+The 960 MHz base and the 1,056 MHz speed grade from the whole sign-offs of
+the clean checkout's build (runs/runs.rst), printed by flow/worst_paths.py
+from each run's ``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``.
+Slack in ps, hold against 5 ps of uncertainty in the base and 10 ps in the
+grade.
+
+=======================================================  =========  =======
+setup at SS (start to end)                               slack      stages
+=======================================================  =========  =======
+base: lane 1 vector queue read_slot[2] to a_operand[15]  29.7       24
+base: lane 0 stream 0 index[1] to op[17]                 32.3       27
+base: assembly hits[31] to pipe[0]                       32.8       30
+base: recip error[19] to quotient[18]                    33.2       25
+base: lane 1 stream 0 block[0] to c_operand[17]          33.6       29
+grade: assembly r[1] to negative                         7.6        28
+grade: xin_data[42] to its pin register                  14.0       4
+grade: xin_data[67] to its pin register                  16.2       5
+grade: xin_data[61] to its pin register                  16.6       5
+grade: xin_data[56] to its pin register                  17.0       5
+=======================================================  =========  =======
+
+The base's worst paths are logic depth inside a lane, the assembly unit and
+the reciprocal, as in release 1.1, two of them behind a long wire from a
+rebuilt cone. In the grade the assembly unit's hit scan leads, and the
+exchange inputs follow, each behind the hold buffers that FF needs at the
+plain-buffered port registers (runs/speed-grade.rst).
+
+=======================================================================  =====  =====
+hold at FF (start to end)                                                ps     conf
+=======================================================================  =====  =====
+u_regs.ack_rdata[27] to u_axi.s_axi_rdata[27], 3 stages                  1.4    base
+s_axi_wdata[13] to u_axi.req_wdata[13], 2 stages                         1.6    base
+u_regs.irq_pending to u_axi.irq, 3 stages                                2.4    base
+lane 0 context 1 word[0][6] to word[5][12], 1 stage (scan link)          2.8    base
+u_regs.ack_rdata[1] to u_axi.s_axi_rdata[1], 3 stages                    3.0    base
+lane 3 queue 1 slot word[0][30] to word[2][30], 1 stage (scan link)      1.1    grade
+lane 2 multiplier 0 word[8][12] to word[5][19], 1 stage (scan link)      1.2    grade
+lane 2 multiplier 0 word[8][9] to word[5][21], 1 stage (scan link)       1.6    grade
+lane 3 bus word[1][15] to recip word[2][0], 1 stage (scan link)         2.1    grade
+lane 3 queue 1 slot word[0][0] to word[1][0], 1 stage (scan link)        2.4    grade
+=======================================================================  =====  =====
+
+The base's hold paths are the AXI side's, between the register file's
+answer and the AXI output registers and from the write-data inputs, with
+the register-file scan links behind them. The grade's are one-stage scan
+links inside the lanes, repaired to their margin on the global routes.
