@@ -128,8 +128,9 @@ connection. The chip connects VDD and VSS to them from above and routes no
 signal over the block.
 
 On the bench's workload run (func, typical corner, 960 MHz) the block draws
-50.3 mW in either revision (release 1.1, recorded ``make signoff`` of
-4561deb), 24 mW of it the specification's 1.2 mW a bank. The banks' clocks are gated, so a bank draws its clock pin's
+50.1 mW in either revision (release 1.2, the recorded sign-offs of
+d58a40b), 24 mW of it the specification's 1.2 mW a bank. The speed grade
+draws 52.8 mW on the same workload at 1,056 MHz. Release 1.1 drew 50.3 mW. The banks' clocks are gated, so a bank draws its clock pin's
 energy only in the cycles in which it is accessed, and the FMA pipelines'
 registers are clocked only while an operation passes. Power therefore
 follows the solver's activity: an idle block draws little more than
@@ -302,8 +303,8 @@ irq clock-to-output, SS / TT / FF          446 / 319 / 244 ps      441 / 316 / 2
 
 The clock-to-output figures are those of the views' timing models (the
 views' check prints them), written from the working tree's build of the
-same layouts, which are identical to the recorded run's. Power is in the
-README's targets table.
+same layouts, which are identical to the recorded run's. The grade draws
+52.8 mW on the bench's workload at its period (Power).
 
 SRAM timing
 -----------

@@ -52,6 +52,9 @@ grade trial 7        work tree  three, FAIL     +19.4     0         +1.2       0
 base trial 7         work tree  three, PASS     +35.6     0         +1.3       0         0    117,815  19,284 um2
 grade trial 9        work tree  routed, GDS     +7.6      0         +1.1       0         0    128,848  20,031 um2
 base trial 9         work tree  routed, GDS     +29.7     0         +1.4       0         0    117,851  19,251 um2
+base sign-off 1.2    d58a40b    whole, FAIL     +29.7     0         +1.4       0         0    117,851  19,251 um2
+grade sign-off 1.2   d58a40b    whole, PASS     +7.6      0         +1.1       0         0    128,848  20,031 um2
+ECO sign-off 1.2     d58a40b    whole, PASS     +29.7     0         +3.0       n/a       0    117,948  19,259 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 Placed rows give the synthesized cell count. The first routed run of
@@ -103,6 +106,23 @@ slack,clocks,electrical`` on the same layouts: trial 3 failed hold on one
 scan link, and trials 5 and 7 failed the grade's slew at 120 ps (4 and 12
 pins) while their slack and the base's checks passed. Trial 9's layouts are
 bit-identical to those of the clean checkout's build at d58a40b.
+
+The sign-off rows of 1.2 come from one clean checkout (build/ a fresh
+link, the lock folder beside it) and its build. ``make signoff
+SIGNOFF_FLAGS=--record`` built the three configurations at ca80697 in
+33 minutes. The grade's floorplan check then failed on its own trace, which
+stopped at a clock inverter on a scan link, and the run was resumed at
+e524e2a with the fix, and again at d58a40b, whose Makefile wrote the
+grade's design description; no layout stage ran again. Its judgements ran
+two at a time at six jobs each, which the 47 GB machine does not hold: the
+base's and the ECO revision's RTL-check readers were killed for memory, and
+then the grade's whole run (the command's process had reached 15 GB). The
+base's run ended with 27 checks passed and rtl failed, and every own check
+of the three passed. The grade (48 minutes, -j 5) and the ECO revision
+(41 minutes, -j 6) were then judged alone with ``make signoff-grade`` and
+``make signoff-eco`` in the same checkout, each with --record: SIGNOFF PASS
+with 28 and 29 checks, goals included, and their own checks passed. The
+layouts are bit-identical to trial 9's (base and grade).
 
 CI, as .ci/run in a clean clone with an empty HOME: 1,328 s with the steps
 in sequence (commit a2ad1aa, a quiet machine), 1,178 s with make -j2 ci
