@@ -131,7 +131,11 @@ whole sign-off or other layout runs kept the machine's load near 12. With the tw
 bench runs, 744 s with make -j3 ci (commit 0e83759) while a mutant draw
 ran beside it, 765 s (commit 4561deb) while the clean make signoff ran
 beside it, and 1,015 s (commit 36fc31d) with an empty environment apart
-from PATH and HOME, while two DRC draws ran beside it.
+from PATH and HOME, while two DRC draws ran beside it. At commit 30ba151 (release
+1.2's flow, with the speed grade's placement, early checks and floorplan
+check added to make ci), 632 s in a clean clone with an empty environment
+apart from PATH and HOME, while the ECO revision's whole sign-off ran
+beside it.
 
 Records:
 
