@@ -122,7 +122,9 @@ of the three passed. The grade (48 minutes, -j 5) and the ECO revision
 (41 minutes, -j 6) were then judged alone with ``make signoff-grade`` and
 ``make signoff-eco`` in the same checkout, each with --record: SIGNOFF PASS
 with 28 and 29 checks, goals included, and their own checks passed. The
-layouts are bit-identical to trial 9's (base and grade).
+layouts are bit-identical to trial 9's (base and grade). The base's RTL check was
+then rerun alone on the same build (``signoff run signoff/ifs.toml --only
+rtl``, 26 minutes): PASS, 7 of 7 items.
 
 CI, as .ci/run in a clean clone with an empty HOME: 1,328 s with the steps
 in sequence (commit a2ad1aa, a quiet machine), 1,178 s with make -j2 ci
