@@ -52,9 +52,12 @@ grade trial 7        work tree  three, FAIL     +19.4     0         +1.2       0
 base trial 7         work tree  three, PASS     +35.6     0         +1.3       0         0    117,815  19,284 um2
 grade trial 9        work tree  routed, GDS     +7.6      0         +1.1       0         0    128,848  20,031 um2
 base trial 9         work tree  routed, GDS     +29.7     0         +1.4       0         0    117,851  19,251 um2
-base sign-off 1.2    d58a40b    whole, FAIL     +29.7     0         +1.4       0         0    117,851  19,251 um2
-grade sign-off 1.2   d58a40b    whole, PASS     +7.6      0         +1.1       0         0    128,848  20,031 um2
-ECO sign-off 1.2     d58a40b    whole, PASS     +29.7     0         +3.0       n/a       0    117,948  19,259 um2
+base first 1.2       d58a40b    whole, FAIL     +29.7     0         +1.4       0         0    117,851  19,251 um2
+grade first 1.2      d58a40b    whole, PASS     +7.6      0         +1.1       0         0    128,848  20,031 um2
+ECO first 1.2        d58a40b    whole, PASS     +29.7     0         +3.0       n/a       0    117,948  19,259 um2
+grade sign-off 1.2   b8f581b    whole, PASS     +7.6      0         +1.1       0         0    128,848  20,031 um2
+base sign-off 1.2    b8f581b    whole, PASS     +29.7     0         +1.4       0         0    117,851  19,251 um2
+ECO sign-off 1.2     b8f581b    whole, PASS     +29.7     0         +3.0       n/a       0    117,948  19,259 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 Placed rows give the synthesized cell count. The first routed run of
@@ -125,6 +128,20 @@ with 28 and 29 checks, goals included, and their own checks passed. The
 layouts are bit-identical to trial 9's (base and grade). The base's RTL check was
 then rerun alone on the same build (``signoff run signoff/ifs.toml --only
 rtl``, 26 minutes): PASS, 7 of 7 items.
+
+The rows "first 1.2" are that run. The rows "sign-off 1.2" are a second
+``make signoff SIGNOFF_FLAGS=--record`` of a clean checkout of b8f581b,
+whose commits since d58a40b changed only documents and run records (build/
+a fresh link, the lock folder beside it, make -j3). It built the three
+configurations in 17 minutes, with layouts bit-identical to those of
+d58a40b's build, and then judged them one after the other, each alone at
+-j 6: the command took 2,931 s on the grade, 2,627 s on the base and
+2,720 s on the ECO revision, and the own checks a few minutes after each.
+The whole run took 9,546 s and ended "make signoff: every check passed",
+with SIGNOFF PASS for each (28, 28 and 29 checks, lock and goals among
+them) and every own check passed on each, the grade's drop-in check
+included. Its record left runs/signoff.csv unchanged, since the figures
+equal those of d58a40b's build. The check lines are in runs/signoff-pass.txt.
 
 CI, as .ci/run in a clean clone with an empty HOME: 1,328 s with the steps
 in sequence (commit a2ad1aa, a quiet machine), 1,178 s with make -j2 ci

@@ -189,11 +189,11 @@ With 5 ps more uncertainty the revision keeps the base's worst paths 4 to
 that miss 3 ps in the router's view. The router reads the worst one at
 +3.1 ps and the sign-off at +2.2 ps.
 
-Release 1.2, clean-checkout runs of d58a40b
--------------------------------------------
+Release 1.2, recorded clean-checkout run of b8f581b
+---------------------------------------------------
 
-The 960 MHz base and the 1,056 MHz speed grade from the whole sign-offs of
-the clean checkout's build (runs/runs.rst), printed by flow/worst_paths.py
+The 960 MHz base and the 1,056 MHz speed grade from the recorded ``make
+signoff`` of a clean checkout of b8f581b (runs/runs.rst), printed by flow/worst_paths.py
 from each run's ``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``.
 Slack in ps, hold against 5 ps of uncertainty in the base and 10 ps in the
 grade.
@@ -238,3 +238,24 @@ The base's hold paths are the AXI side's, between the register file's
 answer and the AXI output registers and from the write-data inputs, with
 the register-file scan links behind them. The grade's are one-stage scan
 links inside the lanes, repaired to their margin on the global routes.
+
+The build of d58a40b, whose sign-offs gave these tables first, has
+bit-identical layouts, and its reports give the same rows.
+
+The ECO revision, from the same run, against 10 ps of hold uncertainty.
+Its five worst setup paths are the base's, within 0.1 ps, so the
+round's cells did not reach them.
+
+=======================================================================  =====  ======
+hold at FF (start to end)                                                ps     stages
+=======================================================================  =====  ======
+lane 3 queue 0 slot word[2][1] to queue 1 word[2][13] (scan link)        3.0    1
+lane 1 context 1 word[23][16] to word[22][16] (scan link)                3.0    1
+lane 0 multiplier 1 word[6][15] to word[11][15] (scan link)              3.0    1
+lane 1 FMA s4_magnitude[56] to u_xout.held_value[19] (scan link)         3.0    1
+lane 0 context 1 word[27][8] to vector word[4][7] (scan link)            3.0    1
+=======================================================================  =====  ======
+
+Each is a one-stage scan link (the endpoint is the flop's SI pin) that
+sits at the round's 3 ps hold margin (flow/eco.tcl). The AXI-side paths
+that lead the base's list come next, the worst at +3.6 ps (u_axi.req_wdata[7]).
