@@ -162,6 +162,14 @@ checkout and build:
 The scan shift passed through all 16 chains. The grade's layout is
 bit-identical to trial 9's.
 
+A second ``make signoff SIGNOFF_FLAGS=--record`` of a clean checkout, of
+commit b8f581b (documents and run records changed since d58a40b), built
+the same layouts bit for bit and judged the three configurations one after
+the other at -j 6. The grade again ended SIGNOFF PASS with 28 checks
+(2,931 s), with the same figures and the same own-check lines, and the
+base and the ECO revision passed in the same run (runs/runs.rst). The
+figures below hold for both runs.
+
 =====================================  ============  =====================
 figure (sign-off unless named)         limit         speed grade
 =====================================  ============  =====================
