@@ -28,7 +28,7 @@ Clocks
 - The mean clock arrival at the block's registers, from the pin at the slow
   corner, is 279 ps for clk and 303 ps for aclk, and every port register is
   within 29.5 ps of its clock's mean (release 1.2, the recorded ``make
-  signoff`` of commit d58a40b). Release 1.1 had 270 and 280 ps, within
+  signoff`` of commit b8f581b). Release 1.1 had 270 and 280 ps, within
   34.9 ps, and release 1.0 309 and 327 ps, within 28.2 ps. The ECO round
   holds every clock net, so the figures stand for both revisions. The chip's
   tree must allow for this latency, because the port budgets below count from
@@ -129,7 +129,7 @@ signal over the block.
 
 On the bench's workload run (func, typical corner, 960 MHz) the block draws
 50.1 mW in either revision (release 1.2, the recorded sign-offs of
-d58a40b), 24 mW of it the specification's 1.2 mW a bank. The speed grade
+b8f581b), 24 mW of it the specification's 1.2 mW a bank. The speed grade
 draws 52.8 mW on the same workload at 1,056 MHz. Release 1.1 drew 50.3 mW. The banks' clocks are gated, so a bank draws its clock pin's
 energy only in the cycles in which it is accessed, and the FMA pipelines'
 registers are clocked only while an operation passes. Power therefore
@@ -246,7 +246,7 @@ hold buffers                               3,705 (1.52% of area)   3,796 (1.55% 
 
 Standard cells leave out taps and fill, and the ECO revision's hold buffers
 include the base's. The figures are from the recorded ``make signoff`` of
-commit d58a40b (release 1.2), whose round reports as follows.
+commit b8f581b (release 1.2), whose round reports as follows.
 
 - 97 cells were added: 91 hold buffers and 6 buffers for slew.
 - 25 cells were resized and 5 moved, and no cell was removed.
@@ -269,7 +269,7 @@ and all 322 pins, supplies included), and the same ports and behaviour. It
 is built by ``make grade-finish`` under build/ifs_1056/ and its views by
 ``make grade-views`` under build/ifs_1056/views/, with the same files as
 the base's. The figures below are from the recorded ``make signoff`` of
-commit d58a40b.
+commit b8f581b.
 
 - The chip must read the grade with its own views. Its netlist, parasitics
   and timing models differ from the base's, and so does its clock latency:

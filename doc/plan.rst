@@ -340,7 +340,7 @@ port registers from mean    within 29.5 ps       routed, slow
 ==========================  ===================  ===========================
 
 The figures are from the recorded ``make signoff`` of a clean checkout of
-commit d58a40b (release 1.2). Release 1.1 (commit 4561deb) had 287.3 to
+commit b8f581b (release 1.2). Release 1.1 (commit 4561deb) had 287.3 to
 317.1 ps of insertion, 29.7 ps of skew and its port registers within
 34.9 ps. The frozen RTL of release 1.0 had 332.2 to 355.8 ps of
 insertion, 23.7 ps of skew and its port registers within 28.4 ps. The tree
@@ -604,7 +604,7 @@ SLVT               5.8%             11.3%            32%
 =================  ===============  ===============  ===============
 
 The figures are the flow's own count over the routed designs of the
-recorded ``make signoff`` of a clean checkout of commit d58a40b (taps and
+recorded ``make signoff`` of a clean checkout of commit b8f581b (taps and
 fill left out), which the targets' check repeats.
 
 Floorplan, ports and tree
