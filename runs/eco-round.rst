@@ -320,3 +320,29 @@ it. A later round should read the extraction before the constraints and
 repair hold with the fast corner alone, as the sign-off reads it. The
 revision was left as signed off, since changing the round changes the
 release.
+
+Release 1.2 round
+-----------------
+
+The round now reads the base's extraction for every corner before the
+constraints, so the first pick of each input's reference register sees the
+wires. It still repairs with the fast, slow and typical corners linked, and
+reads the constraints again after its slew repair in that session. Its
+routed reports run one corner a session in the open timer, with their own
+extraction read first, as the base's do.
+
+On the ECO revision of the recorded ``make signoff`` of b8f581b,
+flow/compare_ports.py compared those reports with the sign-off's timing
+facts of the same run (mode func, setup at SS, hold at FF):
+
+::
+
+   compare_ports: PASS, 20 hold paths, largest difference 0.00 ps (limit 0.5 ps)
+   compare_ports: PASS, 22 setup paths, largest difference 0.01 ps (limit 0.5 ps)
+
+The worst input hold is scan_in[3] at +3.50 ps and the AXI write data at
++3.61 to +3.88 ps, against 10 ps of uncertainty, all above the round's
+3 ps margin. So the reports give the sign-off's view, but the repair's own
+view of the input paths was not compared: the round's three-corner
+session can still pick another reference than the sign-off on a near tie,
+and its margin is what covers that.
