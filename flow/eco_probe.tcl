@@ -5,8 +5,6 @@ set session $::env(PROBE_SESSION)
 set flow_corners [expr {$session eq "survey" ? "fast" : "fast slow typical"}]
 source flow/setup.tcl
 read_db $::env(PROBE_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 if {$session eq "survey"} {
   read_spef $::env(PROBE_SPEF)
 } else {
@@ -16,6 +14,8 @@ if {$session eq "survey"} {
     read_spef -corner $corner $::env(PROBE_SPEF)
   }
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 set pins [lmap name $::env(PROBE_PINS) { get_pins $name }]
 
 # REPORT

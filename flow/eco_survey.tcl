@@ -3,9 +3,9 @@
 set flow_corners $::env(SURVEY_CORNER)
 source flow/setup.tcl
 read_db $::env(SURVEY_ODB)
+read_spef $::env(SURVEY_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-read_spef $::env(SURVEY_SPEF)
 set corner $::env(SURVEY_CORNER)
 set mode $::env(SURVEY_MODE)
 set report [open $reports/eco_survey_${mode}_$corner.rpt w]

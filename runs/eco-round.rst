@@ -346,3 +346,26 @@ The worst input hold is scan_in[3] at +3.50 ps and the AXI write data at
 view of the input paths was not compared: the round's three-corner
 session can still pick another reference than the sign-off on a near tie,
 and its margin is what covers that.
+
+The round's own view was then read with ``make eco-probe`` on the same
+base, once its survey and probe sessions had been changed to read the
+extraction before the constraints, as the round does. At the three worst
+input endpoints of the revision's sign-off, the round's session (three
+corners linked) and a session of the fast corner alone read, against
+10 ps of uncertainty:
+
+======================================  ===========  ==========  ============
+endpoint (from the input)               round, FF    FF alone    sign-off of
+                                        three linked             the revision
+======================================  ===========  ==========  ============
+scan_in[3] to lane 0 FMA s1_row[1][12]  +3.85 ps     +4.35 ps    +3.50 ps
+s_axi_wdata[7] to u_axi.req_wdata[7]    +3.86 ps     +3.87 ps    +3.61 ps
+xin_data[2] to u_xin.data_pin[2]        +4.39 ps     +4.90 ps    +4.78 ps
+======================================  ===========  ==========  ============
+
+The round left all three untouched. Its three-corner view reads them 0.0
+to 0.5 ps below the fast corner alone, so on this base it is the more
+careful of the two, and the 91 hold buffers went to the 93 endpoints that
+both sessions count below the 3 ps margin at FF. The sign-off's column is
+the revision's layout, whose rerouted neighbours differ from the base's,
+so it is not the same comparison.
