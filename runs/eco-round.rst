@@ -365,7 +365,8 @@ xin_data[2] to u_xin.data_pin[2]        +4.39 ps     +4.90 ps    +4.78 ps
 
 The round left all three untouched. Its three-corner view reads them 0.0
 to 0.5 ps below the fast corner alone, so on this base it is the more
-careful of the two, and the 91 hold buffers went to the 93 endpoints that
-both sessions count below the 3 ps margin at FF. The sign-off's column is
+careful of the two. Both sessions count 93 endpoints below the 3 ps margin
+at FF before the repair, and the round's counts none after its 91 hold
+buffers (its estimate, before routing). The sign-off's column is
 the revision's layout, whose rerouted neighbours differ from the base's,
 so it is not the same comparison.
