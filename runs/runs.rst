@@ -58,6 +58,9 @@ ECO first 1.2        d58a40b    whole, PASS     +29.7     0         +3.0       n
 grade sign-off 1.2   b8f581b    whole, PASS     +7.6      0         +1.1       0         0    128,848  20,031 um2
 base sign-off 1.2    b8f581b    whole, PASS     +29.7     0         +1.4       0         0    117,851  19,251 um2
 ECO sign-off 1.2     b8f581b    whole, PASS     +29.7     0         +3.0       n/a       0    117,948  19,259 um2
+grade release 1.2    b8f581b    release, PASS   +7.6      0         +1.1       0         0    128,848  20,031 um2
+base release 1.2     b8f581b    release, PASS   +29.7     0         +1.4       0         0    117,851  19,251 um2
+ECO release 1.2      b8f581b    release, PASS   +29.7     0         +3.0       n/a       0    117,948  19,259 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 Placed rows give the synthesized cell count. The first routed run of
@@ -142,6 +145,13 @@ with SIGNOFF PASS for each (28, 28 and 29 checks, lock and goals among
 them) and every own check passed on each, the grade's drop-in check
 included. Its record left runs/signoff.csv unchanged, since the figures
 equal those of d58a40b's build. The check lines are in runs/signoff-pass.txt.
+
+The release rows of 1.2 are ``signoff run --release -j 8`` of each
+configuration in that clean checkout, on its build, one after the other
+and with no other run beside them: the grade in 2,445 s with 29 checks, the
+base in 2,373 s with 29 and the ECO revision in 2,077 s with 30, lock,
+goals and record among them, and the revision's [frozen] table. The
+machine's memory in use peaked at 40.0 GB while they ran (47 GB in all).
 
 CI, as .ci/run in a clean clone with an empty HOME: 1,328 s with the steps
 in sequence (commit a2ad1aa, a quiet machine), 1,178 s with make -j2 ci

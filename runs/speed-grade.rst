@@ -168,7 +168,9 @@ the same layouts bit for bit and judged the three configurations one after
 the other at -j 6. The grade again ended SIGNOFF PASS with 28 checks
 (2,931 s), with the same figures and the same own-check lines, and the
 base and the ECO revision passed in the same run (runs/runs.rst). The
-figures below hold for both runs.
+figures below hold for both runs. ``signoff run signoff/ifs_1056.toml
+--release -j 8`` on that build then ended SIGNOFF PASS with 29 checks in
+2,445 s, the record among them.
 
 =====================================  ============  =====================
 figure (sign-off unless named)         limit         speed grade
