@@ -430,3 +430,30 @@ specification and the Schedule section of the plan, which the argument
 does not need, because no register changes. We did not run the netlist
 simulations or coverage, and did not repeat the default draw or the draw
 with seed 3.
+
+Release 1.2, the speed grade's DRC
+----------------------------------
+
+The grade is a new layout, so after its release run we ran two other DRC
+draws on the same build (the recorded clean checkout of b8f581b), side by
+side at -j 4 each: ``signoff run signoff/ifs_1056.toml --only drc --seed S
+-j 4`` with seeds 2 and 3, each with its own ``--out`` folder.
+
+========  ========  ================  ==========================  ========
+config    seed      windows           result                      time
+========  ========  ================  ==========================  ========
+grade     default   94 of 468         PASS, 3 of 3 items          release
+grade     2         94 of 468         PASS, 3 of 3 items          1,070 s
+grade     3         94 of 468         PASS, 3 of 3 items          1,036 s
+========  ========  ================  ==========================  ========
+
+::
+
+   PASS  drc          3 of 3 items passed, 1070 s
+           note: the deck ran on 94 of the die's 468 windows; --seed draws others
+           note: 82248 markers lie in 12 rules that stock blocks break too, and are not judged
+
+As for the 960 MHz revisions, the three draws judged at most 282 of the
+468 windows, the repeats were not counted, and the other windows have not
+been checked by the deck. The base and the ECO revision of release 1.2 had
+only their default draws.
