@@ -164,7 +164,9 @@ from PATH and HOME, while two DRC draws ran beside it. At commit 30ba151 (releas
 1.2's flow, with the speed grade's placement, early checks and floorplan
 check added to make ci), 632 s in a clean clone with an empty environment
 apart from PATH and HOME, while the ECO revision's whole sign-off ran
-beside it.
+beside it. At commit 7c05133 (release 1.2 declared), 673 s in a clean
+clone with an empty environment apart from PATH and HOME, while two DRC
+draws of the grade ran beside it.
 
 Records:
 
