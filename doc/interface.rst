@@ -270,7 +270,7 @@ writing 1 while it is 1 changes nothing.
 =========  ==============  ======  ==========  ===========================================
 address    name            access  reset       contents
 =========  ==============  ======  ==========  ===========================================
-0x0000     ID              RO      0x49465301  design identifier
+0x0000     ID              RO      see below   0x494653 in bits 31:8, the revision in bits 7:0
 0x0004     CONTROL         RW      0           bit 0 ENABLE
 0x0008     STATUS          RO      0           bit 0 BUSY, bit 1 VALID, bit 2 CURRENT
 0x000C     EVENTS          RW1C    0           bit 0 PIVOT_ERROR, bit 1 NO_SOLUTION,
@@ -278,7 +278,7 @@ address    name            access  reset       contents
 0x0010     IRQ_ENABLE      RW      0           bits 3:0, as EVENTS
 0x0014     LINK_COUNT      RW      32          bits 5:0, n from 1 to 32
 0x0018     STEP_COUNT      RO      0           steps that sent currents, wraps at 2^32
-0x001C     PIVOT_ROW       RO      0           bits 4:0, row of the last aborted factor
+0x001C     PIVOT_ROW       RO      0           bits 4:0, row of an aborted factor (below)
 0x0020     LATE_COUNT      RW      0           bits 15:0, saturating; a write clears it
 0x0024     UNMAPPED_COUNT  RW      0           as LATE_COUNT
 0x0028     REPEAT_COUNT    RW      0           as LATE_COUNT
@@ -290,6 +290,10 @@ address    name            access  reset       contents
 0x2000     TILE            RO      none        Z_t(p, q) at 0x2000 + 4(64t+8p+q)
 =========  ==============  ======  ==========  ===========================================
 
+- ID reads 0x49465301 in revision 1 (the base, the ECO revision and the
+  speed grade) and 0x49465302 in the metal-fix revision.
+- In revision 1, PIVOT_ROW holds the row of the last aborted factor. The
+  metal-fix revision keeps the first one instead (see Metal-fix revision).
 - EVENTS.DROPPED is set by every dropped beat or value. irq is 1 while
   any bit of EVENTS & IRQ_ENABLE is 1.
 - BUSY is 1 from the start of a step's solve until its step_done, and after
@@ -422,9 +426,9 @@ The latency bounds of Latency are counted in cycles and stay as they are,
 and the time they allow shrinks with the period. Each lane keeps six stages
 or fewer, with a dependent issue within 7 cycles.
 
-The ID register reads 0x49465301 in every configuration, so software cannot
-tell the speed grade from the 960 MHz block. The chip identifies the grade
-that it carries.
+The ID register reads 0x49465301 in the speed grade as in the 960 MHz base
+and ECO revision, so software cannot tell the speed grade from the 960 MHz
+block. The chip identifies the grade that it carries.
 
 Clocks and timing rules
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -498,3 +502,42 @@ power on the testbench's workload               84.0 mW
 
 The power is measured on the testbench's workload run at the speed grade's
 period, in functional mode at the typical corner.
+
+Metal-fix revision
+------------------
+
+The metal-fix revision (revision 2) is the ECO revision changed in its metal
+layers alone. It has the ports, timing and behaviour of revision 1 but for
+two registers.
+
+- ID reads 0x49465302.
+- PIVOT_ROW holds the row of the first factor aborted since
+  EVENTS.PIVOT_ERROR was last cleared, not of the last one, so that
+  software that reads it after several aborts sees where the trouble began.
+
+A factor is aborted in the cycle in which its pivot is refused, and
+EVENTS.PIVOT_ERROR is set and PIVOT_ROW written then, in both revisions, not
+at step_done. An abort therefore counts even when its step is abandoned
+later by an overrun or a disable. A factor that is discarded before a pivot
+is refused is not aborted.
+
+In revision 2 an abort writes PIVOT_ROW only while PIVOT_ERROR is 0, or in
+the cycle in which a write that clears PIVOT_ERROR takes effect. That abort
+is the first since the clear: PIVOT_ERROR stays 1 (see Ordering) and
+PIVOT_ROW takes its row. At the ports, an abort during a clearing write, which
+takes effect at some cycle between its W handshake and its bvalid, may fall
+either way: PIVOT_ERROR then reads 0 with PIVOT_ROW unchanged, or 1 with the
+new abort's row.
+
+==========================================  ================  ================
+sequence                                    revision 1        revision 2
+==========================================  ================  ================
+aborts at rows 5 and then 9, no clear       PIVOT_ROW 9       PIVOT_ROW 5
+abort at 5, clear PIVOT_ERROR, abort at 9   9                 9
+abort at 5, rst_n, abort at 9               9                 9
+abort at 5, aresetn alone, abort at 9       9                 5
+a clear of PIVOT_ERROR, no abort since      last row kept     first row kept
+==========================================  ================  ================
+
+rst_n sets PIVOT_ROW to 0 and clears PIVOT_ERROR in both revisions. aresetn
+alone changes neither.
