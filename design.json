@@ -19,6 +19,7 @@
     "rtl/ifs_incidence.sv",
     "rtl/ifs_xin.sv",
     "rtl/ifs_xout.sv",
+    "rtl/ifs_tie_pair.sv",
     "rtl/ifs_regs.sv",
     "rtl/ifs_axi.sv",
     "rtl/ifs.sv"
@@ -37,6 +38,8 @@
     "files": [
       "tb/fakeram7_256x32.sv",
       "tb/ICGx1_ASAP7_75t_R.sv",
+      "tb/TIEHIx1_ASAP7_75t_R.sv",
+      "tb/TIELOx1_ASAP7_75t_R.sv",
       "tb/ifs_tb.sv"
     ],
     "inc": [],

@@ -1,5 +1,11 @@
 // Interface solver block of the EMT chip.
-module ifs (
+`ifndef IFS_REVISION
+`define IFS_REVISION 1
+`endif
+
+module ifs #(
+  parameter int REVISION = `IFS_REVISION
+) (
   input  logic        clk,
   input  logic        aclk,
   input  logic        rst_n,
@@ -138,7 +144,9 @@ module ifs (
   logic [1:0]  drop_unmapped;
   logic [1:0]  drop_repeat;
 
-  ifs_regs u_regs (
+  ifs_regs #(
+    .REVISION (REVISION)
+  ) u_regs (
     .clk            (clk),
     .rst            (core_rst),
     .req            (req),

@@ -1,5 +1,7 @@
 // Configuration and status registers of the interface solver, in the core clock domain.
-module ifs_regs (
+module ifs_regs #(
+  parameter int REVISION = 1
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -46,7 +48,10 @@ module ifs_regs (
   output logic        irq_pending
 );
 
-  localparam logic [31:0] DESIGN_ID = 32'h4946_5301;
+  // ID is 0x494653 and the revision. The revision's bits come from tie pairs, which a
+  // metal-only fix can reconnect.
+  localparam logic [23:0] DESIGN_ID = 24'h49_4653;
+  localparam logic [7:0] REVISION_ID = 8'(REVISION);
 
   // Register words 0x0000 to 0x0030
   localparam int ID = 0;
@@ -178,7 +183,17 @@ module ifs_regs (
   logic [4:0]  last_pivot_row;
   logic [15:0] counter_q [5];
 
-  assign read_word[ID] = DESIGN_ID;
+  logic [7:0] revision;
+
+  for (genvar b = 0; b < 8; b++) begin : g_revision
+    ifs_tie_pair #(
+      .VALUE (REVISION_ID[b])
+    ) u_tie (
+      .value (revision[b])
+    );
+  end
+
+  assign read_word[ID] = {DESIGN_ID, revision};
   assign read_word[CONTROL] = {31'b0, enable};
   assign read_word[STATUS] = {29'b0, factor_current_q, factor_valid_q, busy_q};
   assign read_word[EVENTS] = {28'b0, events_q};
@@ -342,6 +357,17 @@ module ifs_regs (
     end
   end
 
+  // PIVOT ROW CAPTURE
+  // Revision 1 keeps the last aborted factor's row. Revision 2 keeps the first one since
+  // PIVOT_ERROR was cleared, and an abort in the cycle of the clearing write is the first.
+  logic pivot_capture;
+
+  if (REVISION == 1) begin : g_last_abort
+    assign pivot_capture = pivot_error_q;
+  end else begin : g_first_abort
+    assign pivot_capture = pivot_error_q & (~events_q[0] | event_clear[0]);
+  end
+
   // STEP COUNT AND PIVOT ROW
   // STEP_COUNT is two 16-bit halves. step_carry is kept equal to &step_low, so
   // the upper half needs no carry chain from the lower one.
@@ -363,7 +389,7 @@ module ifs_regs (
           step_high <= step_high + 16'd1;
         end
       end
-      if (pivot_error_q) begin
+      if (pivot_capture) begin
         last_pivot_row <= pivot_row_q;
       end
     end
