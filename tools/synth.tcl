@@ -41,6 +41,15 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# The revision's tie pairs stay with their nets, so that the revision byte is read from them
+# and a metal-only fix finds both cells of each pair.
+set revision_ties [get_cells -hierarchical -quiet -filter "ref_name =~ TIE*"]
+if {[llength $revision_ties] != 16} {
+    error "synthesis: [llength $revision_ties] tie cells in the RTL, expected the revision's 16"
+}
+set_dont_touch $revision_ties
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $revision_ties]]
+
 # SYNTHESIS
 synthesize -stages $out_dir/stages
 
