@@ -36,7 +36,7 @@ INCIDENCE = 0x0100
 BASE = 0x1000
 TILE = 0x2000
 
-ID_VALUE = 0x49465301
+ID_DESIGN = 0x49465300
 
 PIVOT_ERROR = 1 << 0
 NO_SOLUTION = 1 << 1
@@ -256,10 +256,15 @@ class IfsModel:
 
     Time is not modelled. A step's outcome is fixed when its solve starts,
     and its effects on registers land when finish() says that its step_done
-    has come. step_start() before that is an overrun.
+    has come. step_start() before that is an overrun. An aborted factor is
+    the exception: its PIVOT_ERROR and PIVOT_ROW land at the solve start,
+    because the block records them at the refused pivot, so an abandon
+    later in the step keeps them.
     """
 
-    def __init__(self):
+    def __init__(self, revision=1):
+        assert revision in (1, 2), revision
+        self.revision = revision
         self.base = [[None] * LINKS for _ in range(LINKS)]
         self.blocks = [[[None] * PORTS for _ in range(PORTS)] for _ in range(TILES)]
         self.voltages = [[None] * PORTS for _ in range(TILES)]
@@ -323,14 +328,10 @@ class IfsModel:
         if self.phase != "solve":
             return
         step = self.step
-        if step.switching:
-            if step.new_factor is not None:
-                self.factor_in_use = step.new_factor
-                self.valid = True
-                self.current = True
-            else:
-                self.events |= PIVOT_ERROR
-                self.pivot_row = step.aborted_row
+        if step.new_factor is not None:
+            self.factor_in_use = step.new_factor
+            self.valid = True
+            self.current = True
         if step.no_solution:
             self.events |= NO_SOLUTION
         if step.beats:
@@ -428,6 +429,8 @@ class IfsModel:
                 step.switching = True
                 matrix = assemble(self.base, self.blocks, self.incidence, n)
                 step.new_factor, step.aborted_row = factor(matrix, n)
+                if step.aborted_row is not None:
+                    self._abort(step.aborted_row)
                 if step.new_factor is not None:
                     lu = step.new_factor
                 elif not self.valid:
@@ -439,6 +442,12 @@ class IfsModel:
                 x = solve(lu, e, n)
                 step.beats = current_beats(x, self.incidence, n, step.parity)
         self._tell("solve", step)
+
+    def _abort(self, row):
+        # Revision 2 keeps the first row since PIVOT_ERROR was cleared
+        if self.revision == 1 or not self.events & PIVOT_ERROR:
+            self.pivot_row = row
+        self.events |= PIVOT_ERROR
 
     # REGISTERS
 
@@ -515,7 +524,7 @@ class IfsModel:
         if address % 4:
             return 0, SLVERR
         simple = {
-            ID: ID_VALUE,
+            ID: ID_DESIGN | self.revision,
             CONTROL: int(self.enable),
             STATUS: self._status(),
             EVENTS: self.events,

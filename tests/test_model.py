@@ -465,6 +465,80 @@ def test_enable_is_a_level():
     assert model.counters == dict.fromkeys(ifs.COUNTER_NAMES.values(), 0)
 
 
+# PIVOT ROW BY REVISION
+
+def pivot_model(revision):
+    """Ten links, no port mapped, so each step factors Zb at its step_start."""
+    model = ifs.IfsModel(revision)
+    model.write(ifs.LINK_COUNT, 10)
+    for i in range(10):
+        for j in range(10):
+            model.write(ifs.base_address(i, j), F(2.0 if i == j else 0.0))
+    return model
+
+
+def abort_at(model, row, finish=True):
+    """A step whose factor is refused at a row of Zb."""
+    if model.enable:
+        model.write(ifs.CONTROL, 0)
+    for i in range(10):
+        model.write(ifs.base_address(i, i), F(-2.0 if i == row else 2.0))
+    model.write(ifs.CONTROL, 1)
+    model.step_start(0)
+    assert model.step.aborted_row == row
+    if finish:
+        model.finish()
+
+
+def pivot_registers(model):
+    return model.read(ifs.EVENTS)[0] & ifs.PIVOT_ERROR, model.read(ifs.PIVOT_ROW)[0]
+
+
+def test_id_by_revision():
+    assert ifs.IfsModel().read(ifs.ID) == (0x49465301, ifs.OKAY)
+    assert ifs.IfsModel(2).read(ifs.ID) == (0x49465302, ifs.OKAY)
+
+
+def test_pivot_row_by_revision():
+    for revision, first in ((1, False), (2, True)):
+        model = pivot_model(revision)
+        abort_at(model, 5)
+        abort_at(model, 9)
+        assert pivot_registers(model) == (ifs.PIVOT_ERROR, 5 if first else 9)
+
+        # a clear keeps the row until the next abort
+        model.write(ifs.EVENTS, ifs.PIVOT_ERROR)
+        assert pivot_registers(model) == (0, 5 if first else 9)
+        abort_at(model, 3)
+        assert pivot_registers(model) == (ifs.PIVOT_ERROR, 3)
+
+        # clearing another bit keeps PIVOT_ERROR and the row
+        model.write(ifs.EVENTS, ifs.NO_SOLUTION | ifs.OVERRUN | ifs.DROPPED)
+        abort_at(model, 7)
+        assert pivot_registers(model) == (ifs.PIVOT_ERROR, 3 if first else 7)
+
+        # the base matrix is SRAM and keeps its words through the reset
+        model.reset_core()
+        assert pivot_registers(model) == (0, 0)
+        model.write(ifs.LINK_COUNT, 10)
+        abort_at(model, 9)
+        assert pivot_registers(model) == (ifs.PIVOT_ERROR, 9)
+
+
+def test_abort_in_an_abandoned_step():
+    for revision in (1, 2):
+        model = pivot_model(revision)
+        abort_at(model, 4, finish=False)
+        assert model.busy() and pivot_registers(model) == (ifs.PIVOT_ERROR, 4)
+        model.step_start(1)
+        assert model.events == ifs.PIVOT_ERROR | ifs.OVERRUN and model.pivot_row == 4
+
+        model.write(ifs.EVENTS, 0xF)
+        abort_at(model, 6, finish=False)
+        model.write(ifs.CONTROL, 0)
+        assert model.events == ifs.PIVOT_ERROR and model.pivot_row == 6 and not model.busy()
+
+
 # GENERATED CASES
 
 def test_cases_are_current():
