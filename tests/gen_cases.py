@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import os
 import random
 import sys
@@ -32,6 +33,23 @@ LATE_GUARD = 16      # fewest cycles from a solve start to an impedance beat of 
 ABANDON_PER_LINK = 12  # most cycles per link from a solve start to its abandon
 BUSY_GUARD = 48      # fewest cycles from an abandon to a STATUS read
 
+# Bounds on a refused pivot, from rings of 6 to 32 links in the simulator
+# with some margin. The pivot of row k among n links is refused within
+# abort_cycles() of the solve start, and the solve with the factor in use
+# sends its first beat at least FALLBACK_PER_LINK n cycles after that.
+ABORT_FEWEST = 60    # fewest cycles to a refused pivot of row 0, less n
+ABORT_MOST = 100     # most cycles to a refused pivot of row 0, less n
+ABORT_PER_ROW = 20   # fewest cycles per row before the refused one
+FALLBACK_PER_LINK = 12
+
+
+def abort_cycles(link_count, row):
+    """Fewest and most cycles from a solve start to the refused pivot of a row."""
+    fewest = ABORT_FEWEST + link_count + ABORT_PER_ROW * row
+    most = ABORT_MOST + link_count + (3 * link_count + 8) * row
+    return fewest, most
+
+
 COUNTERS = (LATE_COUNT, UNMAPPED_COUNT, REPEAT_COUNT, ODD_PORT_COUNT, RESERVED_COUNT)
 SETTLED = COUNTERS + (STATUS, EVENTS, STEP_COUNT, PIVOT_ROW)
 
@@ -41,10 +59,11 @@ SETTLED = COUNTERS + (STATUS, EVENTS, STEP_COUNT, PIVOT_ROW)
 class Case:
     """Command lines of one case, with expectations taken from the model."""
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, revision=1):
         self.name = name
+        self.revision = revision
         self.rng = random.Random(seed)
-        self.model = ifs.IfsModel()
+        self.model = ifs.IfsModel(revision)
         self.model.listeners.append(self._model_event)
         self.lines = []
         self.parity = 0
@@ -84,9 +103,21 @@ class Case:
         model = self.model
         if model.phase == "solve":
             step = model.step
-            assert step.switching and step.new_factor is not None, (self.name, "abandon near step_done")
-            elapsed = self.most + delay - self.solved[1]
-            assert elapsed <= ABANDON_PER_LINK * model.link_count, (self.name, "abandon near the drain", elapsed)
+            assert step.switching, (self.name, "abandon near step_done")
+            if step.aborted_row is None:
+                assert step.new_factor is not None, (self.name, "abandon near step_done")
+                elapsed = self.most + delay - self.solved[1]
+                assert elapsed <= ABANDON_PER_LINK * model.link_count, (self.name, "abandon near the drain", elapsed)
+            else:
+                # The model records the abort at the solve start, so the
+                # abandon must come after the refused pivot, and before the
+                # first beat of the solve with the factor in use.
+                assert step.beats, (self.name, "abandon near step_done")
+                fewest = self.fewest + delay - self.solved[0]
+                most = self.most + delay - self.solved[1]
+                refused = abort_cycles(model.link_count, step.aborted_row)
+                assert fewest >= refused[1], (self.name, "abandon before the refused pivot", fewest)
+                assert most <= refused[0] + FALLBACK_PER_LINK * model.link_count, (self.name, "abandon near the drain", most)
         if model.phase in ("collect", "solve"):
             self.abandoned = self.fewest
 
@@ -104,7 +135,8 @@ class Case:
             assert not step.no_solution and step.aborted_row is None, (self.name, "clear meets an event")
 
     def text(self):
-        return "\n".join([HEADER] + [line for line, _ in self.lines]) + "\n"
+        header = HEADER if self.revision == 1 else "%s --revision %d" % (HEADER, self.revision)
+        return "\n".join([header] + [line for line, _ in self.lines]) + "\n"
 
     # commands
 
@@ -115,6 +147,11 @@ class Case:
     def idle(self, cycles):
         self._add("idle %d" % cycles)
         self._elapse(cycles)
+
+    def idle_past_abort(self):
+        """Idle until the open step's pivot has surely been refused."""
+        refused = abort_cycles(self.model.link_count, self.model.step.aborted_row)
+        self.idle(max(0, refused[1] - (self.fewest - self.solved[0])))
 
     def settle(self):
         if self.since_input < SETTLE:
@@ -418,10 +455,33 @@ def ring_ends(link_count, tiles=ifs.TILES):
     return ends
 
 
+def case_name(name, revision):
+    return name if revision == 1 else "%s_rev%d" % (name, revision)
+
+
+def refused_step(case, blocks, link, repair=None, wait=SWITCH_WAIT):
+    """A switching step whose factor is refused at the row of a link.
+
+    One end of the link gets a large negative self-impedance, and the tile
+    named by repair resends its good block. Returns the tile that was spoiled.
+    """
+    tile, port = next((tile, port) for tile, port, other, _ in ifs.mapped_ports(case.model.incidence,
+                                                                               case.model.link_count)
+                      if other == link)
+    spoiled = [row[:] for row in blocks[tile]]
+    spoiled[port][port] = from_float(-2.0e5)
+    sent = {tile: spoiled}
+    if repair is not None and repair != tile:
+        sent[repair] = blocks[repair]
+    case.run_step(sent, wait=wait)
+    assert case.model.step.aborted_row == link, (case.name, link, case.model.step.aborted_row)
+    return tile
+
+
 # CASES
 
-def case_axi_regs():
-    case = Case("axi_regs", 1)
+def case_axi_regs(revision=1):
+    case = Case(case_name("axi_regs", revision), 1, revision)
 
     case.comment("reset values")
     for address in (ID, CONTROL, STATUS, EVENTS, IRQ_ENABLE, LINK_COUNT, STEP_COUNT, PIVOT_ROW):
@@ -609,8 +669,101 @@ def case_axi_regs():
     case.read(STEP_COUNT)
     case.check_status()
     case.write(CONTROL, 0)
+    if revision != 1:
+        first_abort_part(case)
     case.end()
     return case
+
+
+def first_abort_part(case):
+    case.comment("twelve links in a ring of six tiles")
+    ring_config(case, 12, 6)
+    case.write(CONTROL, 1)
+    blocks = case.blocks_for(range(6))
+    case.run_step(blocks, wait=SWITCH_WAIT)
+    case.check_status(events=0)
+    case.read(PIVOT_ROW)
+
+    case.comment("aborts at rows 5, 9 and 2, each step solved with the factor in use")
+    spoiled = None
+    for link in (5, 9, 2):
+        spoiled = refused_step(case, blocks, link, spoiled)
+        case.check_status(events=PIVOT_ERROR)
+        case.read(PIVOT_ROW)
+    case.read(STEP_COUNT)
+
+    case.comment("PIVOT_ERROR cleared, the row stays until the next abort")
+    case.clear_events()
+    case.read(EVENTS)
+    case.read(PIVOT_ROW)
+    for link in (9, 3):
+        spoiled = refused_step(case, blocks, link, spoiled)
+        case.check_status(events=PIVOT_ERROR)
+        case.read(PIVOT_ROW)
+
+    case.comment("disable after the refused pivot of row 1, during the solve with the factor in use")
+    case.clear_events()
+    spoiled = refused_step(case, blocks, 1, spoiled, wait=None)
+    case.idle_past_abort()
+    case.write(CONTROL, 0)
+    case.poll(STATUS, BUSY, 0, 1000)
+    case.check_status(events=PIVOT_ERROR)
+    case.read(PIVOT_ROW)
+    case.read(STEP_COUNT)
+
+    case.comment("good blocks again")
+    case.write(CONTROL, 1)
+    case.run_step({spoiled: blocks[spoiled]}, wait=SWITCH_WAIT)
+    case.run_step()
+    case.check_status(events=PIVOT_ERROR)
+    case.clear_events()
+    case.read(EVENTS)
+    case.read(PIVOT_ROW)
+    case.write(CONTROL, 0)
+
+
+def reset_abort_part(case):
+    case.comment("twelve links in a ring of six tiles, abort at row 7")
+    ring_config(case, 12, 6)
+    case.write(CONTROL, 1)
+    blocks = case.blocks_for(range(6))
+    case.run_step(blocks, wait=SWITCH_WAIT)
+    spoiled = refused_step(case, blocks, 7)
+    case.check_status(events=PIVOT_ERROR)
+    case.read(PIVOT_ROW)
+
+    case.comment("core reset alone clears PIVOT_ERROR and PIVOT_ROW, so the next abort is the first")
+    case.reset_core(16)
+    case.check_status(events=0)
+    case.read(PIVOT_ROW)
+    ring_config(case, 12, 6)
+    case.write(CONTROL, 1)
+    case.run_step(blocks, wait=SWITCH_WAIT)
+    for link in (4, 10):
+        spoiled = refused_step(case, blocks, link, spoiled)
+        case.check_status(events=PIVOT_ERROR)
+        case.read(PIVOT_ROW)
+
+    case.comment("AXI reset alone keeps both, so the next abort is not the first")
+    case.reset_axi(8)
+    case.check_status(events=PIVOT_ERROR)
+    case.read(PIVOT_ROW)
+    spoiled = refused_step(case, blocks, 9, spoiled)
+    case.check_status(events=PIVOT_ERROR)
+    case.read(PIVOT_ROW)
+
+    case.comment("overrun after the refused pivot of row 2, during the solve with the factor in use")
+    case.clear_events()
+    spoiled = refused_step(case, blocks, 2, spoiled, wait=None)
+    case.idle_past_abort()
+    case.run_step({spoiled: blocks[spoiled]}, wait=SWITCH_WAIT)
+    case.check_status(events=PIVOT_ERROR | OVERRUN)
+    case.read(PIVOT_ROW)
+    case.read(STEP_COUNT)
+    case.clear_events()
+    case.run_step()
+    case.check_status(events=0)
+    case.read(PIVOT_ROW)
 
 
 def drops_ends():
@@ -797,8 +950,8 @@ def ring_config(case, link_count, tiles):
     case.configure(link_count, ends, case.base_matrix(link_count))
 
 
-def case_resets():
-    case = Case("resets", 4)
+def case_resets(revision=1):
+    case = Case(case_name("resets", revision), 4, revision)
 
     case.comment("core reset while idle returns every register to reset")
     case.write(LINK_COUNT, 7)
@@ -958,6 +1111,8 @@ def case_resets():
         case.write_in_flight(entry, stored)
         case.reset_overlap(lead, 16, 8)
         case.read(entry)
+    if revision != 1:
+        reset_abort_part(case)
     case.end()
     return case
 
@@ -1723,17 +1878,30 @@ CASES = [case_axi_regs, case_drops, case_partial, case_resets, case_overrun,
          case_factor, case_banks, case_links, case_masks, case_rewrites_numbers,
          case_coverage2, case_workload]
 
+# Revision 2 reads another ID and keeps the first aborted row, so the cases
+# that read the ID have copies of their own, with the aborts added.
+REVISION_CASES = [case_axi_regs, case_resets]
 
-def generate():
-    return {case.name: case.text() for case in (build() for build in CASES)}
+
+def generate(revision=1):
+    if revision == 1:
+        cases = [build() for build in CASES]
+    else:
+        cases = [build(revision) for build in REVISION_CASES]
+    return {case.name: case.text() for case in cases}
 
 
 def main():
-    os.makedirs(CASE_DIR, exist_ok=True)
-    for name, text in generate().items():
-        with open(os.path.join(CASE_DIR, name + ".txt"), "w") as handle:
+    parser = argparse.ArgumentParser(description="Write the bench cases from the reference model.")
+    parser.add_argument("--revision", type=int, choices=(1, 2), default=1)
+    parser.add_argument("--out", default=CASE_DIR, help="folder for the case files")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for name, text in generate(args.revision).items():
+        path = os.path.join(args.out, name + ".txt")
+        with open(path, "w") as handle:
             handle.write(text)
-        print("wrote tests/cases/%s.txt (%d lines)" % (name, text.count("\n")))
+        print("wrote %s (%d lines)" % (os.path.relpath(path), text.count("\n")))
 
 
 if __name__ == "__main__":

@@ -661,6 +661,40 @@ def test_case_windows_are_guarded():
     assert not refused(clear_after_settle)
 
 
+def refused_pivot_case(valid_factor=True):
+    import gen_cases
+    case = gen_cases.Case("guard", 1)
+    gen_cases.ring_config(case, 12, 6)
+    case.write(ifs.CONTROL, 1)
+    blocks = case.blocks_for(range(6))
+    if valid_factor:
+        case.run_step(blocks, wait=8000)
+    gen_cases.refused_step(case, blocks, 1, wait=None)
+    return case
+
+
+def test_abandon_after_a_refused_pivot_is_guarded():
+    def overrun(cycles, valid_factor=True):
+        case = refused_pivot_case(valid_factor)
+        if cycles is None:
+            case.idle_past_abort()
+        else:
+            case.idle(cycles)
+        case.step()
+
+    def disable_past_abort():
+        case = refused_pivot_case()
+        case.idle_past_abort()
+        case.write(ifs.CONTROL, 0)
+        assert case.model.events & ifs.PIVOT_ERROR and case.model.pivot_row == 1
+
+    assert refused(lambda: overrun(20))
+    assert not refused(lambda: overrun(None))
+    assert refused(lambda: overrun(300))
+    assert refused(lambda: overrun(None, valid_factor=False))
+    assert not refused(disable_past_abort)
+
+
 def run_all():
     failed = 0
     names = sorted(name for name in globals() if name.startswith("test_"))

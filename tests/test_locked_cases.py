@@ -1,0 +1,45 @@
+import os
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_DIR = os.path.join(ROOT, "tests", "cases")
+GENERATOR = os.path.join(ROOT, "tests", "gen_cases.py")
+
+LOCKED = ("axi_regs", "banks", "coverage2", "drops", "factor", "links", "masks", "overrun", "partial",
+          "resets", "rewrites_numbers", "workload")
+
+
+def generate(revision, folder):
+    subprocess.run([sys.executable, GENERATOR, "--revision", str(revision), "--out", str(folder)],
+                   check=True, capture_output=True, timeout=120)
+    return sorted(name[:-4] for name in os.listdir(folder) if name.endswith(".txt"))
+
+
+def differing(names, generated, reference):
+    """Names whose two files are not equal byte for byte."""
+    found = []
+    for name in names:
+        with open(os.path.join(generated, name + ".txt"), "rb") as handle:
+            new = handle.read()
+        with open(os.path.join(reference, name + ".txt"), "rb") as handle:
+            old = handle.read()
+        if new != old:
+            found.append(name)
+    return found
+
+
+def test_locked_cases_regenerate(tmp_path):
+    assert generate(1, tmp_path) == sorted(LOCKED)
+    assert differing(LOCKED, tmp_path, CASE_DIR) == []
+
+
+def test_changed_byte_is_found(tmp_path):
+    for name in LOCKED:
+        shutil.copy(os.path.join(CASE_DIR, name + ".txt"), tmp_path)
+    path = tmp_path / "factor.txt"
+    text = bytearray(path.read_bytes())
+    text[len(text) // 2] ^= 0x01
+    path.write_bytes(bytes(text))
+    assert differing(LOCKED, tmp_path, CASE_DIR) == ["factor"]
