@@ -9,6 +9,7 @@ GENERATOR = os.path.join(ROOT, "tests", "gen_cases.py")
 
 LOCKED = ("axi_regs", "banks", "coverage2", "drops", "factor", "links", "masks", "overrun", "partial",
           "resets", "rewrites_numbers", "workload")
+REVISION_TWO = ("axi_regs_rev2", "resets_rev2")
 
 
 def generate(revision, folder):
@@ -33,6 +34,11 @@ def differing(names, generated, reference):
 def test_locked_cases_regenerate(tmp_path):
     assert generate(1, tmp_path) == sorted(LOCKED)
     assert differing(LOCKED, tmp_path, CASE_DIR) == []
+
+
+def test_revision_two_cases_regenerate(tmp_path):
+    assert generate(2, tmp_path) == sorted(REVISION_TWO)
+    assert differing(REVISION_TWO, tmp_path, CASE_DIR) == []
 
 
 def test_changed_byte_is_found(tmp_path):

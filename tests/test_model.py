@@ -543,10 +543,12 @@ def test_abort_in_an_abandoned_step():
 
 def test_cases_are_current():
     import gen_cases
-    for name, text in gen_cases.generate().items():
-        path = os.path.join(gen_cases.CASE_DIR, name + ".txt")
-        with open(path) as handle:
-            assert handle.read() == text, "%s is stale, run python3 tests/gen_cases.py" % path
+    for revision in (1, 2):
+        for name, text in gen_cases.generate(revision).items():
+            path = os.path.join(gen_cases.CASE_DIR, name + ".txt")
+            with open(path) as handle:
+                assert handle.read() == text, "%s is stale, run python3 tests/gen_cases.py --revision %d" % (
+                    path, revision)
 
 
 FORMS = {
