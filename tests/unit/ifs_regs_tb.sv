@@ -1,13 +1,17 @@
 // Unit testbench of the AXI slave, the register file and the reset block.
 `timescale 1ps/1ps
 
-module ifs_regs_tb;
+module ifs_regs_tb #(
+  parameter int REVISION = 1
+);
 
   localparam int CLK_HIGH = 521;
   localparam int CLK_LOW = 520;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam logic [31:0] ID_VALUE = {24'h49_4653, 8'(REVISION)};
 
   localparam logic [15:0] A_ID = 16'h0000;
   localparam logic [15:0] A_CONTROL = 16'h0004;
@@ -153,7 +157,9 @@ module ifs_regs_tb;
     .irq                (irq)
   );
 
-  ifs_regs u_regs (
+  ifs_regs #(
+    .REVISION (REVISION)
+  ) u_regs (
     .clk            (clk),
     .rst            (core_rst),
     .req            (req),
@@ -605,7 +611,7 @@ module ifs_regs_tb;
 
   // TESTS
   task automatic test_reset_values();
-    read_check(A_ID, 32'h4946_5301, OKAY);
+    read_check(A_ID, ID_VALUE, OKAY);
     read_check(A_CONTROL, 0, OKAY);
     read_check(A_STATUS, 0, OKAY);
     read_check(A_EVENTS, 0, OKAY);
@@ -664,7 +670,7 @@ module ifs_regs_tb;
     write_check(A_PIVOT_ROW, 1, SLVERR);
     write_check(A_TILE, 1, SLVERR);
     write_check(A_TILE + 16'h0FFC, 1, SLVERR);
-    read_check(A_ID, 32'h4946_5301, OKAY);
+    read_check(A_ID, ID_VALUE, OKAY);
     read_check(A_STEP_COUNT, 0, OKAY);
     strobe_check(A_CONTROL, 1, 4'h7, SLVERR);
     strobe_check(A_CONTROL, 1, 4'h0, SLVERR);
@@ -842,7 +848,7 @@ module ifs_regs_tb;
     end
     pulse_event(0, 5'd31);
     pulse_event(0, 5'd2);
-    read_check(A_PIVOT_ROW, 2, OKAY);
+    read_check(A_PIVOT_ROW, REVISION == 1 ? 2 : 31, OKAY);
 
     // An event in the cycle of its clearing write stays set. The event is
     // driven one cycle ahead because the register file registers its inputs.
@@ -878,6 +884,105 @@ module ifs_regs_tb;
     read_check(A_STEP_COUNT, 32'hFFFF_FFFF, OKAY);
     pulse_event(3, 0);
     read_check(A_STEP_COUNT, 0, OKAY);
+  endtask
+
+  // Drives an abort so that the register file samples it offset cycles after
+  // the cycle in which a write to EVENTS takes effect (write_word), and checks
+  // that relation.
+  task automatic abort_near_clear(input logic [3:0] clear, input int offset, input logic [4:0] row);
+    logic meeting [3];
+    fork
+      write_check(A_EVENTS, 32'(clear), OKAY);
+      begin
+        @(negedge clk iff (u_regs.state == 3'd0 && req && req_write && req_addr == A_EVENTS));
+        repeat (offset + 1) @(negedge clk);
+        ev_pivot_error = 1'b1;
+        pivot_row = row;
+        for (int i = 0; i < 3; i++) begin
+          meeting[i] = u_regs.write_word[3];
+          @(negedge clk);
+          if (i == 0) begin
+            ev_pivot_error = 1'b0;
+          end
+        end
+        check(meeting[1 - offset] && (offset == 0 || !meeting[1]),
+              $sformatf("abort sampled %0d cycles from the EVENTS write", offset));
+      end
+    join
+  endtask
+
+  task automatic check_pivot(input logic pivot_error, input logic [4:0] row, input string what);
+    logic [31:0] events;
+    logic [31:0] pivot;
+    logic [1:0] resp;
+    axi_read(A_EVENTS, 0, events, resp);
+    axi_read(A_PIVOT_ROW, 0, pivot, resp);
+    check(events[0] == pivot_error && pivot == 32'(row),
+          $sformatf("%s: PIVOT_ERROR %0d PIVOT_ROW %0d, expected %0d and %0d", what, events[0], pivot,
+                    pivot_error, row));
+  endtask
+
+  task automatic test_pivot_row();
+    logic first;
+    first = REVISION != 1;
+
+    // Aborts without a clear, and a clear with no abort after it
+    write_check(A_EVENTS, 15, OKAY);
+    pulse_event(0, 5'd5);
+    pulse_event(0, 5'd9);
+    check_pivot(1'b1, first ? 5'd5 : 5'd9, "aborts at 5 and 9");
+    pulse_event(0, 5'd1);
+    check_pivot(1'b1, first ? 5'd5 : 5'd1, "third abort");
+    write_check(A_EVENTS, 1, OKAY);
+    check_pivot(1'b0, first ? 5'd5 : 5'd1, "clear alone");
+    pulse_event(0, 5'd9);
+    check_pivot(1'b1, 5'd9, "abort after the clear");
+
+    // Clears of the other bits leave PIVOT_ERROR set
+    write_check(A_EVENTS, 14, OKAY);
+    pulse_event(0, 5'd12);
+    check_pivot(1'b1, first ? 5'd9 : 5'd12, "abort after a clear of other bits");
+
+    // An abort sampled in the cycle in which the clear takes effect is the
+    // first after it, one sampled a cycle earlier is cleared with the rest
+    for (int offset = -1; offset <= 1; offset++) begin
+      write_check(A_EVENTS, 15, OKAY);
+      pulse_event(0, 5'd6);
+      abort_near_clear(4'h1, offset, 5'd20);
+      if (offset < 0) begin
+        check_pivot(1'b0, first ? 5'd6 : 5'd20, "abort a cycle before the clear");
+      end else begin
+        check_pivot(1'b1, 5'd20, $sformatf("abort %0d cycles after the clear", offset));
+      end
+    end
+    write_check(A_EVENTS, 15, OKAY);
+    pulse_event(0, 5'd6);
+    abort_near_clear(4'hE, 0, 5'd20);
+    check_pivot(1'b1, first ? 5'd6 : 5'd20, "abort with a clear of other bits");
+    write_check(A_EVENTS, 15, OKAY);
+    abort_near_clear(4'h1, 0, 5'd17);
+    check_pivot(1'b1, 5'd17, "abort with a clear, PIVOT_ERROR clear before");
+
+    // Core reset alone clears both
+    write_check(A_EVENTS, 15, OKAY);
+    pulse_event(0, 5'd5);
+    reset_core(16);
+    wait_core_ready();
+    check_pivot(1'b0, 5'd0, "after the core reset");
+    pulse_event(0, 5'd9);
+    check_pivot(1'b1, 5'd9, "abort after the core reset");
+
+    // AXI reset alone changes neither
+    write_check(A_EVENTS, 15, OKAY);
+    pulse_event(0, 5'd5);
+    aresetn = 1'b0;
+    repeat (8) @(negedge aclk);
+    aresetn = 1'b1;
+    @(negedge aclk iff !axi_rst);
+    check_pivot(1'b1, 5'd5, "after the AXI reset");
+    pulse_event(0, 5'd9);
+    check_pivot(1'b1, first ? 5'd5 : 5'd9, "abort after the AXI reset");
+    write_check(A_EVENTS, 15, OKAY);
   endtask
 
   task automatic test_counters();
@@ -982,7 +1087,7 @@ module ifs_regs_tb;
         write_check(A_IRQ_ENABLE, 1, OKAY);
         read_check(A_IRQ_ENABLE, 1, OKAY);
         write_check(A_IRQ_ENABLE, 2, OKAY);
-        read_check(A_ID, 32'h4946_5301, OKAY);
+        read_check(A_ID, ID_VALUE, OKAY);
         read_check(A_IRQ_ENABLE, 2, OKAY);
       end
     join
@@ -1214,7 +1319,7 @@ module ifs_regs_tb;
     abort_axi = 1'b0;
     @(negedge aclk);
     // Offered in the first cycle after aresetn rises
-    read_check(A_ID, 32'h4946_5301, OKAY);
+    read_check(A_ID, ID_VALUE, OKAY);
     check(ack_falls == falls + 2 && base_memory[300] == 32'h3333_3333 && win_requests == requests + 1,
           "orphaned request completed in the core before the next one");
     check(irq == 1'b1, "irq back after the AXI reset");
@@ -1295,6 +1400,7 @@ module ifs_regs_tb;
     test_windows();
     test_unaligned();
     test_events();
+    test_pivot_row();
     test_counters();
     test_ordering();
     test_core_reset();
