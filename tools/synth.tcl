@@ -14,6 +14,10 @@ foreach lef $env(SYNTH_LEFS) {
 set_dont_use $env(SYNTH_DONT_USE)
 
 # DESIGN
+# A configuration's defines (the revision) come in SYNTH_DEFINES.
+foreach define $env(SYNTH_DEFINES) {
+    read_rtl -define $define
+}
 read_rtl -top ifs {*}$rtl_files
 set_reset_inputs {rst_n aresetn}
 

@@ -43,7 +43,9 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* 
 SYNTH_DIR := $(IFS_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/ifs.v
 SYNTH_REFERENCE := $(SYNTH_DIR)/ref.v
-SYNTH_SETTINGS := $(SYNTH_VT) | $(SYNTH_DONT_USE) | $(SYNTH_THREADS) | $(FUNC_SDC)
+# SYNTH_DEFINES selects the metal-fix revision (IFS_REVISION=2); the others take the default.
+SYNTH_DEFINES ?=
+SYNTH_SETTINGS := $(SYNTH_VT) | $(SYNTH_DONT_USE) | $(SYNTH_THREADS) | $(FUNC_SDC) | $(SYNTH_DEFINES)
 
 $(SYNTH_DIR)/inputs.sha: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/cell_counts.py FORCE
 	@$(STAMP) $@ --value "$(SYNTH_SETTINGS)" $(SYNTH_LIBS) $(filter-out FORCE,$^)
@@ -56,14 +58,14 @@ $(SYNTH_DIR)/synth.done: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_RUN)
 	mkdir -p $(SYNTH_RUN)
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_THREADS=$(SYNTH_THREADS) \
-	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(FUNC_SDC) \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(FUNC_SDC) SYNTH_DEFINES="$(SYNTH_DEFINES)" \
 	  $(GATESYN) tools/synth.tcl $(SYNTH_RUN) $(RTL_FILES) > $(SYNTH_RUN)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_RUN)/synth.log; exit 1; }
 	grep -E 'FLOW-04[012]|PROOF-001' $(SYNTH_RUN)/synth.log
 	$(PYTHON) tools/cell_counts.py $(SYNTH_RUN)/cell_usage.txt > $(SYNTH_RUN)/cell_counts.txt
 	cat $(SYNTH_RUN)/cell_counts.txt
 	$(GATESYN) ref --top ifs $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
-	  --findings $(SYNTH_RUN)/ref.v.findings -o $(SYNTH_RUN)/ref.v $(RTL_FILES) > $(SYNTH_RUN)/ref.log 2>&1 \
+	  --findings $(SYNTH_RUN)/ref.v.findings $(addprefix -D,$(SYNTH_DEFINES)) -o $(SYNTH_RUN)/ref.v $(RTL_FILES) > $(SYNTH_RUN)/ref.log 2>&1 \
 	  || { tail -20 $(SYNTH_RUN)/ref.log; exit 1; }
 	cd $(SYNTH_RUN) && for file in *; do \
 	  if [ -d $$file ]; then rm -rf ../$$file && cp -r $$file ..; \
