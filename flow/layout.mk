@@ -61,7 +61,7 @@ timing_session = mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS) && \
 $(FLOORPLAN_ODB): $(LAYOUT_NETLIST) flow/floorplan.tcl flow/pin_order.txt $(LAYOUT_COMMON)
 	$(call layout_stage,flow/floorplan.tcl,1_floorplan)
 
-$(PLACE_ODB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(FLOORPLAN_ODB) flow/place.tcl $(LAYOUT_COMMON)
+$(PLACE_ODB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(FLOORPLAN_ODB) flow/place.tcl flow/spares.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,flow/place.tcl,2_place)
 
 $(CTS_TREE_ODB): $(PLACE_ODB) flow/cts.tcl $(LAYOUT_COMMON)

@@ -164,6 +164,11 @@ foreach chain [lsort -real -index 0 $chains] {
   incr index
 }
 
+# SPARE CELLS
+# The fabric comes after the chains, so its flops stay plain and off them, and before the tree,
+# which hangs its flops on clk and aclk.
+source flow/spares.tcl
+
 # REPAIR
 # The functional constraints hold scan_en at 0, which hides its tree from repair, and the shift
 # mode then finds its slews over the limit. The tree is repaired with the scan controls free, and
