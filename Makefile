@@ -98,6 +98,7 @@ signoff-level:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(CONFIG_NAME) || status=1; \
 	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) --netlist $(LAYOUT_NETLIST) || status=1; \
+	$(call check_spares,$(FINAL_DEF),$(IFS_DIR)/6_final.v,$(LAYOUT_REPORTS)/6_final_spares.txt) || status=1; \
 	bash tests/scan_shift.sh $(IFS_DIR)/6_final.v $(BUILD)/owncheck/scan_shift_$(CONFIG_NAME) || status=1; \
 	bash tests/xprop.sh $(IFS_DIR)/6_final.v $(BUILD)/owncheck/xprop_$(CONFIG_NAME) || status=1; \
 	$(call check_targets,$(FINAL_ODB),$(IFS_DIR)/6_final.spef,$(TARGETS_BASE_HOLD_LISTS),$(DATA_LIMIT),$(IFS_DIR)/targets) || status=1; \
@@ -109,6 +110,7 @@ signoff-eco:
 	status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifs_eco || status=1; \
 	$(PYTHON) flow/check_floorplan.py $(ECO_DEF) --netlist $(BASE_NETLIST) || status=1; \
+	$(call check_spares,$(ECO_DEF),$(ECO_NETLIST),$(ECO_REPORTS)/eco_spares.txt) || status=1; \
 	bash tests/scan_shift.sh $(ECO_NETLIST) $(BUILD)/owncheck/scan_shift_ifs_eco || status=1; \
 	bash tests/xprop.sh $(ECO_NETLIST) $(BUILD)/owncheck/xprop_ifs_eco || status=1; \
 	$(call check_targets,$(ECO_ODB),$(ECO_SPEF),$(TARGETS_BASE_HOLD_LISTS) $(ECO_REPORTS)/eco_hold_cells.txt,120,$(ECO_DIR)/targets) || status=1; \

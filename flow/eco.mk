@@ -66,6 +66,7 @@ $(ECO_DIR)/%.png: $(ECO_DIR)/%.def flow/picture.py
 # The revision keeps the base's floorplan targets.
 eco-final-check: $(ECO_DEF)
 	$(PYTHON) flow/check_floorplan.py $(ECO_DEF) --netlist $(BASE_NETLIST) --power signoff/ifs_power.toml
+	$(call check_spares,$(ECO_DEF),$(ECO_NETLIST),$(ECO_REPORTS)/eco_spares.txt)
 
 # SURVEY
 # The base as the revision's rules see it, a mode and a corner a session: hold endpoints below

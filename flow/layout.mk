@@ -99,12 +99,21 @@ place-checks: $(PLACE_ODB)
 	  > $(LAYOUT_LOGS)/2_place_checks.log 2>&1 || { tail -30 $(LAYOUT_LOGS)/2_place_checks.log; exit 1; }
 	tail -1 $(LAYOUT_LOGS)/2_place_checks.log
 
-floorplan-check: $(PLACE_DEF)
+floorplan-check: $(PLACE_DEF) $(PLACE_NETLIST)
 	$(PYTHON) flow/check_floorplan.py $(PLACE_DEF) --netlist $(LAYOUT_NETLIST)
+	$(call check_spares,$(PLACE_DEF),$(PLACE_NETLIST),$(LAYOUT_REPORTS)/2_place_spares.txt) --before-tree
 
 # The routed design is held to the same targets, and the sign-off's power sources to its mesh.
 final-check: $(FINAL_DEF)
 	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) --netlist $(LAYOUT_NETLIST) --power signoff/ifs_power.toml
+	$(call check_spares,$(FINAL_DEF),$(IFS_DIR)/6_final.v,$(LAYOUT_REPORTS)/6_final_spares.txt)
+
+# SPARE CELLS
+# The fabric and the revision's tie pairs, on a layout's DEF and the netlist written with it. The
+# ties of these layouts give the ID's revision byte 0x01.
+# Usage: $(call check_spares,DEF,NETLIST,REPORT)
+REVISION_BYTE ?= 0x01
+check_spares = $(PYTHON) flow/check_spares.py $(1) $(2) --report $(3) --revision $(REVISION_BYTE)
 
 # POWER SOURCES
 # The sign-off's feed points follow the outline. After a change of outline this copies the
