@@ -214,6 +214,13 @@ check(abs(core_width / core_height - ASPECT) <= ASPECT_TOLERANCE,
       f"outline: core aspect {core_width / core_height:.3f}, target {ASPECT}")
 banks = {name: value for name, value in components.items() if value[0] == BANK}
 macro_area = sum(area(value[0]) for value in banks.values())
+
+# The spare-cell fabric (spare_rROW_cCOLUMN_KIND) enters at placement, so the synthesized netlist
+# lacks it. It is counted apart: left out of the starting utilization, and held to the room that
+# the target's tolerance leaves above it, as if it had been there from synthesis.
+SPARE = re.compile(r"spare_r\d+_c\d+_")
+fabric = {name: value for name, value in components.items() if SPARE.match(name)}
+fabric_area = sum(area(value[0]) for value in fabric.values())
 if args.netlist:
     synth_area = 0.0
     with open(args.netlist) as netlist:
@@ -225,10 +232,14 @@ if args.netlist:
     check(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
           f"outline: starting utilization {start:.3f} (synthesized cells {synth_area:.0f} um2, "
           f"macros {macro_area:.0f} um2), target {UTILIZATION}")
+    room = (UTILIZATION + UTILIZATION_TOLERANCE - start) * core_area
+    check(fabric_area <= room, f"outline: the fabric's {len(fabric)} spare cells, {fabric_area:.1f} um2, within the "
+          f"{room:.1f} um2 that the starting utilization leaves (with them {start + fabric_area / core_area:.3f})")
 cells = {name: value for name, value in components.items() if value[0] != BANK}
 cell_area = sum(area(value[0]) for value in cells.values() if not value[0].startswith(("FILLER", "DECAP")))
 print(f"utilization: {(cell_area + macro_area) / core_area:.3f} placed "
-      f"(cells and taps {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2)")
+      f"(cells and taps {cell_area:.0f} um2, the fabric's {fabric_area:.0f} um2 among them, macros {macro_area:.0f} um2, "
+      f"core {core_area:.0f} um2)")
 unplaced = [name for name, value in components.items() if value[1] == "UNPLACED"]
 check(not unplaced, f"placement: {len(unplaced)} unplaced components {unplaced[:3]}")
 
@@ -348,6 +359,7 @@ for gx in range(int((core[2] - core[0]) // BIN) + 1):
         bins[(gx, gy)] = (x0, y0, min(x0 + BIN, core[2]), min(y0 + BIN, core[3]))
 row_area = defaultdict(float)
 used_area = defaultdict(float)
+spare_area = defaultdict(float)
 for row in rows:
     for name, box in list(regions.items()) + [(("bin",) + key, box) for key, box in bins.items()]:
         row_area[name] += overlap(row, box)
@@ -359,13 +371,16 @@ for name, (master, status, x, y, orient) in cells.items():
     for region, box in regions.items():
         if box[0] <= centre[0] < box[2] and box[1] <= centre[1] < box[3]:
             used_area[region] += width * height
+            spare_area[region] += width * height if name in fabric else 0.0
             break
     key = (int((centre[0] - core[0]) // BIN), int((centre[1] - core[1]) // BIN))
     used_area[("bin",) + key] += width * height
-print(f"{'region':24s} {'rows um2':>9s} {'cells um2':>9s} {'density':>8s}")
+# The fabric's cells take rows like any other and count in the density; they are shown apart.
+print(f"{'region':24s} {'rows um2':>9s} {'cells um2':>9s} {'spares um2':>10s} {'density':>8s}")
 for region in regions:
     density = used_area[region] / row_area[region] if row_area[region] else 0.0
-    print(f"{region:24s} {row_area[region]:9.1f} {used_area[region]:9.1f} {100 * density:7.1f}%")
+    print(f"{region:24s} {row_area[region]:9.1f} {used_area[region]:9.1f} {spare_area[region]:10.1f} "
+          f"{100 * density:7.1f}%")
     check(density <= 1 - MIN_WHITESPACE, f"whitespace: {region} at {100 * (1 - density):.1f}%")
 dense = [(used_area[("bin",) + key] / row_area[("bin",) + key], key) for key in bins
          if row_area[("bin",) + key] >= MIN_BIN_ROWS]
@@ -474,7 +489,12 @@ def source(net, through=("A", "CLK")):
 
 flops = {name for name, master in instance_master.items() if masters[master]["class"] == "CORE" and
          re.match(r"(DFF|SDF|DHL|DLL)", master)}
-plain = sorted(name for name in flops if not instance_master[name].startswith("SDFH"))
+# The fabric's flops stay plain and off the chains, so that a metal fix that takes one changes
+# no chain.
+spare_flops = {name for name in flops if name in fabric}
+check(all(not instance_master[name].startswith("SDF") for name in spare_flops),
+      f"scan: the fabric's {len(spare_flops)} flops plain, without scan")
+plain = sorted(name for name in flops - spare_flops if not instance_master[name].startswith("SDFH"))
 check(not plain, f"scan: {len(plain)} flops without scan {plain[:3]}")
 scan_flops = {name for name in flops if instance_master[name].startswith("SDFH")}
 domain = {}

@@ -27,6 +27,7 @@ CELL_LINES = {
     "rule": r"rule (cells are .+)",
     "cells": rf"cells (\d+), area {NUMBER} um2",
     "vt": r"vt (RVT|LVT|SLVT|other) (\d+) cells",
+    "spares": rf"spares (\d+), area {NUMBER} um2",
     "hold list": r"hold list (\S+): (\d+) listed, (\d+) in the design, (\d+) resized since",
     "hold list missing": r"hold list (\S+) (missing)",
     "hold list unparsed": r"hold list (\S+) unparsed line (\d+): (.*)",
@@ -134,26 +135,37 @@ for corner, report in corners.items():
         inputs.append(f"{report['path']}: corner {' '.join(report['lines']['corner'])}, expected {corner}")
 
 
+# The spare-cell fabric is left out of the totals of both shares, so that its cells, none of them
+# SLVT or a hold buffer, cannot dilute either share. Its own SLVT cells would still count above.
+def design_cells():
+    count, area = field(cells, "cells")
+    spare_count, spare_area = field(cells, "spares")
+    return int(count) - int(spare_count), float(area) - float(spare_area), int(spare_count)
+
+
 def slvt():
     count, area = field(cells, "cells")
     vt = {name: int(number) for name, number in field(cells, "vt")}
     if set(vt) != {"RVT", "LVT", "SLVT", "other"} or sum(vt.values()) != int(count) or vt["other"]:
         inputs.append(f"{cells['path']}: threshold voltage counts {vt} do not cover the {count} cells")
         raise Missing("threshold voltage of some cells unknown")
-    share = vt["SLVT"] / int(count)
-    return share <= SLVT_SHARE, f"{100 * share:.1f}% ({vt['SLVT']} of {count} cells), limit {100 * SLVT_SHARE:.0f}%"
+    design, design_area, spares = design_cells()
+    share = vt["SLVT"] / design
+    return share <= SLVT_SHARE, (f"{100 * share:.1f}% ({vt['SLVT']} of {design} cells, {spares} spare cells "
+                                 f"left out), limit {100 * SLVT_SHARE:.0f}%")
 
 
 def hold_area():
-    count, area = field(cells, "cells")
     hold_count, hold = field(cells, "hold buffers")
     bad = [path for path, status in hold_status.items() if status != "read"]
     listed = sum(int(entry[1]) for entry in field(cells, "hold list"))
     if bad or not all(path in hold_status for path in args.hold_lists):
         raise Missing(f"hold cell files unreadable: {', '.join(bad) or 'not reported'}")
-    share = float(hold) / float(area)
+    design, design_area, spares = design_cells()
+    share = float(hold) / design_area
     return share <= HOLD_AREA_SHARE, (f"{100 * share:.2f}% ({hold_count} of {listed} listed cells remain, "
-                                      f"{float(hold):.1f} of {float(area):.1f} um2), limit {100 * HOLD_AREA_SHARE:.0f}%")
+                                      f"{float(hold):.1f} of {design_area:.1f} um2, the fabric left out), "
+                                      f"limit {100 * HOLD_AREA_SHARE:.0f}%")
 
 
 def annotated(report):
@@ -223,6 +235,20 @@ def utilization():
             f"{UTILIZATION_TOLERANCE}")
 
 
+# The fabric enters at placement, after the starting utilization, and must fit the room that the
+# target's tolerance leaves above it.
+def fabric():
+    width, height = (float(value) for value in field(cells, "core"))
+    count, macro_area = field(cells, "macros")
+    synthesized, synthesized_area, netlist = field(cells, "synthesized")
+    spare_count, spare_area = field(cells, "spares")
+    core = width * height
+    room = (UTILIZATION + UTILIZATION_TOLERANCE) * core - float(synthesized_area) - float(macro_area)
+    return (int(spare_count) > 0 and float(spare_area) <= room,
+            f"{spare_count} spare cells, {float(spare_area):.1f} um2, against {room:.1f} um2 left below "
+            f"{UTILIZATION + UTILIZATION_TOLERANCE:.2f}")
+
+
 # CHECKS
 target("SLVT cells", slvt)
 target("hold buffer area", hold_area)
@@ -233,6 +259,7 @@ for corner, tag in CORNERS.items():
 target("outline", outline)
 target("aspect ratio", aspect)
 target("starting utilization", utilization)
+target("spare fabric", fabric)
 
 # VERDICT
 if cells and isinstance(cells["lines"].get("rule"), tuple):

@@ -17,6 +17,8 @@ if {$session eq "cells"} {
   set counted [dict create]
   set cell_area 0.0
   set vt_count [dict create RVT 0 LVT 0 SLVT 0 other 0]
+  set spare_count 0
+  set spare_area 0.0
   set macro_count 0
   set macro_area 0.0
   foreach inst [$block getInsts] {
@@ -32,6 +34,10 @@ if {$session eq "cells"} {
     }
     dict set counted [$inst getName] 1
     set cell_area [expr {$cell_area + [master_area $master]}]
+    if {[regexp {^spare_r\d+_c\d+_} [$inst getName]]} {
+      incr spare_count
+      set spare_area [expr {$spare_area + [master_area $master]}]
+    }
     if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt]} {
       dict incr vt_count ${vt}VT
     } else {
@@ -42,6 +48,7 @@ if {$session eq "cells"} {
   dict for {vt count} $vt_count {
     lappend lines "vt $vt $count cells"
   }
+  lappend lines [format "spares %d, area %.2f um2" $spare_count $spare_area]
 
   # HOLD BUFFERS
   # Every stage that repairs hold lists its added instances as "INSTANCE MASTER". A listed instance

@@ -164,8 +164,9 @@ proc repair_hold_recorded {file args} {
 
 # CELL MIX
 # The shares that the targets cap: SLVT cells among all logic cells, and the area of hold buffers
-# against the area of all logic cells. Taps, fillers and decaps are left out of both. Hold buffers
-# are the cells that the hold cell files of the stages so far list.
+# against the area of all logic cells. Taps, fillers and decaps are left out of both, and so is the
+# spare-cell fabric, which the cell count and area include and name apart. Hold buffers are the
+# cells that the hold cell files of the stages so far list.
 proc report_cell_mix {file} {
   set block [ord::get_db_block]
   set scale [expr {double([$block getDbUnitsPerMicron])}]
@@ -184,6 +185,8 @@ proc report_cell_mix {file} {
   set area 0.0
   set hold_count 0
   set hold_area 0.0
+  set spare_count 0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -193,6 +196,11 @@ proc report_cell_mix {file} {
     set cell_area [expr {[$master getWidth] * [$master getHeight] / $scale / $scale}]
     incr cells
     set area [expr {$area + $cell_area}]
+    if {[regexp {^spare_r\d+_c\d+_} [$inst getName]]} {
+      incr spare_count
+      set spare_area [expr {$spare_area + $cell_area}]
+      continue
+    }
     if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt]} {
       dict incr count $vt
     }
@@ -202,11 +210,14 @@ proc report_cell_mix {file} {
     }
   }
   set report [open $file w]
-  puts $report [format "cells %d, area %.1f um2" $cells $area]
+  puts $report [format "cells %d, area %.1f um2, the spare fabric's %d cells and %.1f um2 among them" \
+    $cells $area $spare_count $spare_area]
+  set design_cells [expr {$cells - $spare_count}]
+  set design_area [expr {$area - $spare_area}]
   foreach vt {R L SL} {
-    puts $report [format "%-4s %6d cells, %5.1f%%" ${vt}VT [dict get $count $vt] [expr {100.0 * [dict get $count $vt] / $cells}]]
+    puts $report [format "%-4s %6d cells, %5.1f%%" ${vt}VT [dict get $count $vt] [expr {100.0 * [dict get $count $vt] / $design_cells}]]
   }
-  puts $report [format "hold buffers %d, %.1f um2, %.2f%% of cell area" $hold_count $hold_area [expr {100.0 * $hold_area / $area}]]
+  puts $report [format "hold buffers %d, %.1f um2, %.2f%% of cell area" $hold_count $hold_area [expr {100.0 * $hold_area / $design_area}]]
   close $report
   puts [read [open $file]]
 }
