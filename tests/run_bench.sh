@@ -23,14 +23,19 @@ if [ ${#sources[@]} -eq 0 ] || [ ${#bench[@]} -eq 0 ]; then
 fi
 
 # BUILD
-# Built and run as the sign-off bench check does, so that both agree.
-if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
-     --x-initial unique --x-assign unique --top-module ifs_tb \
-     -Mdir "$out/obj" -o ifs_tb "${sources[@]}" "${bench[@]}" > "$out/build.log" 2>&1; then
-  grep -E '^%Error' "$out/build.log" | head -20 >&2
-  echo "run_bench: build failed, see $out/build.log" >&2
-  exit 1
-fi
+# Built and run as the sign-off bench check does, so that both agree. A case
+# named NAME_revR runs on a build with IFS_REVISION=R.
+build() {
+  local revision=$1
+  local folder="$out/obj_rev$revision"
+  if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+       --x-initial unique --x-assign unique --top-module ifs_tb -DIFS_REVISION="$revision" \
+       -Mdir "$folder" -o ifs_tb "${sources[@]}" "${bench[@]}" > "$folder.log" 2>&1; then
+    grep -E '^%Error' "$folder.log" | head -20 >&2
+    echo "run_bench: build failed, see $folder.log" >&2
+    exit 1
+  fi
+}
 
 # CASES
 if [ $# -gt 0 ]; then
@@ -46,6 +51,16 @@ if [ ${#names[@]} -eq 0 ]; then
   exit 1
 fi
 
+revisions=()
+for name in "${names[@]}"; do
+  revision=1
+  [[ $name =~ _rev([0-9]+)$ ]] && revision=${BASH_REMATCH[1]}
+  [[ " ${revisions[*]} " == *" $revision "* ]] || revisions+=("$revision")
+done
+for revision in "${revisions[@]}"; do
+  build "$revision"
+done
+
 # RUNS
 # Verilator prints its own report lines, starting with "- ", after $finish.
 failed=0
@@ -53,7 +68,9 @@ total=0
 for name in "${names[@]}"; do
   log="$out/$name.log"
   start=$(date +%s%N)
-  timeout 120 "$out/obj/ifs_tb" +verilator+seed+1 "+case=$name" "+period_ns=$period_ns" > "$log" 2>&1
+  revision=1
+  [[ $name =~ _rev([0-9]+)$ ]] && revision=${BASH_REMATCH[1]}
+  timeout 120 "$out/obj_rev$revision/ifs_tb" +verilator+seed+1 "+case=$name" "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
   total=$((total + milliseconds))
