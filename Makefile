@@ -49,6 +49,7 @@ include flow/layout.mk
 include flow/targets.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/metal.mk
 
 # TESTS
 test:
@@ -75,7 +76,7 @@ equiv-synth: $(SYNTH_NETLIST) $(SYNTH_REFERENCE)
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff-early/$(CONFIG_NAME)
 
-# The three configurations are built first, then judged: the command, then the project's own
+# The four configurations are built first, then judged: the command, then the project's own
 # checks on each. Every check runs even where one before it failed, so that one run lists every
 # miss. The judgements run one after the other. SIGNOFF_SIDE_BY_SIDE=2 runs two at once, which
 # this machine's 47 GB does not hold: side by side at six jobs each, the command's own process
@@ -85,12 +86,12 @@ ECO_SIGNOFF_CONFIG := signoff/ifs_eco.toml
 SIGNOFF_SIDE_BY_SIDE ?= 1
 CONFIG_NAME = $(notdir $(IFS_DIR))
 
-.PHONY: signoff-level signoff-base signoff-eco signoff-grade dropin grade-views grade-ci
+.PHONY: signoff-level signoff-base signoff-eco signoff-metal signoff-grade dropin grade-views grade-ci
 
-signoff: finish eco
+signoff: finish eco metal
 	$(GRADE_MAKE) finish $(GRADE_LEF)
 	$(MAKE) $(BASE_VIEWS)/ifs.lef
-	$(MAKE) -k -j $(SIGNOFF_SIDE_BY_SIDE) signoff-grade signoff-base signoff-eco \
+	$(MAKE) -k -j $(SIGNOFF_SIDE_BY_SIDE) signoff-grade signoff-base signoff-eco signoff-metal \
 	  && echo "make signoff: every check passed" || { echo "make signoff: FAILED, see above"; exit 1; }
 
 # One configuration built by the whole flow: the command, then the own checks on its layout.
@@ -114,6 +115,16 @@ signoff-eco:
 	bash tests/scan_shift.sh $(ECO_NETLIST) $(BUILD)/owncheck/scan_shift_ifs_eco || status=1; \
 	bash tests/xprop.sh $(ECO_NETLIST) $(BUILD)/owncheck/xprop_ifs_eco || status=1; \
 	$(call check_targets,$(ECO_ODB),$(ECO_SPEF),$(TARGETS_BASE_HOLD_LISTS) $(ECO_REPORTS)/eco_hold_cells.txt,120,$(ECO_DIR)/targets) || status=1; \
+	exit $$status
+
+signoff-metal: $(METAL_DESIGN)
+	status=0; \
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ifs_metal || status=1; \
+	$(PYTHON) flow/check_floorplan.py $(METAL_DEF) --netlist $(BASE_NETLIST) || status=1; \
+	$(call check_spares_metal) || status=1; \
+	bash tests/scan_shift.sh $(METAL_NETLIST) $(BUILD)/owncheck/scan_shift_ifs_metal || status=1; \
+	bash tests/xprop.sh $(METAL_NETLIST) $(BUILD)/owncheck/xprop_ifs_metal || status=1; \
+	$(call check_targets,$(METAL_ODB),$(METAL_SPEF),$(TARGETS_BASE_HOLD_LISTS) $(ECO_REPORTS)/eco_hold_cells.txt,120,$(METAL_DIR)/targets) || status=1; \
 	exit $$status
 
 signoff-grade: $(GRADE_DESIGN)
@@ -154,6 +165,6 @@ grade-ci: $(GRADE_DESIGN)
 	$(GRADE_MAKE) place early floorplan-check
 
 clean:
-	rm -rf $(IFS_DIR) $(ECO_DIR) $(GRADE_DIR) $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/signoff
+	rm -rf $(IFS_DIR) $(ECO_DIR) $(METAL_DIR) $(GRADE_DIR) $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/signoff
 
 FORCE:

@@ -16,13 +16,16 @@ VIEW_NAMES := ifs.lef ifs.v ifs.gds ifs_pins.txt \
 # (ps) that its written constraints must carry.
 BASE_VIEWS := $(IFS_DIR)/views
 ECO_VIEWS := $(BUILD)/ifs_eco/views
+METAL_VIEWS := $(BUILD)/ifs_metal/views
 BASE_RULES := $(DATA_LIMIT) $(HOLD_UNCERTAINTY)
 ECO_RULES := 120 10
 
-.PHONY: views views-base views-eco views-check
+.PHONY: views views-base views-eco views-metal views-check
 
-views: $(addprefix $(BASE_VIEWS)/,$(VIEW_NAMES)) $(addprefix $(ECO_VIEWS)/,$(VIEW_NAMES))
-	$(call check_views,--revision $(BASE_VIEWS) $(BASE_RULES) --revision $(ECO_VIEWS) $(ECO_RULES))
+views: $(addprefix $(BASE_VIEWS)/,$(VIEW_NAMES)) $(addprefix $(ECO_VIEWS)/,$(VIEW_NAMES)) \
+    $(addprefix $(METAL_VIEWS)/,$(VIEW_NAMES))
+	$(call check_views,--revision $(BASE_VIEWS) $(BASE_RULES) --revision $(ECO_VIEWS) $(ECO_RULES) \
+	  --revision $(METAL_VIEWS) $(ECO_RULES))
 
 views-base: $(addprefix $(BASE_VIEWS)/,$(VIEW_NAMES))
 	$(call check_views,--revision $(BASE_VIEWS) $(BASE_RULES))
@@ -30,8 +33,12 @@ views-base: $(addprefix $(BASE_VIEWS)/,$(VIEW_NAMES))
 views-eco: $(addprefix $(ECO_VIEWS)/,$(VIEW_NAMES))
 	$(call check_views,--revision $(ECO_VIEWS) $(ECO_RULES))
 
+views-metal: $(addprefix $(METAL_VIEWS)/,$(VIEW_NAMES))
+	$(call check_views,--revision $(METAL_VIEWS) $(ECO_RULES))
+
 views-check:
-	$(call check_views,--revision $(BASE_VIEWS) $(BASE_RULES) --revision $(ECO_VIEWS) $(ECO_RULES))
+	$(call check_views,--revision $(BASE_VIEWS) $(BASE_RULES) --revision $(ECO_VIEWS) $(ECO_RULES) \
+	  --revision $(METAL_VIEWS) $(ECO_RULES))
 
 # Usage: $(call check_views,REVISIONS)
 check_views = $(PYTHON) flow/check_views.py --pin-order flow/pin_order.txt $(1)
@@ -81,3 +88,4 @@ endef
 
 $(eval $(call revision_views,$(IFS_DIR),$(CONSTRAINTS)))
 $(eval $(call revision_views,$(BUILD)/ifs_eco,constraints/eco))
+$(eval $(call revision_views,$(BUILD)/ifs_metal,constraints/eco))
