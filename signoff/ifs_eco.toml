@@ -29,18 +29,19 @@ start = "build/ifs/6_final.def"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
 reason = "hold and transition ECO on the routed base: cells are added or resized and a few move, while the clock tree, every register, the banks and the pins stay"
 
-# At most 3% of the base's 117,962 cells (taps and fill left out) may move.
+# At most 3% of the base's 117,903 cells (taps and fill left out) may move.
 [[goal]]
 figure = "cells_moved"
-max = 3538
+max = 3537
 
-# RELEASE 1.2 TARGETS
+# RELEASE 1.3 TARGETS
 # Power on the bench's workload run (func, typical corner) at most release 1.1's budget, in no
-# more cell area than the revision had in release 1.1 (19,267.4 um2).
+# more cell area than the revision had in release 1.2 (19,259.0 um2) and the base's spare-cell
+# fabric (93.4 um2).
 [[goal]]
 figure = "power_mw"
 max = 84.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 19267.4
+max = 19352.4
