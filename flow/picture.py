@@ -9,6 +9,8 @@ parser.add_argument("def_file")
 parser.add_argument("png")
 parser.add_argument("--width", type=int, default=1600)
 parser.add_argument("--units", action="store_true", help="colour cells by the unit that their name gives")
+parser.add_argument("--mark", action="append", default=[], metavar="PREFIX",
+                    help="mark cells whose name starts with PREFIX (spare cells, tie pairs) by a square")
 parser.add_argument("--layers", default="",
                     help="metal layers to show besides cells, banks and pins, comma separated")
 args = parser.parse_args()
@@ -69,6 +71,9 @@ unit_names = ["u_solver.g_lane[0]", "u_solver.g_lane[1]", "u_solver.g_lane[2]", 
 unit_colours = [0xd04040, 0xe08020, 0xc0b000, 0x60a030, 0x2080c0, 0x104080, 0x9040c0,
                 0x30b0a0, 0xc04090, 0x806040, 0x707070, 0x40c040, 0x4060f0]
 unit_layers = [layout.layer(240 + index, 0) for index in range(len(unit_names))]
+mark_layer = layout.layer(239, 0)
+# A marked cell is far smaller than a pixel, so it is drawn as a square of this side (um).
+mark_side = 2.5
 units = 1000.0
 with open(args.def_file) as def_text:
     in_components = False
@@ -96,6 +101,10 @@ with open(args.def_file) as def_text:
                 layer = next((unit_layers[index] for index, unit in enumerate(unit_names) if name.startswith(unit)),
                              cell_layer)
             top.shapes(layer).insert(box)
+            if any(words[1].replace("\\", "").startswith(prefix) for prefix in args.mark):
+                centre = box.center()
+                top.shapes(mark_layer).insert(db.DBox(centre.x - mark_side / 2, centre.y - mark_side / 2,
+                                                      centre.x + mark_side / 2, centre.y + mark_side / 2))
 
 # LAYERS
 # Cells, banks and pins are always drawn; metals only when asked for, faintly, so that the
@@ -121,6 +130,13 @@ if args.units:
         node.fill_color = colour
         node.dither_pattern = 0
         view.insert_layer(view.end_layers(), node)
+if args.mark:
+    marks = lay.LayerPropertiesNode()
+    marks.source = "239/0@1"
+    marks.frame_color = 0x000000
+    marks.fill_color = 0x000000
+    marks.dither_pattern = 0
+    view.insert_layer(view.end_layers(), marks)
 blockage = lay.LayerPropertiesNode()
 blockage.source = "237/0@1"
 blockage.frame_color = 0xc03030
