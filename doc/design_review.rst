@@ -277,3 +277,58 @@ fixed or being fixed.
                                                                              extraction first but still repairs with three
                                                                              corners linked, port paths included.
 ===  ============================================================  ========  ==============================================  ===========================
+
+Review of release 1.3 (spare cells, metal-programmable revision, metal fix)
+---------------------------------------------------------------------------
+
+A read of release 1.2 and a review of the job's plan, before its first layout, gave rows 55 to
+61. A second review of the fabric's plan, the revision's specification and the metal-fix stage,
+which worked cases through the placed base with the fabric, gave rows 62 to 68.
+
+===  ==============================================================  ========  ================================================  ==============================
+#    failing case                                                    severity  fix                                               covered by
+===  ==============================================================  ========  ================================================  ==============================
+55   No layout carried spare cells or a revision that metal can      high      A fabric of 48 clusters (918 cells) in every      the spare check on every
+     change, so any functional change after tape-out needed every              layout, and the ID's revision byte read from      layout; the metal-fix
+     mask again.                                                               kept tie pairs (plan, section "Spare cells").     revision's sign-off
+56   README said hold is repaired to 5 ps over the uncertainty, but  medium    The margin's path from the repair's view to the   run record "Worst paths",
+     the sign-off read +1.1 ps (grade) and +1.4 ps (base) on one-              sign-off's was measured and README says what the  release 1.3 section
+     stage scan links in the lanes' queues.                                    runs show.
+57   An abort in the cycle of an EVENTS clear, or in a step          high      The interface note's section "Metal-fix           register unit bench, both
+     abandoned later, could not be written as a case, and the model            revision" defines both; the model records an      revisions
+     set PIVOT_ROW only at step_done.                                          abort when the pivot is refused; the generator    (tests/unit/run_regs.sh);
+                                                                               writes aborts in abandoned steps.                 cases ``axi_regs_rev2``,
+                                                                                                                                 ``resets_rev2``
+58   Revision 2 could not run the locked axi_regs and resets cases   high      Revision-2 copies of both, with aborts around     the revision-2 cases in the
+     (ID 0x49465301), so the fixed unit lost its register and reset            both resets; the revision is an argument of the   bench, mutants and coverage of
+     tests; the register table said 0x49465301 in every                        generator and the model; the locked cases         revision 2; the regeneration
+     configuration.                                                            regenerate byte for byte; the register table and  test
+                                                                               the speed grade's note amended.                   (tests/test_locked_cases.py)
+59   Synthesis could fold the revision's constants into the read     high      Tie cells and their nets kept (dont_touch)        the spare check's revision
+     mux and leave the tie cells driving nothing, while equiv and              through synthesis and layout; models for the      items on every final netlist
+     rtl still passed.                                                         bench.
+60   Spare registers in the synthesized netlist pushed the grade's   high      The fabric enters after global placement and      trial sign-off of equiv, rtl
+     starting utilization (0.524) past its bound; outside it they              scan stitching, outside the chains, and is        and structure on the placed
+     might fail equiv or rtl; stitched into the chains, a spare                counted apart in the utilization checks; the      and routed base; the floorplan
+     flop drives the next flop's scan input.                                   area goals are restated.                          check
+61   Spare flops on clk's tree alone cannot serve a fix in aclk      medium    A clk flop in each cluster and an aclk flop in    the spare check's list of
+     logic.                                                                    the six west-band clusters.                       flops by clock
+62   The fix's enable logic never reads ~pivot_error_q at the        high      The stage follows the register's output through   the metal-fix stage's log;
+     register: placement repair put an inverter pair between them,             buffers and inverters with their polarity,        equiv of the metal-fix
+     and the stage's name patterns missed the database's escaped               matches plain names, and rewires exactly the six  revision
+     names.                                                                    pins in the row registers' cones.
+63   The spares, their tie nets and the revision's ties keep         high      The stage clears dont_touch on exactly the cells  the metal-fix stage
+     dont_touch in the routed database, so every edit was refused.             and nets that it edits.
+64   The spare check read the revision's net by name and took a      medium    The stage swaps the pair's cells between their    the spare check on the metal-
+     used spare as untied, so it could not pass revision 2.                    nets, so the read net keeps its name; the check   fix revision
+                                                                               takes the fix's list of used spares.
+65   The [frozen] layers named only the grid's masks, which no       medium    The layers are those that the fix's own run left  the frozen check of the metal-
+     router change touches, so the entry could never fail.                     unchanged, read from its DEF against the ECO      fix revision
+                                                                               revision's.
+66   The base's cell-area goal (release 1.1's) failed with the       medium    The goals are restated as release 1.2's area and  the goals check
+     fabric.                                                                   the fabric's.
+67   The ECO's moved-cell goal was 3% of release 1.2's base.         low       Recomputed from the base with the fabric.         the goals check
+68   The scan check passes every fabric flop by name, so a fix that  low       The plan states that a fix which uses a spare     the plan's section "Spare
+     used spare flops would leave working registers out of scan                flop leaves it out of scan, and the run record    cells"; the metal-fix run
+     unseen.                                                                   of each fix says so.                              record
+===  ==============================================================  ========  ================================================  ==============================
