@@ -19,12 +19,12 @@ args = parser.parse_args()
 # BOUNDS
 # Manhattan distances between cell centres, in um. The grid's 31.8 x 28.3 um pitch puts every
 # point of a full grid within 30 um of a cluster, and clusters moved into the bank channels add a
-# few. A fix's four flops come from four clusters, which at a corner of the core lie about two
-# pitches away.
+# few. A fix's four flops come from four clusters, and from a corner of the core the fourth lies
+# one and a half pitches away in each direction, 90 um.
 KIND_DISTANCE = 40.0
 FIX_GATES = 20
 FIX_FLOPS = 4
-FIX_REACH = 80.0
+FIX_REACH = 95.0
 ACLK_FLOPS = 4
 PAIR_DISTANCE = 2.0
 REVISION_BITS = 8
