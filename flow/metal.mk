@@ -67,3 +67,20 @@ metal-final-check: $(METAL_DEF)
 # The fabric with the spares that the fix took, which the check reads from the stage's change list.
 check_spares_metal = $(PYTHON) flow/check_spares.py $(METAL_DEF) $(METAL_NETLIST) \
   --report $(METAL_REPORTS)/metal_spares.txt --revision 0x0$(METAL_REVISION) --used $(METAL_REPORTS)/metal_changes.txt
+
+# TOUCHED PATHS
+# The PIVOT_ROW and ID registers' worst paths before and after the fix, setup at the slow corner and
+# hold at the fast one, a session each.
+.PHONY: metal-paths
+metal-paths: $(METAL_ODB) $(METAL_SPEF) $(ECO_ODB) $(ECO_SPEF) flow/metal_paths.tcl
+	mkdir -p $(METAL_DIR)/paths
+	for label in eco metal; do \
+	  for corner in slow fast; do \
+	    RESULTS_DIR=$(METAL_DIR)/paths REPORTS_DIR=$(METAL_DIR)/paths SDC_FILE=$(ECO_SDC) PATHS_LABEL=$$label \
+	    PATHS_CORNER=$$corner PATHS_ODB=$(BUILD)/ifs_$$label/6_final.odb PATHS_SPEF=$(BUILD)/ifs_$$label/6_final.spef \
+	    $(OPENROAD_EXE) -exit flow/metal_paths.tcl > $(METAL_DIR)/paths/$${label}_$$corner.log 2>&1 \
+	      || { tail -30 $(METAL_DIR)/paths/$${label}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	grep -h '^paths:' $(METAL_DIR)/paths/*.log
+	$(PYTHON) flow/metal_layers.py $(ECO_DEF) $(METAL_DEF)

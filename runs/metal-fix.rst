@@ -1,0 +1,81 @@
+Metal-fix revision, first run
+=============================
+
+Revision 2 (interface note, section "Metal-fix revision") was made on the ECO revision's routed
+database of the working tree at commit 18cf4c6 by ``make metal THREADS=8`` (flow/metal.tcl),
+and its timing before and after was read by ``make metal-paths``. This is a trial on a layout of
+the working tree, not the release build; release 1.3's figures will come from its own
+``make signoff``.
+
+Logic change
+------------
+
+Revision 2 loads PIVOT_ROW on ``pivot_error_q & (~events_q[0] | event_clear[0])`` instead of
+``pivot_error_q``. The second term is already in the netlist as the hold term of EVENTS bit 0's
+next state, so one gate makes the new load enable's complement:
+
+====================  ===================  =========================================================
+spare cell            master               connection
+====================  ===================  =========================================================
+spare_r3_c1_nand2_0   NAND2x1_ASAP7_75t_R  A = net2791 (pivot_error_q, after repair's inverter pair),
+                                           B = u_regs._1003_ (the hold term), Y = metal_pivot_capture_n
+====================  ===================  =========================================================
+
+metal_pivot_capture_n replaces ~pivot_error_q (net2792) at six pins: the row registers' shared
+NAND2 (u_regs._1755_/A) and the OA33 of each of the five bits (B2). The spare lies 8.6 um
+(Manhattan) from the centre of the PIVOT_ROW, PIVOT_ERROR and EVENTS registers. No spare
+inverter was needed, since repair had left a net of the register's true polarity.
+
+The ID's revision byte goes from 0x01 to 0x02: bit 0's read net moves from its pair's TIEHI to
+its TIELO, and bit 1's from its TIELO to its TIEHI. The two cells of each pair swap nets, so the
+read nets keep their names.
+
+Changes
+-------
+
+- Cells added, removed, moved, resized or flipped: none. The stage fails if any cell, fill and
+  taps included, changed master, place or orientation.
+- Nets with other pins: 9. Nets rerouted: 7 (metal_pivot_capture_n, net2791, net2792,
+  u_regs._1003_, u_regs.revision[0], u_regs.revision[1], and the NAND2's cluster tie net
+  spare_r3_c1_low). The other two, the unread outputs of the swapped tie cells, carry no wire.
+  No other net's wires changed.
+- Masks changed: M1, M2, M3, M4, M5 and V1, V2, V3, V4 (flow/metal_layers.py against the ECO
+  revision's DEF: 74, 188, 122, 34 and 6 shapes, and 37, 48, 16 and 4 vias). M6 to M9 and V5 to
+  V8 are unchanged and named in the configuration's [frozen] layers.
+- Router DRC after the fix: 0.
+
+Timing of the touched paths
+---------------------------
+
+One corner a session, the ECO revision's constraints (10 ps hold uncertainty), the layout's own
+extraction. Setup is at SS and hold at FF, on the worst path to each D pin.
+
+=========================  =================  =================  ================  ================
+endpoint                   setup, ECO (ps)    setup, fix (ps)    hold, ECO (ps)    hold, fix (ps)
+=========================  =================  =================  ================  ================
+last_pivot_row[0]          +484.8             +291.4             +42.9             +42.9
+last_pivot_row[1]          +479.1             +292.1             +34.5             +34.6
+last_pivot_row[2]          +484.7             +291.2             +40.1             +40.1
+last_pivot_row[3]          +480.9             +293.8             +33.1             +33.1
+last_pivot_row[4]          +476.8             +289.8             +34.0             +33.9
+read_q[0]                  +542.6             +542.6             +36.1             +36.1
+read_q[1]                  +540.7             +540.7             +35.8             +35.8
+=========================  =================  =================  ================  ================
+
+The rows' worst setup path now starts at the register file's error_q and runs through the write
+decode into the hold term and the new NAND2. The tie nets are constants and time nothing.
+
+Sign-off so far
+---------------
+
+``signoff run signoff/ifs_metal.toml --only frozen,equiv,structure`` on this layout passed:
+frozen 13 of 13 items (227 s), equiv 6 of 6 against revision 2's own synthesis (153 s), and
+structure. The whole sign-off of the revision, with its bench, timing, electrical, IR, power and
+DRC checks, was not run on this layout.
+
+Scan
+----
+
+The NAND2 is combinational and no spare flop was used, so the chains are unchanged. A fix that
+uses a spare flop leaves it out of scan, since the fabric's flops are plain flops outside the
+chains (plan, section "Spare cells").
