@@ -285,8 +285,9 @@ commit b8f581b.
 - The grade is signed off under the next stepping's rules from the start:
   10 ps of hold uncertainty within a clock (30 ps between clk and aclk) and
   120 ps on data nets. Its written constraints carry them.
-- Software sees the same registers, and ID reads 0x49465301 in both blocks,
-  so the chip's records must say which grade it carries.
+- Software sees the same registers, and ID reads 0x49465301 in the grade as
+  in the 960 MHz base and ECO revision, so the chip's records must say which
+  grade it carries.
 
 =========================================  ======================  ======================
                                            960 MHz base            speed grade
@@ -305,6 +306,32 @@ The clock-to-output figures are those of the views' timing models (the
 views' check prints them), written from the working tree's build of the
 same layouts, which are identical to the recorded run's. The grade draws
 52.8 mW on the bench's workload at its period (Power).
+
+Metal-fix revision
+------------------
+
+The metal-fix revision (revision 2) is the ECO revision with one functional
+change made in metal alone (interface note, section "Metal-fix revision").
+
+- What changed: PIVOT_ROW keeps the row of the first factor aborted since
+  EVENTS.PIVOT_ERROR was last cleared, not the last one. Software that reads
+  PIVOT_ROW after several aborts therefore sees where the trouble began.
+  Nothing else at the ports or registers changes.
+- ID reads 0x49465302. The base, the ECO revision and the speed grade read
+  0x49465301, so software can tell this revision by its ID.
+- No cell was added, removed, moved or resized, fill and taps included. One
+  spare NAND2 of the fabric and the tie pairs of ID bits 0 and 1 were
+  reconnected, and seven nets were routed again.
+- Masks: M1 to M5 and V1 to V4 change. M6 to M9, V5 to V8 and every base
+  layer are those of the ECO revision. The LEF abstract, the pins and the
+  pin order are unchanged.
+- The revision is timed under the ECO revision's rules (10 ps hold
+  uncertainty within a clock, 120 ps on data nets) and has its own views
+  (``make views``), which the chip must use in place of the ECO revision's.
+
+The figures are those of the first run of the fix on a layout of the working
+tree (run record "Metal-fix revision, first run"); release 1.3's own run will
+give the delivered ones.
 
 SRAM timing
 -----------
