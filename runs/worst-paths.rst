@@ -259,3 +259,173 @@ lane 0 context 1 word[27][8] to vector word[4][7] (scan link)            3.0    
 Each is a one-stage scan link (the endpoint is the flop's SI pin) that
 sits at the round's 3 ps hold margin (flow/eco.tcl). The AXI-side paths
 that lead the base's list come next, the worst at +3.6 ps (u_axi.req_wdata[7]).
+
+Hold margin between the repair and sign-off, release 1.2
+--------------------------------------------------------
+
+The flow repairs the register paths' hold to 5 ps over the uncertainty, but
+the sign-off of release 1.2 reads +1.1 ps in the grade and +1.4 ps in the
+base at FF. We timed the worst endpoints of both again, on the build of the
+recorded clean-checkout run of b8f581b, in three views:
+
+- View a is the repair's own. It reads the database that the register
+  paths' hold session wrote (4_route_hold.odb), with global routes and their
+  estimate, the fast and slow corners linked, port hold left out and the
+  configuration's constraints, set up as flow/route.tcl sets up that session.
+- View b reads the final database with the sign-off's FF extraction
+  (parasitics/FF.spef in its output folder) and the fast corner alone, in
+  the router's timer.
+- View c is the sign-off's own report, timing/func/FF/hold.rpt.
+
+Views b and c agree within 0.2 ps on every part of every path below.
+The tables split each hold slack into its parts. The last column is what
+the change of a part from view a to view c does to the slack, and the
+column adds up to the change of slack. Times in ps at FF.
+
+Grade, lane 3 queue 1 slot word[0][30] to word[2][30] (scan link, SI pin):
+
+=============================================  =====  =====  =====  =========
+part                                           a      b      c      on slack
+=============================================  =====  =====  =====  =========
+clock at the launching flop                    166.7  146.1  146.0  -20.7
+of it, the leaf wire from its ICGx8DC          10.6   3.9    3.9
+clock at the capturing flop                    197.3  180.1  180.1  +17.2
+common path credit (CRPR)                      15.6   14.0   13.9   -1.7
+clock to QN and wire to SI                     41.2   37.6   37.6   -3.6
+of it, the launching flop's clock slew         39.3   21.5   21.5
+uncertainty                                    10.0   10.0   10.0   0
+library hold time                              6.6    6.3    6.3    +0.3
+slack                                          9.7    1.2    1.1    -8.5
+=============================================  =====  =====  =====  =========
+
+Base, u_regs.ack_rdata[27] (clk) to u_axi.s_axi_rdata[27] (aclk), and lane 0
+context 1 word[0][6] to word[5][12] (scan link), in views a and c:
+
+=============================  ======  ======  ========  ======  ======  ========
+part                           clk to  aclk    on slack  scan    link    on slack
+                               a       c                 a       c
+=============================  ======  ======  ========  ======  ======  ========
+clock at the launching flop    175.9   156.4   -19.5     167.1   151.1   -16.0
+clock at the capturing flop    189.8   187.7   +2.1      201.1   188.2   +12.9
+common path credit (CRPR)      0       0       0         16.0    14.5    -1.5
+clock to output and data       63.5    62.3    -1.2      41.6    38.3    -3.3
+uncertainty                    25.0    25.0    0         5.0     5.0     0
+library hold time              4.6     4.5     +0.1      7.9     7.9     0
+slack                          19.9    1.4     -18.5     10.6    2.8     -7.8
+=============================  ======  ======  ========  ======  ======  ========
+
+The lines of the grade's path, from the repair's view (ps) and from the
+sign-off's report (ns):
+
+::
+
+   a    32   23.8148   16.8912    9.7442  156.1468 ^ ...g_word[0].u_gate.u_icg/GCLK (ICGx8DC_ASAP7_75t_SL)
+                       39.3454   10.5647  166.7115 ^ ...g_word[0].word[30]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+         2    1.1016   15.2577   41.1903  207.9018 v ...g_word[0].word[30]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+                                -15.6300  191.6866   clock reconvergence pessimism
+                                            9.6745   slack (MET)
+   c    32   21.6229    0.0178    0.0112    0.1421 ^ ...g_word[0].u_gate.u_icg/GCLK (ICGx8DC_ASAP7_75t_SL)
+                        0.0215    0.0039    0.1460 ^ ...g_word[0].word[30]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+         2    1.0569    0.0149    0.0375    0.1835 v ...g_word[0].word[30]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+                                 -0.0139    0.1761   clock reconvergence pessimism
+                                            0.0011   slack (MET)
+
+What we ruled out:
+
+- The corner set. View a with the fast corner alone, and view b with both
+  corners linked, give the same slack on these paths within 0.01 ps. Neither
+  clock is generated inside the block, so a session of both corners does not
+  mix their latencies here.
+- CRPR. Every view times on-chip variation and credits the common path. Its
+  credit changes only as the common path's delay does.
+- Uncertainty, derates and driving cells. Every view reads the same
+  constraints, and the uncertainty lines are equal.
+- The layout after the hold session. The estimate on the final database gives
+  the same slack on these paths as on 4_route_hold.odb, within 0.07 ps.
+- The margin itself. The register paths' hold session met it in its own view
+  and ended at +5.56 ps in the grade and +7.59 ps in the base
+  (report_worst_slack -min after the repair, logs/4_route_hold.log).
+
+Cause
+~~~~~
+
+The margin is spent by the global routes' estimate of the clock tree. At
+FF the routed tree reaches the registers 17 to 19 ps earlier than the
+estimate says, and this error varies from pin to pin. A hold check sees
+the part of it that launch and capture do not share:
+
+- Between clk and aclk nothing is shared. clk's tree spans the die and gains
+  19.5 ps at the register file once routed, while aclk's root chain of
+  balance buffers gains 2 ps. aclk was balanced to clk on the same estimate
+  (clk 302.7 ps, aclk 306.6 ps at SS, logs/4_route_setup.log), and the
+  routed means are 24 ps apart (clk 278.7 ps, aclk 302.9 ps at SS). The clk to
+  aclk paths from the register file to the AXI side lose 17 to 18.5 ps.
+- Inside clk, a leaf that a large clock gate drives directly (an ICGx8DC to
+  32 flops) has 10.6 ps of wire delay and 39 ps of slew in the estimate,
+  against 3.9 ps and 21.5 ps when routed. Such leaves launch the lanes'
+  one-stage scan links, so the estimate puts both their launch and their
+  clock to QN late, and the worst grade links lose 8.5 to 12 ps.
+
+Over the whole design, from the estimate on the final database against the
+sign-off's extraction, both in the router's timer at FF:
+
+======================================================  ==============  ==============
+figure                                                  base            grade
+======================================================  ==============  ==============
+register clock pins, routed minus estimated arrival     -17.0 median,   -18.7 median,
+                                                        -35.1 to -1.7   -31.7 to -1.6
+hold endpoints under 40 ps, slack change, median        -0.4            -0.4
+one endpoint in a hundred loses more than               11.2            8.7
+largest loss                                            21.4            21.1
+endpoints under 5 ps at sign-off                        26              48
+least estimated slack among them                        5.3             8.1
+======================================================  ==============  ==============
+
+The mean moves little, but the spread is several times the margin. Every
+endpoint that sign-off reads under 5 ps read 5.3 ps or more in the repair's
+view, so none was a repair candidate. A margin on the estimate that covers
+the largest loss would be about 26 ps, and 15,157 endpoints of the base and
+22,420 of the grade read under that in the estimate.
+
+Repair on the detailed routes, a trial
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We tried a hold repair after detailed routing on copies of release 1.2's
+routed databases (4_route.odb), outside the flow. It reads the open timer's
+extraction of the detailed routes, repairs the register paths at both
+corners and then the ports at the fast corner alone, and repairs only the
+endpoints that miss 5 ps. The tree, the registers and every cell that keeps
+its master stay in place, and the changed nets are routed again. Timing
+after it is flow/report_timing.tcl's fast and slow sessions on the trial's
+DEF, as the flow reports its routed stages.
+
+A first try on the router's own extraction left the grade at +4.27 ps. On
+the same routes, the router's extraction reads hold 0.6 ps better than the
+open timer's in the median and up to 3.6 ps better at single endpoints, so
+the trial reads the open timer's.
+
+================================  ===========  ===========  ===========  ===========
+figure                            base         base         grade        grade
+                                  release      trial        release      trial
+================================  ===========  ===========  ===========  ===========
+hold at FF                        +1.42 ps     +3.74 ps     +1.13 ps     +5.03 ps
+register paths' hold at FF        +1.42 ps     +5.21 ps     +1.13 ps     +5.03 ps
+setup at SS                       +29.65 ps    +29.65 ps    +7.60 ps     +7.60 ps
+hold buffers added by it                       22                        49
+router's DRC count                0            0            0            0
+================================  ===========  ===========  ===========  ===========
+
+The release columns are the flow's own reports of the final layouts
+(logs/6_final_report_fast.log and logs/6_final_report_slow.log), which give
+the sign-off's worst slacks within 0.05 ps.
+
+The base's three remaining misses are inputs timed from clk, scan_in[2]
+(3.74 ps), xin_data[70] (4.16 ps) and scan_in[15] (4.43 ps), which the trial
+did not touch. On the sign-off's extraction the router's timer reads them 2.0 to 2.1 ps
+higher (5.83, 6.17 and 6.54 ps), because it takes another register as the
+input budgets' reference, so no port hold pass in the router sees them.
+
+Not checked on the trial layouts: the sign-off itself, hold at TT, the shift
+mode, antennas, the sign-off's DRC and LVS, equivalence, and the ECO revision
+built on them. The diagnostic sessions and the trial ran outside the
+repository, and the flow was not changed.
