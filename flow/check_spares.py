@@ -11,6 +11,7 @@ parser.add_argument("def_file", help="placed or routed DEF")
 parser.add_argument("netlist", help="Verilog netlist written from the same layout")
 parser.add_argument("--report", required=True, help="file that lists every spare cell")
 parser.add_argument("--revision", help="revision byte that the ties must give, such as 0x01")
+parser.add_argument("--used", help="a metal fix's change list, whose 'spares' line names the spare cells it took")
 parser.add_argument("--before-tree", action="store_true",
                     help="a placed layout, whose spare flops hang on the clock ports until the tree is built")
 parser.add_argument("--lef", nargs="*", help="LEF files (default: the platform's technology, cells and banks)")
@@ -230,9 +231,18 @@ def read_netlist(path):
     return cells, {find(name): kind for name, kind in ports.items()}
 
 
+def read_used(path):
+    with open(path) as changes:
+        lines = [line.split() for line in changes if line.startswith("spares")]
+    if len(lines) != 1:
+        raise Unparsed(f"{path}: {len(lines)} 'spares' lines, expected one")
+    return {plain(name) for name in lines[0][1:]}
+
+
 try:
     placed = read_def(args.def_file)
     cells, ports = read_netlist(args.netlist)
+    used = read_used(args.used) if args.used else set()
 except (Unparsed, OSError, UnicodeDecodeError, ValueError) as error:
     print(f"FAIL  input: {error}")
     print("spare check: 0 passed, 1 failed")
@@ -298,10 +308,14 @@ check(not unplaced, f"fabric: every spare cell placed {unplaced[:3]}")
 spares = [name for name in spares if name not in unplaced]
 check(spares, f"fabric: {len(spares)} spare cells")
 
+# A spare that a metal fix took is held only to its place and its clock, and must be in use.
+strangers = sorted(used - set(spares))
+check(not strangers, f"fabric: every spare that the fix lists is a placed spare cell {strangers[:3]}")
 clusters = defaultdict(list)
 entries = []
 faults = defaultdict(list)
 for name in spares:
+    taken = name in used
     master, connections = cells[name]
     row, column = (int(value) for value in SPARE.match(name).groups())
     cluster = f"spare_r{row}_c{column}"
@@ -320,6 +334,9 @@ for name in spares:
             ties.append(f"CLK={leaf or clock}")
             continue
         tie = driver.get(net, (None, None))[0]
+        if taken:
+            ties.append(f"{pin}={tie}")
+            continue
         if tie is None:
             faults["floating"].append(f"{name}/{pin}")
         elif not (tie.startswith(cluster + "_") and kind_of(cells[tie][0]) in ("tie low", "tie high")):
@@ -329,21 +346,25 @@ for name in spares:
     for pin in sorted(masters[master]["outputs"]):
         net = connections.get(pin)
         foreign = [load for load in loads.get(net, []) if not (kind.startswith("tie") and load[0].startswith(cluster + "_"))]
-        if foreign or (net in ports):
+        if (foreign or net in ports) and not taken:
             faults["in use"].append(f"{name}/{pin}")
+        elif taken and not (foreign or net in ports):
+            faults["idle"].append(f"{name}/{pin}")
     if kind == "flop":
         kind = f"flop {clock}"
-    clusters[cluster].append((name, kind))
+    clusters[cluster].append((name, kind, taken))
     x, y = centre(name)
-    entries.append((name, master, kind, x, y, clock, ties))
+    entries.append((name, master, kind, x, y, clock, ties, taken))
 
 check(not faults["kind"], f"fabric: every spare of a known kind {faults['kind'][:3]}")
 check(not faults["floating"], f"ties: {len(faults['floating'])} spare inputs floating {faults['floating'][:3]}")
 check(not faults["untied"], f"ties: {len(faults['untied'])} spare inputs not tied in their cluster {faults['untied'][:3]}")
 check(not faults["tree"], f"clocks: {len(faults['tree'])} spare flops off their tree {faults['tree'][:3]}")
 check(not faults["in use"], f"fabric: {len(faults['in use'])} spare outputs drive a load {faults['in use'][:3]}")
+check(not faults["idle"], f"fabric: {len(faults['idle'])} outputs of spares that the fix took drive nothing "
+      f"{faults['idle'][:3]}")
 for cluster, members in sorted(clusters.items()):
-    kinds = {kind for name, kind in members}
+    kinds = {kind for name, kind, taken in members}
     absent = [kind for kind in KINDS + ("tie low", "tie high") if kind not in kinds]
     check(not absent, f"fabric: {cluster} holds every kind (missing {absent})")
 aclk_flops = [entry for entry in entries if entry[2] == "flop aclk"]
@@ -360,11 +381,13 @@ for name, (master, connections) in cells.items():
         registers.append((name, clock, centre(name)))
 stray = [name for name, clock, where in registers if clock not in ("clk", "aclk")]
 check(not stray, f"registers: every register clocked from clk or aclk {stray[:3]}")
+# Distances count the spares still free.
 by_kind = defaultdict(list)
-for name, master, kind, x, y, clock, ties in entries:
-    by_kind[kind].append((x, y, name))
-cluster_centres = {cluster: (sum(centre(name)[0] for name, kind in members) / len(members),
-                             sum(centre(name)[1] for name, kind in members) / len(members))
+for name, master, kind, x, y, clock, ties, taken in entries:
+    if not taken:
+        by_kind[kind].append((x, y, name))
+cluster_centres = {cluster: (sum(centre(name)[0] for name, kind, taken in members) / len(members),
+                             sum(centre(name)[1] for name, kind, taken in members) / len(members))
                    for cluster, members in clusters.items()}
 
 
@@ -392,8 +415,8 @@ for name, clock, where in registers:
     if clock not in reach:
         continue
     nearest = sorted(cluster_centres, key=lambda cluster: distance(where, cluster_centres[cluster]))[:8]
-    gates = sorted(distance(where, centre(member)) for cluster in nearest for member, kind in clusters[cluster]
-                   if kind in gate_kinds)
+    gates = sorted(distance(where, centre(member)) for cluster in nearest
+                   for member, kind, taken in clusters[cluster] if kind in gate_kinds and not taken)
     flops = sorted(distance(where, (x, y)) for x, y, spare in by_kind[f"flop {clock}"])
     if len(gates) < FIX_GATES or len(flops) < FIX_FLOPS:
         reach[clock] = (math.inf, name)
@@ -429,15 +452,16 @@ if args.revision is not None:
 
 # REPORT
 with open(args.report, "w") as report:
-    report.write(f"{'cell':30s} {'master':22s} {'kind':10s} {'x um':>8s} {'y um':>8s} {'clock':6s} "
+    report.write(f"{'cell':30s} {'master':22s} {'kind':10s} {'x um':>8s} {'y um':>8s} {'clock':6s} {'state':5s} "
                  f"inputs (tie or clock driver)\n")
-    for name, master, kind, x, y, clock, ties in entries:
-        report.write(f"{name:30s} {master:22s} {kind:10s} {x:8.2f} {y:8.2f} {clock or '-':6s} {' '.join(ties)}\n")
+    for name, master, kind, x, y, clock, ties, taken in entries:
+        report.write(f"{name:30s} {master:22s} {kind:10s} {x:8.2f} {y:8.2f} {clock or '-':6s} "
+                     f"{'used' if taken else 'free':5s} {' '.join(ties)}\n")
 area = sum(masters[master]["size"][0] * masters[master]["size"][1] for name, master, *rest in entries)
 counts = defaultdict(int)
 for entry in entries:
     counts[entry[2]] += 1
-print(f"fabric: {len(clusters)} clusters, {len(entries)} cells, {area:.1f} um2 "
+print(f"fabric: {len(clusters)} clusters, {len(entries)} cells ({len(used)} used by a fix), {area:.1f} um2 "
       f"({', '.join(f'{kind} {count}' for kind, count in sorted(counts.items()))}), listed in {args.report}")
 print(f"revision: ties give 0x{value:02x}")
 

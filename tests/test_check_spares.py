@@ -21,7 +21,8 @@ MASTERS = {
     "TIELOx1_ASAP7_75t_R": ([], ["L"], 0.162),
     "TIEHIx1_ASAP7_75t_R": ([], ["H"], 0.162),
 }
-CLUSTER = [("nand2_0", "NAND2x1_ASAP7_75t_R", "low"), ("nor2_0", "NOR2x1_ASAP7_75t_R", "high"),
+CLUSTER = [("nand2_0", "NAND2x1_ASAP7_75t_R", "low"), ("nand2_1", "NAND2x1_ASAP7_75t_R", "low"),
+           ("nor2_0", "NOR2x1_ASAP7_75t_R", "high"),
            ("aoi21_0", "AOI21x1_ASAP7_75t_R", "low"), ("oai21_0", "OAI21x1_ASAP7_75t_R", "high"),
            ("xor2_0", "XOR2x2_ASAP7_75t_R", "low"), ("inv_0", "INVx2_ASAP7_75t_L", "high"),
            ("buf_0", "BUFx4_ASAP7_75t_L", "high")]
@@ -188,6 +189,38 @@ def test_flops_on_the_port_pass_before_the_tree(tmp_path):
     on_port(cells)
     result = run(tmp_path, cells, options=["--before-tree"])
     assert result.returncode == 0, result.stdout
+
+
+# A FIX'S SPARES
+
+def fixed(cells):
+    """A fix that takes a spare NAND2 of cluster r1_c1 into the register's D path."""
+    cells["spare_r1_c1_nand2_0"][1].update({"A": "data_q", "Y": "data"})
+    cells["core_reg"][1]["QN"] = "data_q"
+
+
+def test_listed_spare_passes(tmp_path):
+    cells = design()
+    fixed(cells)
+    (tmp_path / "changes.txt").write_text("spares spare_r1_c1_nand2_0\nnets data data_q\n")
+    result = run(tmp_path, cells, options=["--used", str(tmp_path / "changes.txt")])
+    assert result.returncode == 0, result.stdout
+    report = (tmp_path / "spares.txt").read_text()
+    assert any(line.startswith("spare_r1_c1_nand2_0") and " used " in line for line in report.splitlines())
+
+
+@pytest.mark.parametrize("listed, says", [
+    ("", "spare outputs drive a load"),
+    ("spare_r0_c0_nand2_0", "outputs of spares that the fix took drive nothing"),
+    ("spare_r1_c1_nand2_0 spare_r9_c9_nand2_0", "every spare that the fix lists is a placed spare cell"),
+])
+def test_wrong_list_fails(tmp_path, listed, says):
+    cells = design()
+    fixed(cells)
+    (tmp_path / "changes.txt").write_text(f"spares {listed}\n")
+    result = run(tmp_path, cells, options=["--used", str(tmp_path / "changes.txt")])
+    assert result.returncode == 1
+    assert any(says in line for line in failures(result)), result.stdout
 
 
 def test_wrong_revision_byte_fails(tmp_path):
