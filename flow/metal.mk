@@ -22,6 +22,10 @@ METAL_ENV := RESULTS_DIR=$(METAL_DIR) REPORTS_DIR=$(METAL_REPORTS) SDC_FILE=$(EC
 
 .PHONY: metal metal-synth metal-final-check
 
+# The synthesis call sets IFS_DIR to the revision's folder, where the base's rules name the same
+# files, so the revision's rules stand only outside it.
+ifneq ($(IFS_DIR),$(METAL_DIR))
+
 metal: $(METAL_DEF) $(METAL_GDS) $(METAL_DIR)/6_final.png $(METAL_REPORTS)/metal_ports_setup_slow.txt \
   $(METAL_REPORTS)/metal_ports_hold_fast.txt $(METAL_DESIGN) $(METAL_SYNTH) metal-final-check
 
@@ -84,3 +88,5 @@ metal-paths: $(METAL_ODB) $(METAL_SPEF) $(ECO_ODB) $(ECO_SPEF) flow/metal_paths.
 	done
 	grep -h '^paths:' $(METAL_DIR)/paths/*.log
 	$(PYTHON) flow/metal_layers.py $(ECO_DEF) $(METAL_DEF)
+
+endif

@@ -88,4 +88,6 @@ endef
 
 $(eval $(call revision_views,$(IFS_DIR),$(CONSTRAINTS)))
 $(eval $(call revision_views,$(BUILD)/ifs_eco,constraints/eco))
+ifneq ($(IFS_DIR),$(BUILD)/ifs_metal)
 $(eval $(call revision_views,$(BUILD)/ifs_metal,constraints/eco))
+endif
