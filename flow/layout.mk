@@ -26,6 +26,8 @@ CTS_SETUP_ODB := $(IFS_DIR)/3_cts_setup.odb
 CTS_ODB := $(IFS_DIR)/3_cts.odb
 ROUTE_SETUP_ODB := $(IFS_DIR)/4_route_setup.odb
 ROUTE_HOLD_ODB := $(IFS_DIR)/4_route_hold.odb
+ROUTE_PORTS_ODB := $(IFS_DIR)/4_route_ports.odb
+ROUTE_EXTRACTED_ODB := $(IFS_DIR)/4_route_extracted.odb
 ROUTE_ODB := $(IFS_DIR)/4_route.odb
 ROUTE_SPEF := $(IFS_DIR)/4_route.spef
 FINAL_ODB := $(IFS_DIR)/6_final.odb
@@ -75,15 +77,27 @@ $(CTS_ODB): $(CTS_SETUP_ODB) flow/cts_repair.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,flow/cts_repair.tcl,3_cts_hold,REPAIR_STEP=hold REPAIR_ODB=$< REPAIR_OUT=$@)
 
 # Global route: setup at the slow corner alone, the register paths' hold at both corners, then
-# port hold at the fast corner alone and detailed routing.
+# port hold at the fast corner alone and detailed routing. Hold is then repaired again in the
+# same order on the open timer's extraction of the detailed routes, which its timing session
+# writes beside the port paths.
 $(ROUTE_SETUP_ODB): $(CTS_ODB) flow/route.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,flow/route.tcl,4_route_setup,ROUTE_STEP=setup ROUTE_IN=$< ROUTE_OUT=$@)
 
 $(ROUTE_HOLD_ODB): $(ROUTE_SETUP_ODB) flow/route.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,flow/route.tcl,4_route_hold,ROUTE_STEP=hold ROUTE_IN=$< ROUTE_OUT=$@)
 
-$(ROUTE_ODB) $(IFS_DIR)/4_route.def $(ROUTE_SPEF) &: $(ROUTE_HOLD_ODB) flow/route.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,flow/route.tcl,4_route,ROUTE_STEP=ports ROUTE_IN=$< ROUTE_OUT=$(ROUTE_ODB))
+$(ROUTE_PORTS_ODB) $(IFS_DIR)/4_route_ports.def &: $(ROUTE_HOLD_ODB) flow/route.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,flow/route.tcl,4_route_ports,ROUTE_STEP=ports ROUTE_IN=$< ROUTE_OUT=$(ROUTE_PORTS_ODB))
+
+$(ROUTE_EXTRACTED_ODB) $(IFS_DIR)/4_route_extracted.def &: $(ROUTE_PORTS_ODB) \
+    $(LAYOUT_REPORTS)/4_route_ports_ports_hold_fast.txt flow/route_extracted.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,flow/route_extracted.tcl,4_route_extracted,EXTRACTED_STEP=hold ROUTE_IN=$< \
+	  ROUTE_SPEF=$(LAYOUT_REPORTS)/4_route_ports_fast.spef ROUTE_OUT=$(ROUTE_EXTRACTED_ODB))
+
+$(ROUTE_ODB) $(IFS_DIR)/4_route.def $(ROUTE_SPEF) &: $(ROUTE_EXTRACTED_ODB) \
+    $(LAYOUT_REPORTS)/4_route_extracted_ports_hold_fast.txt flow/route_extracted.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,flow/route_extracted.tcl,4_route,EXTRACTED_STEP=ports ROUTE_IN=$< \
+	  ROUTE_SPEF=$(LAYOUT_REPORTS)/4_route_extracted_fast.spef ROUTE_OUT=$(ROUTE_ODB))
 
 $(FINAL_ODB) $(FINAL_DEF) $(IFS_DIR)/6_final.spef &: $(ROUTE_ODB) flow/finish.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,flow/finish.tcl,5_finish)

@@ -58,17 +58,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # DETAILED ROUTE
-# The database is written before extraction, which drops the router's patches.
+# Hold is repaired once more on the detailed routes' extraction (flow/route_extracted.tcl).
 if {$step eq "ports"} {
   detailed_route -output_drc $reports/4_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
   check_placement
   write_db $::env(ROUTE_OUT)
   write_def [file rootname $::env(ROUTE_OUT)].def
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef [file rootname $::env(ROUTE_OUT)].spef
-  report_design_area
-  report_regions $reports/4_route_regions.rpt
-  report_cell_mix $reports/4_route_cells.rpt
 } else {
   write_db $::env(ROUTE_OUT)
 }

@@ -5,7 +5,7 @@ TARGETS_SESSIONS := cells slow typical fast
 TARGETS_LIMITS ?= signoff/ifs.limits.toml
 TARGETS_DIR ?= $(IFS_DIR)/targets
 TARGETS_BASE_HOLD_LISTS = $(addprefix $(LAYOUT_REPORTS)/,3_cts_hold_cells.txt 4_route_hold_cells.txt \
-  4_route_port_hold_cells.txt)
+  4_route_port_hold_cells.txt 4_route_extracted_hold_cells.txt 4_route_extracted_port_hold_cells.txt)
 
 # Usage: $(call check_targets,ODB,SPEF,HOLD_LISTS,DATA_LIMIT_PS,OUT_DIR)
 check_targets = ( mkdir -p $(5) && rm -f $(foreach session,$(TARGETS_SESSIONS),$(5)/$(session).rpt) $(5)/check.txt; \
