@@ -455,7 +455,7 @@ with open(args.report, "w") as report:
     report.write(f"{'cell':30s} {'master':22s} {'kind':10s} {'x um':>8s} {'y um':>8s} {'clock':6s} {'state':5s} "
                  f"inputs (tie or clock driver)\n")
     for name, master, kind, x, y, clock, ties, taken in entries:
-        report.write(f"{name:30s} {master:22s} {kind:10s} {x:8.2f} {y:8.2f} {clock or '-':6s} "
+        report.write(f"{name:30s} {master:22s} {kind.replace(' ', '_'):10s} {x:8.2f} {y:8.2f} {clock or '-':6s} "
                      f"{'used' if taken else 'free':5s} {' '.join(ties)}\n")
 area = sum(masters[master]["size"][0] * masters[master]["size"][1] for name, master, *rest in entries)
 counts = defaultdict(int)
