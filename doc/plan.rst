@@ -492,11 +492,163 @@ and to the outline and starting utilization.
 Scan
 ----
 
-Every flop becomes a scan flop after the floorplan, and the 16 chains are
-stitched by location after global placement: 15 chains of 1,721 or 1,722
-clk flops, cut into bands by height, and one chain of the 118 aclk flops.
-No chain mixes clocks, and none ends on a synchronizer's first stage. The
-SRAMs' ce_in is held low in shift, and scan_en gets a buffer tree.
+Every flop of the netlist becomes a scan flop after the floorplan, and the
+16 chains are stitched by location after global placement: 15 chains of
+1,721 or 1,722 clk flops, cut into bands by height, and one chain of the 118
+aclk flops. No chain mixes clocks, and none ends on a synchronizer's first
+stage. The SRAMs' ce_in is held low in shift, and scan_en gets a buffer
+tree. The spare flops come later and stay plain (section "Spare cells").
+
+Spare cells
+-----------
+
+Every layout carries a fabric of spare cells, so that a later functional
+fix can be made in metal alone. The base and the speed grade get it in
+placement, and the ECO revision inherits the base's. The fabric is not in
+the synthesized netlist. flow/spares.tcl adds it after global placement and
+scan stitching, before repair and detailed placement, which legalizes it
+with the rest.
+
+Each cluster holds the cells below, 19 cells and 1.91 um2. The inverters
+and buffers are LVT because a metal fix adds no cell and must repair its
+own setup, hold and transition with what the cluster has. The gates are
+RVT like most of the design. The platform's don't-use list bars the
+fractional drives.
+
+================  ==========================  =====  ==========================
+kind              cell                        count  inputs
+================  ==========================  =====  ==========================
+NAND2             NAND2x1, RVT                3      TIELO
+NOR2              NOR2x1, RVT                 3      TIEHI
+AOI21             AOI21x1, RVT                2      TIELO
+OAI21             OAI21x1, RVT                2      TIEHI
+XOR2 or XNOR2     XOR2x2 or XNOR2x2, RVT      1      TIELO
+inverter          INVx2 (2), INVx4 (1), LVT   3      TIEHI
+buffer            BUFx2, BUFx4, LVT           2      TIEHI
+clk flop          DFFHQNx1, RVT               1      D on TIELO, CLK on clk
+aclk flop         DFFHQNx1, RVT (west band)   1      D on TIELO, CLK on aclk
+ties              TIELOx1, TIEHIx1, RVT       2
+================  ==========================  =====  ==========================
+
+XOR2 and XNOR2 alternate in a checkerboard, so either is one pitch away.
+Each tie drives about half of the cluster's inputs, and both constants are
+at hand for a fix. No spare output has a net.
+
+Cells are named spare_rROW_cCOLUMN_KIND (spare_r3_c1_nand2_0,
+spare_r0_c0_dff_aclk), with the tie nets spare_rROW_cCOLUMN_low and _high,
+so that checks and the ECO's frozen table find them by name.
+
+Grid
+~~~~
+
+The clusters sit on an 8 x 6 grid over the core. A 30 um target pitch
+rounds to 31.8 x 28.3 um on the 254.34 x 169.56 um core, which puts every
+point of a full grid within (31.8 + 28.3) / 2 = 30 um, Manhattan, of a
+cluster. Of the 48 points, 18 fall on a bank, its 0.54 um halo or the
+2.5 um around it that half a cluster needs. A first placement that skipped
+them left registers in the north row's channels 85 um from the nearest
+spare. Such a point therefore moves along its row to the nearest place
+that clears every bank, if that is within half a pitch. All 18 moved, into
+the channels and gaps of the north row and the west cluster, and none was
+skipped.
+
+The six clusters of the west band, where the AXI slave and the register
+file sit, each get an aclk flop as well. A fix in aclk logic therefore
+needs no clk flop, which would change its function, and no flop moved to
+the other tree.
+
+==========================================  ============  ============
+figure                                      960 MHz base  speed grade
+==========================================  ============  ============
+clusters, cells                             48, 918       48, 918
+fabric area                                 93.4 um2      93.4 um2
+share of cells, of cell area                0.78%, 0.48%  0.70%, 0.46%
+register to nearest gate of each kind       32.0 um       32.2 um
+register to nearest clk flop                32.4 um       34.2 um
+aclk register to nearest aclk flop          30.5 um       30.7 um
+clk register to 20 gates and 4 clk flops    75.1 um       82.8 um
+aclk register to 20 gates and 4 aclk flops  73.3 um       73.6 um
+==========================================  ============  ============
+
+Distances are the largest over all registers, Manhattan, between cell
+centres, on the routed layouts of commit c926d53 (flow/check_spares.py).
+The check bounds the first three at 40 um. The fabric must hold a fix of
+about 20 gates and 4 flops anywhere. Two clusters give the gates and four
+the flops, and from a corner of the core the fourth cluster is one and a
+half pitches away in each direction, 90 um, so the check bounds that reach
+at 95 um.
+
+Ties, trees and repair
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The gates, the ties and the tie nets are dont_touch, so no repair sizes,
+  buffers or removes them.
+- The spare flops are not dont_touch, because the tree builder stops at a
+  sink that it may not touch. Their CLK pins go on the clk and aclk port
+  nets before the tree is built, so the tree builder hangs them on leaf
+  buffers like any register (48 of the 25,869 clk sinks and 6 of the 124
+  aclk sinks). A fix that uses one leaves the trees as they are. Their D
+  is tied and their output has no net, so no repair has a reason to change
+  them.
+- The ECO round keeps the base's fabric as it is, since it may not touch
+  the gates and ties or resize a register. On the ECO revision every spare
+  is in the base's place, and the check gives the base's distances.
+- The flops are plain DFFHQNx1 and are on no chain. They come after the
+  swap to scan flops and after stitching, so that a fix that takes one
+  changes no chain. Such a fix leaves that register out of scan, and the
+  fix's own record must say so.
+
+The check lists every spare with its place, its clock and the ties or tree
+buffer on its inputs, and fails on a missing kind in a cluster, an input
+floating or tied from outside its cluster, a flop off its tree, a spare
+output in use, fewer than 4 aclk flops and a distance over its bound. It
+runs on the placed design (before the tree) in CI and on every final
+layout. For a fixed layout it reads the fix's list of the spares it took,
+holds those to their place and clock only, and measures distances over the
+free ones.
+
+Revision tie pairs
+~~~~~~~~~~~~~~~~~~
+
+Each bit of the ID register's revision byte is read from one cell of its
+tie pair (u_regs.g_revision[b].u_tie.u_high and u_low), and the other cell
+drives nothing. Synthesis keeps both. Placement would leave the idle cell
+wherever, so flow/spares.tcl puts it beside its partner, where a metal fix
+swaps the two, and makes both cells and their nets dont_touch. The check
+confirms on every final netlist that each bit's read net is driven by a
+cell of its own pair, that the other cell is there and drives nothing, and
+that the revision byte is the configuration's (0x01). The pairs lie 0.16 to
+0.86 um apart in the routed base.
+
+Sign-off and area
+~~~~~~~~~~~~~~~~~
+
+We ran equiv, rtl and structure of the sign-off on the routed base with the
+fabric before the other layouts. All three passed with the configuration's
+existing entries, and the fabric needed no [[allow]] or [[inserted]] entry:
+
+- equiv passed its 6 items in 85 s, and structure its 7 in 51 s.
+- rtl passed its 7 items in 1,626 s. 179 of its 78,800 compare points (the
+  incidence table's end_index registers) rest on random cycles.
+
+The spares drive nothing, so they fall in no cone that the two proofs
+compare, and every spare input is driven by a tie, so structure finds no
+undriven net or unread input among them. The trial read the routed base
+that commit c926d53 builds, whose rebuilt DEF equals the one it read.
+
+The fabric enters after the starting utilization is measured, so that
+figure does not move: 0.519 for the base and 0.525 for the speed grade,
+against 0.52 within 0.01. Counted as if it had come from synthesis, the
+fabric's 93.4 um2 would give 0.521 and 0.527, inside the 495.7 um2 and
+226.0 um2 that the bound leaves. The floorplan and targets checks name the
+fabric apart, hold it to that room, and leave it out of the SLVT and
+hold-buffer shares so that it cannot dilute them. In the regions it takes
+13.2 um2 of the west band, 43.4 um2 of the lane area and at most 3.1 um2
+of a channel. Every region keeps more than a third of its rows free.
+
+The cell-area goals are release 1.2's areas plus the fabric's: 19,251 +
+93.4 um2 for the base and 19,259 + 93.4 um2 for the ECO revision. The
+routed base measures 19,328.9 um2 with the fabric.
 
 RTL freeze
 ----------
