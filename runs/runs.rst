@@ -61,6 +61,9 @@ ECO sign-off 1.2     b8f581b    whole, PASS     +29.7     0         +3.0       n
 grade release 1.2    b8f581b    release, PASS   +7.6      0         +1.1       0         0    128,848  20,031 um2
 base release 1.2     b8f581b    release, PASS   +29.7     0         +1.4       0         0    117,851  19,251 um2
 ECO release 1.2      b8f581b    release, PASS   +29.7     0         +3.0       n/a       0    117,948  19,259 um2
+fabric base trial    work tree  routed, GDS     +25.2     0         +3.2       n/a       0    117,903  19,329 um2
+metal-fix trial      18cf4c6    three, PASS     n/a       n/a       n/a        n/a       0    n/a      n/a
+extracted hold       6f35ab4    routed          n/a       n/a       +5.6       n/a       0    n/a      n/a
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 Placed rows give the synthesized cell count. The first routed run of
@@ -190,3 +193,12 @@ Records:
 - review-draws.rst: other draws of the DRC windows and of the mutants.
 - power-recovery.rst: release 1.0's power by group, the banks' and FMA
   stages' clock gates, and the figures before and after.
+
+The fabric base trial is the base with the spare fabric, routed by the flow
+of release 1.2 in the working tree; its hold is the open timer's at FF, and
+its overflow was not read. The metal-fix trial is the metal-fix stage on that
+base's ECO revision, judged by ``signoff run --only frozen,equiv,structure``
+(runs/metal-fix.rst). The extracted-hold row is the same base routed again
+from its global routes with the new hold stage on the detailed routes'
+extraction: the open timer's worst hold at FF after routing, before fill
+and the final reports, which were not run.
