@@ -650,6 +650,47 @@ The cell-area goals are release 1.2's areas plus the fabric's: 19,251 +
 93.4 um2 for the base and 19,259 + 93.4 um2 for the ECO revision. The
 routed base measures 19,328.9 um2 with the fabric.
 
+Effect on the layouts
+~~~~~~~~~~~~~~~~~~~~~
+
+In the base the fabric cost nothing beyond itself. The routed base of
+commit c926d53 has 117,903 cells and 19,328.9 um2, so without the fabric
+116,985 cells and 19,235.5 um2, against release 1.2's 117,851 cells and
+19,251 um2. Its flow reports read +25.2 ps of setup slack at SS and +3.2 ps
+of hold at FF, with no overflow and no DRC violation.
+
+For the speed grade we built the same scripts twice, once with the
+fabric's line taken out of the placement script (a comparison build that
+was not kept), both with the hold repair on the detailed routes'
+extraction of commit 6f35ab4. Global placement comes before the fabric and
+is the same in both, and legalization moves cells as far in both (9.1 um
+at most, 0.2 um on average).
+
+==============================  ====================  ====================
+figure (flow reports)           grade without fabric  grade with fabric
+==============================  ====================  ====================
+setup slack at SS               +8.1 ps               +7.4 ps
+hold slack at FF                +5.1 ps               +5.1 ps
+data pins over 120 ps at SS     4, worst 131.4 ps     5, worst 155.8 ps
+overflow, DRC violations        0, 0                  0, 0
+hold buffers                    5,463                 5,902
+cells                           129,230               131,358
+cell area                       20,088.1 um2          20,433.0 um2
+==============================  ====================  ====================
+
+The fabric's 918 cells and 93.4 um2 account for part of the difference.
+The rest, 1,210 cells and 251.5 um2, follows from the tree, which has 54
+more sinks and was built differently, so that hold repair after it added
+2,676 cells instead of 2,228. We have one build of each, so how much of
+that is the fabric's and how much the repair's spread is not known.
+
+Both builds miss the grade's 120 ps data-net limit at SS on a few pins in
+lane 1's stream, so that miss is not the fabric's. The worst pin with the
+fabric is on a net that the router took over the banks on M6 and M7, about
+80 um of wire for a 14 um gap, from a driver in the channel of the second
+vector pair, two rows below the cluster spare_r4_c2. Whether the cluster
+pushed the driver there was not checked.
+
 RTL freeze
 ----------
 
