@@ -39,7 +39,14 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# The detailed router takes a few nets far off their global routes (a 14 um lane net went 80 um
+# over the banks on M7), so slew is repaired here too, in the first session, at the slow corner's
+# extraction. Registers keep their masters, as their clock pins are routed.
 global_route -start_incremental
+if {$step eq "hold"} {
+  set_dont_use {SDF* DFF* ICG* DHL* DLL*}
+  repair_design -slew_margin 5
+}
 set cell_file [dict get {hold 4_route_extracted_hold_cells.txt ports 4_route_extracted_port_hold_cells.txt} $step]
 repair_hold_recorded $reports/$cell_file -hold_margin 5 {*}$::env(HOLD_OPTIONS)
 
