@@ -452,7 +452,13 @@ paths that miss, and then the slack beyond 10 ps goes back to area and
 leakage. Hold on the register paths is repaired next, with the fast and
 slow libraries linked fast corner first, so that a hold buffer keeps the
 slow corner's setup, and slew is repaired after it. Port hold is repaired
-last, on the global routes, with the fast library alone. The platform's RVT
+last, on the global routes, with the fast library alone. Once the design
+is routed, slew and the register paths' hold are repaired again on the
+extraction of the detailed routes, and then port hold, because the global
+routes' estimate puts the clock pins at FF 17 to 19 ps late, and unevenly,
+and does not see the router's detours. Registers keep their masters and
+every unchanged cell keeps its place there, so only the changed nets are
+routed again (flow/route_extracted.tcl). The platform's RVT
 XOR2 and XNOR2 cells at FF have an arc that the slow library lacks, and a
 session that links the slow corner first drops it, which read hold through
 those cells up to 8.6 ps better than the sign-off does
@@ -689,7 +695,13 @@ lane 1's stream, so that miss is not the fabric's. The worst pin with the
 fabric is on a net that the router took over the banks on M6 and M7, about
 80 um of wire for a 14 um gap, from a driver in the channel of the second
 vector pair, two rows below the cluster spare_r4_c2. Whether the cluster
-pushed the driver there was not checked.
+pushed the driver there was not checked. The global routes' estimate does
+not see such a detour, so the flow now repairs slew once more on the
+extraction of the detailed routes, in the first session of the route
+stage that repairs hold there (commit 6a63d71). On the grade with the
+fabric it resized 4 cells and added 2 buffers, and the targets' check then
+read no pin over 120 ps at SS (worst 108.8 ps). The base, under its 160 ps
+limit, needed no change there.
 
 RTL freeze
 ----------
