@@ -26,11 +26,12 @@ Clocks
   show them to the chip's timing run, so the limit is the integrator's to
   hold.
 - The mean clock arrival at the block's registers, from the pin at the slow
-  corner, is 279 ps for clk and 303 ps for aclk, and every port register is
-  within 29.5 ps of its clock's mean (release 1.2, the recorded ``make
-  signoff`` of commit b8f581b). Release 1.1 had 270 and 280 ps, within
-  34.9 ps, and release 1.0 309 and 327 ps, within 28.2 ps. The ECO round
-  holds every clock net, so the figures stand for both revisions. The chip's
+  corner, is 274 ps for clk and 293 ps for aclk, and every port register is
+  within 30.2 ps of its clock's mean (release 1.3, the recorded ``make
+  signoff`` of commit 6a63d71). Release 1.2 had 279 and 303 ps, within
+  29.5 ps, release 1.1 270 and 280 ps, within 34.9 ps, and release 1.0 309
+  and 327 ps, within 28.2 ps. The ECO round and the metal fix hold every
+  clock net, so the figures stand for all three 960 MHz revisions. The chip's
   tree must allow for this latency, because the port budgets below count from
   it.
 - In scan shift both clocks run at 10 ns, with scan_en and scan_mode at 1.
@@ -128,10 +129,11 @@ connection. The chip connects VDD and VSS to them from above and routes no
 signal over the block.
 
 On the bench's workload run (func, typical corner, 960 MHz) the block draws
-50.1 mW in either revision (release 1.2, the recorded sign-offs of
-b8f581b), 24 mW of it the specification's 1.2 mW a bank. The speed grade
-draws 52.8 mW on the same workload at 1,056 MHz. Release 1.1 drew 50.3 mW. The banks' clocks are gated, so a bank draws its clock pin's
-energy only in the cycles in which it is accessed, and the FMA pipelines'
+50.3 mW in the base (release 1.3, the recorded sign-offs of 6a63d71), 24 mW
+of it the specification's 1.2 mW a bank, and the ECO and metal-fix
+revisions draw the same. The speed grade draws 53.9 mW on the same
+workload at 1,056 MHz. Release 1.2 drew 50.1 mW and release 1.1 50.3 mW.
+The banks' clocks are gated, so a bank draws its clock pin's energy only in the cycles in which it is accessed, and the FMA pipelines'
 registers are clocked only while an operation passes. Power therefore
 follows the solver's activity: an idle block draws little more than
 leakage, the specification's 1.2 mW a bank and the clock tree. The banks'
@@ -150,9 +152,9 @@ block's.
 Hand-off views
 --------------
 
-``make views`` writes the views of both revisions and then checks them with
-flow/check_views.py. ``make views-base`` and ``make views-eco`` write and
-check one revision, and any single file can be made by naming it. Every view
+``make views`` writes the views of the three 960 MHz revisions and then
+checks them with flow/check_views.py. ``make views-base``, ``make
+views-eco`` and ``make views-metal`` write and check one revision, and any single file can be made by naming it. Every view
 is written from the revision's own finished database and constraints, each in
 a router session of its own. The databases themselves come from ``make
 finish`` and ``make eco``, which ``make views`` runs first if they are out of
@@ -239,20 +241,23 @@ hold uncertainty between clk and aclk      25 ps                   30 ps
 data-net transition limit                  160 ps                  120 ps
 clock-net transition limit                 100 ps                  100 ps
 setup uncertainty                          30 ps                   30 ps
-standard cells                             117,851                 117,948
-cell area                                  19,251.4 um2            19,259.0 um2
-hold buffers                               3,705 (1.52% of area)   3,796 (1.55% of area)
+standard cells                             117,907                 117,950
+cell area                                  19,329.2 um2            19,332.8 um2
+hold buffers                               3,776 (1.54% of area)   3,804 (1.55% of area)
 =========================================  ======================  ======================
 
-Standard cells leave out taps and fill, and the ECO revision's hold buffers
-include the base's. The figures are from the recorded ``make signoff`` of
-commit b8f581b (release 1.2), whose round reports as follows.
+Standard cells leave out taps and fill and include the 918 spare cells,
+and the ECO revision's hold buffers include the base's. The figures are
+from the recorded ``make signoff`` of commit 6a63d71 (release 1.3), whose
+round reports as follows.
 
-- 97 cells were added: 91 hold buffers and 6 buffers for slew.
-- 25 cells were resized and 5 moved, and no cell was removed.
-- 204 nets were routed again, and the 1,788 clock nets were held.
+- 43 cells were added: 28 hold buffers and 15 buffers for slew.
+- 32 cells were resized and 6 moved, and no cell was removed.
+- 98 nets were routed again, and the 1,899 clock nets were held.
 
-Release 1.1 had 117,962 and 117,973 cells and 19,266.3 and 19,267.4 um2,
+Release 1.2 had 117,851 and 117,948 cells, and its round added 97 cells
+(91 hold buffers) to a base whose hold was repaired on the global routes'
+estimate alone. Release 1.1 had 117,962 and 117,973 cells and 19,266.3 and 19,267.4 um2,
 and its round added 11 cells (4 hold buffers). The release 1.2 base comes
 from the flow that repairs setup and hold in sessions by corner, and why its
 round finds more endpoints to pad was not traced. Release 1.0 had 118,510 and 120,602 cells and its round
@@ -269,15 +274,15 @@ and all 322 pins, supplies included), and the same ports and behaviour. It
 is built by ``make grade-finish`` under build/ifs_1056/ and its views by
 ``make grade-views`` under build/ifs_1056/views/, with the same files as
 the base's. The figures below are from the recorded ``make signoff`` of
-commit b8f581b.
+commit 6a63d71 (release 1.3).
 
 - The chip must read the grade with its own views. Its netlist, parasitics
   and timing models differ from the base's, and so does its clock latency:
-  the mean arrival at its registers is 273 ps for clk and 304 ps for aclk
-  at the slow corner, against 279 and 303 ps in the base, and its port
-  registers lie within 34.7 ps of the mean. A chip tree balanced to the
-  base's mean sees the grade's exchange paths 6 ps later at the block, so
-  it must be balanced to the grade's.
+  the mean arrival at its registers is 296 ps for clk and 329 ps for aclk
+  at the slow corner, against 274 and 293 ps in the base, and its port
+  registers lie within 29.8 ps of the mean. A chip tree balanced to the
+  base's mean is 22 ps off for the grade's exchange registers, so it must
+  be balanced to the grade's.
 - The outside budgets in ps are those of the 960 MHz block (Port budgets),
   so the exchange ports leave 237 ps inside the block after uncertainty.
 - The clk and aclk pins must keep the same 20 ps skew, and aclk's rising
@@ -295,17 +300,17 @@ commit b8f581b.
 clk period                                 1,041 ps                947 ps
 hold uncertainty within a clock            5 ps                    10 ps
 data-net transition limit                  160 ps                  120 ps
-standard cells                             117,851                 128,848
-cell area                                  19,251.4 um2            20,030.8 um2
-hold buffers                               3,705 (1.52% of area)   5,434 (2.11% of area)
-SLVT share                                 5.8%                    11.3%
-irq clock-to-output, SS / TT / FF          446 / 319 / 244 ps      441 / 316 / 243 ps
+standard cells                             117,907                 131,360
+cell area                                  19,329.2 um2            20,433.2 um2
+hold buffers                               3,776 (1.54% of area)   5,902 (2.26% of area)
+SLVT share                                 5.5%                    11.9%
+irq clock-to-output, SS / TT / FF          434 / 309 / 236 ps      459 / 330 / 254 ps
 =========================================  ======================  ======================
 
 The clock-to-output figures are those of the views' timing models (the
-views' check prints them), written from the working tree's build of the
-same layouts, which are identical to the recorded run's. The grade draws
-52.8 mW on the bench's workload at its period (Power).
+views' check prints them), written by ``make views`` and ``make
+grade-views`` on the recorded run's build. The grade draws
+53.9 mW on the bench's workload at its period (Power).
 
 Metal-fix revision
 ------------------
@@ -329,9 +334,22 @@ change made in metal alone (interface note, section "Metal-fix revision").
   uncertainty within a clock, 120 ps on data nets) and has its own views
   (``make views``), which the chip must use in place of the ECO revision's.
 
-The figures are those of the first run of the fix on a layout of the working
-tree (run record "Metal-fix revision, first run"); release 1.3's own run will
-give the delivered ones.
+The figures are those of the recorded ``make signoff`` of commit 6a63d71
+(release 1.3), which gave the same change as the fix's first run (run
+record "Metal-fix revision, first run"). Its views are written under
+build/ifs_metal/views/ with the same files as the ECO revision's, and the
+views' check holds them to the ECO revision's rules.
+
+=========================================  ======================  ======================
+                                           ECO revision            metal-fix revision
+=========================================  ======================  ======================
+ID                                         0x49465301              0x49465302
+standard cells                             117,950                 117,950
+hold buffers                               3,804 (1.55% of area)   3,804 (1.55% of area)
+power, workload                            50.26 mW                50.26 mW
+worst setup and hold slack                 +25.2 / +2.0 ps         +25.2 / +2.0 ps
+irq clock-to-output, SS / TT / FF          434 / 309 / 236 ps      434 / 309 / 236 ps
+=========================================  ======================  ======================
 
 SRAM timing
 -----------

@@ -3,9 +3,12 @@ Metal-fix revision, first run
 
 Revision 2 (interface note, section "Metal-fix revision") was made on the ECO revision's routed
 database of the working tree at commit 18cf4c6 by ``make metal THREADS=8`` (flow/metal.tcl),
-and its timing before and after was read by ``make metal-paths``. This is a trial on a layout of
-the working tree, not the release build; release 1.3's figures will come from its own
-``make signoff``.
+and its timing before and after was read by ``make metal-paths``. The recorded ``make signoff`` of a clean
+checkout of commit 6a63d71 (release 1.3) built the stage again on its own ECO revision, whose
+base has the later route stage on the detailed routes' extraction. Its log names the same spare,
+the same six pins and the same nine nets, flow/metal_layers.py reads the same shape and via counts,
+and the touched paths' slack below is the same to 0.1 ps in ``make metal-paths`` on that build, so
+the figures below stand for both.
 
 Logic change
 ------------

@@ -64,6 +64,11 @@ ECO release 1.2      b8f581b    release, PASS   +29.7     0         +3.0       n
 fabric base trial    work tree  routed, GDS     +25.2     0         +3.2       n/a       0    117,903  19,329 um2
 metal-fix trial      18cf4c6    three, PASS     n/a       n/a       n/a        n/a       0    n/a      n/a
 extracted hold       6f35ab4    routed          n/a       n/a       +5.6       n/a       0    n/a      n/a
+grade slew repair    6a63d71    routed, GDS     +7.4      0         +5.1       0         0    131,360  20,433 um2
+grade sign-off 1.3   6a63d71    whole, PASS     +9.9      0         +5.1       0         0    131,360  20,433 um2
+base sign-off 1.3    6a63d71    whole, PASS     +25.2     0         +5.6       0         0    117,907  19,329 um2
+ECO sign-off 1.3     6a63d71    whole, PASS     +25.2     0         +2.0       n/a       0    117,950  19,333 um2
+metal sign-off 1.3   6a63d71    whole, PASS     +25.2     0         +2.0       n/a       0    117,950  19,333 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 Placed rows give the synthesized cell count. The first routed run of
@@ -201,4 +206,28 @@ base's ECO revision, judged by ``signoff run --only frozen,equiv,structure``
 (runs/metal-fix.rst). The extracted-hold row is the same base routed again
 from its global routes with the new hold stage on the detailed routes'
 extraction: the open timer's worst hold at FF after routing, before fill
-and the final reports, which were not run.
+and the final reports, which were not run. The grade slew-repair row is
+the speed grade with the fabric, routed again from its global routes in
+the working tree once the stage on the detailed routes' extraction also
+repaired slew (commit 6a63d71). Before it the same layout had 10 data pins
+over 120 ps at SS, worst 154.8 ps on a lane net that the router took 80 um
+over the banks for a 14 um gap; the stage resized 4 cells and added 2
+buffers, and the targets' check then read none over, worst 108.8 ps. Its
+slack is the open timer's after the final reports.
+
+The sign-off rows of 1.3 are one ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=8`` of a clean checkout of 6a63d71 (build/ a fresh link, the
+lock folder beside it, make -j3, an empty environment apart from PATH,
+HOME and the kit's two variables). It built the four configurations in about
+31 minutes and judged them one after the other, each alone at -j 8: the
+grade, the base, the ECO revision and the metal-fix revision, the command
+taking 32 to 43 minutes on each. The whole run took 12,200 s and ended "make signoff: every check
+passed", with SIGNOFF PASS for each (28, 28, 29 and 29 checks, lock and
+goals among them, [frozen] for both revisions) and every own check passed
+on each, the spare check and the grade's drop-in check included. The
+machine's memory in use peaked at 41.1 GB (47 GB in all). The grade's
+layout is bit-identical to the grade slew-repair row's. Its record is
+runs/signoff.csv and its check lines are in runs/signoff-pass.txt. The
+metal-fix stage in this run gave the same change and the same figures as
+its first run (runs/metal-fix.rst). ``make views`` and ``make grade-views``
+then wrote and checked the four configurations' views on the same build.
