@@ -68,13 +68,34 @@ read_q[1]                  +540.7             +540.7             +35.8          
 The rows' worst setup path now starts at the register file's error_q and runs through the write
 decode into the hold term and the new NAND2. The tie nets are constants and time nothing.
 
-Sign-off so far
----------------
+Sign-off
+--------
 
 ``signoff run signoff/ifs_metal.toml --only frozen,equiv,structure`` on this layout passed:
 frozen 13 of 13 items (227 s), equiv 6 of 6 against revision 2's own synthesis (153 s), and
 structure. The whole sign-off of the revision, with its bench, timing, electrical, IR, power and
 DRC checks, was not run on this layout.
+
+The recorded ``make signoff`` of 6a63d71 then judged the revision whole: SIGNOFF PASS with 29
+checks, lock and goals among them, and every own check passed (floorplan, spare check with the
+used spare, scan shift, four-state reset, targets).
+
+======================================  ==========================================
+check                                   result
+======================================  ==========================================
+frozen                                  13 of 13, 0 changes in each item
+bench                                   12 runs, axi_regs_rev2 and resets_rev2 among
+                                        them, largest latencies 580 and 3,788 cycles
+mutants                                 28 of 30 and 19 of 20 caught
+coverage                                99.27% lines, 97.97% branches
+setup, hold (worst, all corners)        +25.2 ps, +2.0 ps (FF, 10 ps uncertainty)
+data-net transition at SS               112.6 ps, limit 120 ps
+power, workload                         50.26 mW, goal 84.0 mW
+static IR drop                          0.73%
+======================================  ==========================================
+
+The worst hold path is the ECO revision's own, a scan link in lane 0's register file, and lies
+far from the fix.
 
 Scan
 ----

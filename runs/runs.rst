@@ -152,7 +152,7 @@ The whole run took 9,546 s and ended "make signoff: every check passed",
 with SIGNOFF PASS for each (28, 28 and 29 checks, lock and goals among
 them) and every own check passed on each, the grade's drop-in check
 included. Its record left runs/signoff.csv unchanged, since the figures
-equal those of d58a40b's build. The check lines are in runs/signoff-pass.txt.
+equal those of d58a40b's build. Its check lines are in runs/signoff-pass.txt as of commit b8f581b.
 
 The release rows of 1.2 are ``signoff run --release -j 8`` of each
 configuration in that clean checkout, on its build, one after the other
@@ -184,9 +184,11 @@ Records:
 - rtl-reader.rst: the RTL check's reader out of memory, and the index tables.
 - mutants.rst: the seven surviving mutants and the tests that followed.
 - freeze-signoff.rst: the recorded whole sign-off of the frozen RTL.
-- signoff-pass.txt: the check lines of release 1.1's clean-checkout make
-  signoff of both revisions and of its two release runs. Release 1.0's
-  lines and its release runs are in the file's history.
+- signoff-pass.txt: the check lines of release 1.3's clean-checkout make
+  signoff of the four configurations. Earlier releases' lines are in the
+  file's history.
+- metal-fix.rst: the metal-fix revision's stage, changes, touched paths and
+  sign-off.
 - worst-paths.rst: the five worst setup and hold paths of each release's
   signed-off layouts.
 - speed-grade.rst: the 1,056 MHz speed grade's runs, the flow's sessions by
