@@ -429,3 +429,64 @@ Not checked on the trial layouts: the sign-off itself, hold at TT, the shift
 mode, antennas, the sign-off's DRC and LVS, equivalence, and the ECO revision
 built on them. The diagnostic sessions and the trial ran outside the
 repository, and the flow was not changed.
+
+Release 1.3, recorded clean-checkout run of 6a63d71
+---------------------------------------------------
+
+The four configurations from the recorded ``make signoff`` of a clean
+checkout of 6a63d71 (runs/runs.rst), printed by flow/worst_paths.py from
+each run's ``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``.
+Slack in ps, hold against 5 ps of uncertainty in the base and 10 ps in the
+others. The ECO and metal-fix revisions give the same rows to 0.1 ps, so
+they share one column.
+
+=====================================================  =====  ======  ============
+setup at SS (start to end)                             slack  stages  where
+=====================================================  =====  ======  ============
+assembly hits[29] to pipe[0]                           25.2   29      base, ECO
+sequencer factor_clear to lane 3 sweep held[2]         32.3   26      base, ECO
+sequencer factor_clear to lane 3 sweep held[1]         35.8   26      base, ECO
+recip seed[2] to quotient[23]                          36.7   28      base, ECO
+lane 1 stream 1 op[5] to c_operand[6]                  37.7   28      base, ECO
+xin_data[16] to its pin register                       9.9    4       grade
+registers word_q[3] to incidence end_index[364]        10.5   31      grade
+registers word_q[3] to incidence end_index[147]        10.5   32      grade
+registers word_q[3] to incidence end_index[301]        11.8   32      grade
+xin_data[30] to its pin register                       12.8   5       grade
+=====================================================  =====  ======  ============
+
+=====================================================================  =====  ======  =====
+hold at FF (start to end)                                              ps     stages  conf
+=====================================================================  =====  ======  =====
+lane 0 recip word[2][3] to word[1][12] (scan link)                     5.6    1       base
+u_regs.irq_pending to u_axi.irq                                        5.7    3       base
+lane 3 context 0 word[11][2] to word[8][0] (scan link)                 5.8    1       base
+s_axi_wdata[9] to u_axi.req_wdata[9]                                   5.9    2       base
+s_axi_wdata[20] to u_axi.req_wdata[20]                                 6.0    2       base
+lane 0 context 1 word[12][16] to word[13][16] (scan link)              2.0    1       ECO
+lane 0 context 1 word[12][11] to word[13][11] (scan link)              2.1    1       ECO
+lane 0 context 0 word[1][12] to word[28][2] (scan link)                2.2    1       ECO
+lane 0 context 1 word[0][3] to word[1][13] (scan link)                 2.4    1       ECO
+lane 2 context 0 word[0][28] to word[29][28] (scan link)               2.4    1       ECO
+lane 3 context 0 word[13][20] to word[10][5] (scan link)               5.1    1       grade
+lane 1 context 1 word[11][22] to word[14][5] (scan link)               5.1    1       grade
+u_regs.irq_pending to u_axi.irq                                        5.2    4       grade
+lane 0 context 1 word[23][4] to word[22][4] (scan link)                5.2    1       grade
+lane 3 vector queue slot word[2][23] to word[5][23] (scan link)        5.3    1       grade
+=====================================================================  =====  ======  =====
+
+With the hold repair on the detailed routes' extraction, every hold path of
+the base and the grade now reads at least 5 ps over its uncertainty, as the
+flow aims (release 1.2: +1.4 and +1.1 ps). The setup paths are logic depth
+in the assembly unit, the reciprocal and a lane, and in the grade the
+exchange inputs and the incidence table's writes behind a slew buffer, all
+with more slack than in release 1.2 (base +29.7 to +25.2 ps, grade +7.6 to
++9.9 ps).
+
+The ECO revision's hold paths are one-stage scan links in the lanes'
+register files. In the base they read about 5.6 to 8 ps against 5 ps, so
+the round, which pads every endpoint under 3 ps over the revision's 10 ps,
+should have reached them. It added 28 hold buffers, and the sign-off reads
+these five at 2.0 to 2.4 ps. The round reads the base's extraction with
+three corners linked, and the gap between its view and the sign-off's on
+these links was not measured. The metal fix did not touch them.
