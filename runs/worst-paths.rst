@@ -484,9 +484,10 @@ with more slack than in release 1.2 (base +29.7 to +25.2 ps, grade +7.6 to
 +9.9 ps).
 
 The ECO revision's hold paths are one-stage scan links in the lanes'
-register files. In the base they read about 5.6 to 8 ps against 5 ps, so
-the round, which pads every endpoint under 3 ps over the revision's 10 ps,
-should have reached them. It added 28 hold buffers, and the sign-off reads
+register files. In the base they read at least 5.6 ps against 5 ps (the
+base's worst hold), which is at least 0.6 ps against 10 ps, and the round
+pads every endpoint under 3 ps over the revision's 10 ps, so any of them
+that read under 8 ps in the base was due a buffer. It added 28 hold buffers, and the sign-off reads
 these five at 2.0 to 2.4 ps. The round reads the base's extraction with
 three corners linked, and the gap between its view and the sign-off's on
 these links was not measured. The metal fix did not touch them.
