@@ -230,7 +230,7 @@ u_regs.ack_rdata[1] to u_axi.s_axi_rdata[1], 3 stages                    3.0    
 lane 3 queue 1 slot word[0][30] to word[2][30], 1 stage (scan link)      1.1    grade
 lane 2 multiplier 0 word[8][12] to word[5][19], 1 stage (scan link)      1.2    grade
 lane 2 multiplier 0 word[8][9] to word[5][21], 1 stage (scan link)       1.6    grade
-lane 3 bus word[1][15] to recip word[2][0], 1 stage (scan link)         2.1    grade
+lane 3 bus word[1][15] to recip word[2][0], 1 stage (scan link)          2.1    grade
 lane 3 queue 1 slot word[0][0] to word[1][0], 1 stage (scan link)        2.4    grade
 =======================================================================  =====  =====
 
