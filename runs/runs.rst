@@ -152,7 +152,8 @@ The whole run took 9,546 s and ended "make signoff: every check passed",
 with SIGNOFF PASS for each (28, 28 and 29 checks, lock and goals among
 them) and every own check passed on each, the grade's drop-in check
 included. Its record left runs/signoff.csv unchanged, since the figures
-equal those of d58a40b's build. Its check lines are in runs/signoff-pass.txt as of commit b8f581b.
+equal those of d58a40b's build. Its check lines are in
+runs/signoff-pass.txt as of commit b8f581b.
 
 The release rows of 1.2 are ``signoff run --release -j 8`` of each
 configuration in that clean checkout, on its build, one after the other
