@@ -69,6 +69,8 @@ grade sign-off 1.3   6a63d71    whole, PASS     +9.9      0         +5.1       0
 base sign-off 1.3    6a63d71    whole, PASS     +25.2     0         +5.6       0         0    117,907  19,329 um2
 ECO sign-off 1.3     6a63d71    whole, PASS     +25.2     0         +2.0       n/a       0    117,950  19,333 um2
 metal sign-off 1.3   6a63d71    whole, PASS     +25.2     0         +2.0       n/a       0    117,950  19,333 um2
+metal release 1.3    6d7c7d3    release, PASS   +25.2     0         +2.0       n/a       0    117,950  19,333 um2
+base release 1.3     6d7c7d3    release, PASS   +25.2     0         +5.6       0         0    117,907  19,329 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 Placed rows give the synthesized cell count. The first routed run of
@@ -234,3 +236,10 @@ runs/signoff.csv and its check lines are in runs/signoff-pass.txt. The
 metal-fix stage in this run gave the same change and the same figures as
 its first run (runs/metal-fix.rst). ``make views`` and ``make grade-views``
 then wrote and checked the four configurations' views on the same build.
+
+The release rows of 1.3 are ``signoff run --release -j 8`` of each
+configuration in that clean checkout, moved on to commit 6d7c7d3, which
+adds the run's record and changes no build input, on the same build, one
+after the other and with no other run beside them: the metal-fix revision
+in 2,318 s with 30 checks and the base in 2,470 s with 29, lock, goals and
+record among them.
