@@ -71,6 +71,7 @@ ECO sign-off 1.3     6a63d71    whole, PASS     +25.2     0         +2.0       n
 metal sign-off 1.3   6a63d71    whole, PASS     +25.2     0         +2.0       n/a       0    117,950  19,333 um2
 metal release 1.3    6d7c7d3    release, PASS   +25.2     0         +2.0       n/a       0    117,950  19,333 um2
 base release 1.3     6d7c7d3    release, PASS   +25.2     0         +5.6       0         0    117,907  19,329 um2
+ECO release 1.3      6d7c7d3    release, PASS   +25.2     0         +2.0       n/a       0    117,950  19,333 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 Placed rows give the synthesized cell count. The first routed run of
@@ -241,5 +242,5 @@ The release rows of 1.3 are ``signoff run --release -j 8`` of each
 configuration in that clean checkout, moved on to commit 6d7c7d3, which
 adds the run's record and changes no build input, on the same build, one
 after the other and with no other run beside them: the metal-fix revision
-in 2,318 s with 30 checks and the base in 2,470 s with 29, lock, goals and
-record among them.
+in 2,318 s with 30 checks, the base in 2,470 s with 29 and the ECO
+revision in 2,651 s with 30, lock, goals and record among them.
