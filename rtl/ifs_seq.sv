@@ -102,7 +102,12 @@ module ifs_seq #(
   assign step_open   = phase != IDLE;
   assign busy        = phase == FACTOR || phase == SOLVE || phase == DRAIN || flush != '0;
   assign own_bank    = phase == SOLVE;
-  assign factor_set  = phase == FACTOR ? ~inuse : inuse;
+  // A lane's bank request is registered, so a store granted in the cycle
+  // before an abandon is presented in the cycle after it. The set being built
+  // stays selected for that cycle to keep the store out of the set in use.
+  logic factor_leaving;
+
+  assign factor_set = phase == FACTOR || factor_leaving ? ~inuse : inuse;
 
   logic overrun;
   logic disable_now;
@@ -119,6 +124,13 @@ module ifs_seq #(
       enable_seen <= 1'b0;
     else
       enable_seen <= enable;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      factor_leaving <= 1'b0;
+    else
+      factor_leaving <= phase == FACTOR && (disable_now || step_begin);
   end
 
   always_ff @(posedge clk) begin
