@@ -276,6 +276,7 @@ module ifs #(
   logic        drain_go;
   logic        drain_empty;
   logic        drain_done;
+  logic        drain_ended;
   logic        abandon;
   logic        x_rd;
   logic [4:0]  x_link;
@@ -315,6 +316,7 @@ module ifs #(
     .drain_go       (drain_go),
     .drain_empty    (drain_empty),
     .drain_done     (drain_done),
+    .drain_ended    (drain_ended),
     .abandon        (abandon),
     .x_rd           (x_rd),
     .x_link         (x_link),
@@ -344,6 +346,7 @@ module ifs #(
     .drain_empty    (drain_empty),
     .abandon        (abandon),
     .drain_done     (drain_done),
+    .drain_ended    (drain_ended),
     .x_rd           (x_rd),
     .x_link         (x_link),
     .x_value        (x_value),

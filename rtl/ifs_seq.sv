@@ -18,6 +18,7 @@ module ifs_seq #(
   output logic                        drain_go,
   output logic                        drain_empty,
   input  logic                        drain_done,
+  input  logic                        drain_ended,
   output logic                        abandon,
 
   // status
@@ -77,6 +78,7 @@ module ifs_seq #(
   phase_t     phase;
   logic [1:0] settle;                            // cycles since step_begin, up to 3
   logic [3:0] flush;                             // cycles until an abandoned step's pipelines are empty
+  logic       drain_tail;                        // an ended drain's step_done is still to come
   logic       inuse;                             // factor set that holds the factor in use
   logic       lanes_done;
   logic       factor_done;
@@ -100,7 +102,7 @@ module ifs_seq #(
   assign lanes_done  = &sweep_done && &quiet;
   assign factor_done = blocks_min == blocks && &quiet && factor_age == 2'd3;
   assign step_open   = phase != IDLE;
-  assign busy        = phase == FACTOR || phase == SOLVE || phase == DRAIN || flush != '0;
+  assign busy        = phase == FACTOR || phase == SOLVE || phase == DRAIN || flush != '0 || drain_tail;
   assign own_bank    = phase == SOLVE;
   // A lane's bank request is registered, so a store granted in the cycle
   // before an abandon is presented in the cycle after it. The set being built
@@ -112,10 +114,12 @@ module ifs_seq #(
   logic overrun;
   logic disable_now;
   logic running;
+  logic ended;
 
-  assign running = phase == FACTOR || phase == SOLVE || phase == DRAIN;
+  assign ended   = phase == DONE || (phase == DRAIN && drain_ended);
+  assign running = phase == FACTOR || phase == SOLVE || (phase == DRAIN && !drain_ended);
 
-  assign overrun     = step_begin && (phase == COLLECT || phase == FACTOR || phase == SOLVE || phase == DRAIN);
+  assign overrun     = step_begin && (phase == COLLECT || running);
   assign disable_now = enable_seen && !enable && phase != IDLE;
   assign start_solve = phase == COLLECT && settle == 2'd3 && collect_done && flush == '0;
 
@@ -124,6 +128,13 @@ module ifs_seq #(
       enable_seen <= 1'b0;
     else
       enable_seen <= enable;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || drain_done)
+      drain_tail <= 1'b0;
+    else if ((step_begin || disable_now) && phase == DRAIN && drain_ended)
+      drain_tail <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -166,7 +177,7 @@ module ifs_seq #(
       if (disable_now) begin
         phase         <= IDLE;
         solve_started <= 1'b0;
-        abandon       <= phase != DONE;
+        abandon       <= !ended;
         if (running) begin
           clear <= 1'b1;
           flush <= 4'd12;

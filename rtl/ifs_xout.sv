@@ -13,6 +13,7 @@ module ifs_xout #(
   input  logic                  drain_empty,
   input  logic                  abandon,
   output logic                  drain_done,
+  output logic                  drain_ended,  // the step's end is committed
   output logic                  x_rd,
   output logic [4:0]            x_link,
   input  logic [31:0]           x_value,
@@ -200,5 +201,27 @@ module ifs_xout #(
   end
 
   assign drain_done = step_done;
+
+  // DRAIN END
+
+  // Once the last beat, or the step_done of a drain with nothing to send, is
+  // in the output registers, the step has ended and an abandon no longer
+  // stops it, so the sequencer must treat a step_start or disable from then
+  // on as coming after the step.
+  logic drain_empty_now;
+  logic last_now;
+  logic ended;
+
+  assign drain_empty_now = drain_go & (drain_empty | ~mapped_any);
+  assign last_now        = emit & back.last;
+
+  always_ff @(posedge clk) begin
+    if (rst || abandon || drain_go)
+      ended <= drain_empty_now;
+    else if (last_now)
+      ended <= 1'b1;
+  end
+
+  assign drain_ended = (ended & ~drain_go) | last_now | drain_empty_now;
 
 endmodule

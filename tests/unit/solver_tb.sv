@@ -89,6 +89,7 @@ module solver_tb;
     .drain_go       (drain_go),
     .drain_empty    (drain_empty),
     .drain_done     (drain_done),
+    .drain_ended    (drain_done),
     .abandon        (abandon),
     .x_rd           (x_rd),
     .x_link         (x_link),
