@@ -93,9 +93,10 @@ increments exactly one counter.
 2. A step parity that differs from the current step's drops the beat as late
    (LATE_COUNT). A beat sampled in the same cycle as step_start belongs to the
    new step. An impedance beat that arrives after the step's last needed
-   voltage beat is also dropped as late. For an impedance beat in the four
-   cycles after that voltage beat the order is free: it is either stored or
-   dropped as late.
+   voltage beat is also dropped as late, and in a step with no mapped port
+   every impedance beat is late. For an impedance beat in the four cycles
+   after that voltage beat the order is free: it is either stored or dropped
+   as late.
 3. A voltage beat with odd p drops the beat (ODD_PORT_COUNT).
 4. Each present value is then judged alone. A value for an unmapped port
    (voltage beats) or for an entry whose row port p or column port q is
@@ -105,8 +106,7 @@ increments exactly one counter.
    arrives twice in a step is overwritten, and nothing is counted.
 
 A late impedance beat clears the mask of its tile (below) although nothing
-is stored. EVENTS.DROPPED is set by every dropped beat or value, also when
-its counter is saturated.
+is stored.
 
 Tile blocks
 ~~~~~~~~~~~
@@ -164,10 +164,14 @@ overrun. The old step is abandoned, an unfinished factor is discarded, and
 EVENTS.OVERRUN is set. Beats already in the output pipeline may still leave
 in the four cycles after step_start, and no later beat or step_done of the
 old step does. Every bank write of the abandoned step is cancelled, so
-nothing of it meets the new step. A step_start in the four cycles before the
-step's step_done may find the step either ended or in progress (the order is
-free). An overrun during a switching factor leaves the factor not current,
-so the next step assembles and factors again.
+nothing of it meets the new step. An overrun during a switching factor
+leaves the factor not current, so the next step assembles and factors again.
+
+A step_start in the four cycles before the step's step_done is the
+exception, and which of two outcomes it has is free. Either the step ends
+normally (its step_done, STEP_COUNT if it sent currents, no OVERRUN, and
+BUSY falling as after any step_done), or it is abandoned as an overrun with
+every effect above. An abandoned step never sends its last current beat.
 
 Factor flags
 ~~~~~~~~~~~~
@@ -183,9 +187,12 @@ Latency
 ~~~~~~~
 
 With the factor current, the last current beat of a step leaves within 600
-cycles of the step's last voltage beat. In a switching step it leaves within
-3,800 cycles of the step's last input beat. Both are counted at the ports. A
-step that aborts its factor has no latency bound.
+cycles of the step's last needed voltage beat, and in a switching step
+within 3,800 cycles of it. Both are counted in clk edges, from the edge at
+which the block samples that voltage beat to the edge at which the chip
+samples the last current beat. A step with no mapped port sends no beat,
+and it pulses step_done within the same bounds, counted from its solve
+start. A step that aborts its factor has no latency bound.
 
 Results
 -------
@@ -294,11 +301,15 @@ address    name            access  reset       contents
   speed grade) and 0x49465302 in the metal-fix revision.
 - In revision 1, PIVOT_ROW holds the row of the last aborted factor. The
   metal-fix revision keeps the first one instead (see Metal-fix revision).
-- EVENTS.DROPPED is set by every dropped beat or value. irq is 1 while
-  any bit of EVENTS & IRQ_ENABLE is 1.
-- BUSY is 1 from the start of a step's solve until its step_done, and after
-  a disable or an overrun until every pipeline of the abandoned step is
-  empty (at most 32 cycles).
+- A dropped beat or value is counted, and EVENTS.DROPPED set, at the fourth
+  clk edge after the edge at which the block samples the beat. DROPPED is
+  set also when the counter is saturated.
+- irq is 1 while any bit of EVENTS & IRQ_ENABLE is 1, and follows a change
+  of either register within three clk cycles.
+- BUSY is 1 from the start of a step's solve and reads 0 from the second
+  cycle after its step_done. After a step is abandoned by an overrun or a
+  disable, BUSY stays 1 until every pipeline of that step is empty (at most
+  32 cycles).
 - The base and tile-block windows are SRAM. Their contents are not reset, and
   only entries with i and j below n are ever read by the solver. A tile-block
   entry that was never stored reads as whatever the SRAM holds.
@@ -320,25 +331,31 @@ An access returns SLVERR, with no effect and read data 0, when:
   is.
 
 CONTROL, EVENTS, IRQ_ENABLE, the counters, ID, STATUS, STEP_COUNT and
-PIVOT_ROW can be accessed whenever the core is out of reset. Writing ENABLE = 0 abandons the
-step in progress as an overrun does (no step_done, and no beat after the
-four cycles of the output pipeline) and discards an unfinished factor. Writing ENABLE = 1 makes the block wait for
-the next step_start.
+PIVOT_ROW can be accessed whenever the core is out of reset. Writing
+ENABLE = 0 abandons the step in progress as an overrun does (no step_done,
+and no beat after the four cycles of the output pipeline) and discards an
+unfinished factor, but it does not set EVENTS.OVERRUN. A disable that takes
+effect in the four cycles before step_done either lets the step end normally
+or abandons it, as a step_start in that window does (Steps). Writing
+ENABLE = 1 makes the block wait for the next step_start.
 
 Ordering
 ~~~~~~~~
 
-The slave serves one access at a time. When a write (both its address and
-data) and a read are waiting in the same cycle, the write is served first.
-Each access is handed to the core's register file and completes there before
-its response is sent, so a write's effect is visible to every later access.
-A write takes effect in the core at some cycle between its W handshake and
-its bvalid, and what the core does in those cycles (a beat, a drop, an
-event) may fall before or after it. When a write clears a counter or an
-EVENTS bit in the same cycle as a new drop or event, the new one is kept
-(the counter reads its increment, the bit stays 1). Writing ENABLE = 0
-during a drain stops the beats within four cycles of the write taking
-effect.
+The slave serves one access at a time. Its readies are registered, so it
+chooses the next access one aclk edge before the handshake. A write whose
+address and data are each valid, or already taken, at that edge goes ahead
+of a read. A read that was chosen before the write's valids rose is served
+first. Each access is handed to the core's register file and completes there
+before its response is sent, so a write's effect is visible to every later
+access. A write takes effect in the core at some cycle between its W
+handshake and its bvalid, and what the core does in those cycles (a beat, a
+drop, an event) may fall before or after it. A read returns the registers
+as they stand in one clk cycle between its AR handshake and its rvalid.
+When a write clears a counter or an EVENTS bit in the same cycle as a new
+drop or event, the new one is kept (the counter reads its increment, the
+bit stays 1). Writing ENABLE = 0 during a drain stops the beats within four
+cycles of the write taking effect.
 
 Where requests meet on one resource:
 
@@ -368,11 +385,11 @@ it rises. A beat, step_start or output in those windows may fall either way.
   cycle before the core's reset is applied until the core is out of reset, so
   an access that arrives meanwhile waits and completes afterwards. The slave
   learns of the reset from the core's own synchronizer, on a timed path,
-  so the two never disagree. An access
-  that the slave has taken but not answered when it sees the reset is ended
-  with SLVERR and is never repeated. Its effect on the core, if any, is wiped
-  by the reset, except that a base-matrix write may or may not have reached
-  its SRAM, which the reset does not clear.
+  so the two never disagree. An access that the slave has taken but not
+  answered when it sees the reset is ended with SLVERR and read data 0, and
+  is never repeated. Its effect on the core, if any, is wiped by the reset,
+  except that a base-matrix write may or may not have reached its SRAM,
+  which the reset does not clear.
 - aresetn alone resets only the AXI slave and irq's register, and the core
   keeps solving. An access already handed to the core completes there, and
   its response is dropped. The slave takes no new access until the core has
