@@ -83,6 +83,11 @@ Resets
 - The base-matrix SRAM is not cleared by a reset. After a core reset,
   software rewrites the base matrix, the incidence table and the link count,
   and then sets ENABLE.
+- rst_n discards every tile's impedance block, and a write to an incidence
+  entry discards the block of its tile (interface note, section "Tile
+  blocks"). After a core reset every mapped tile must send its whole block
+  again, and after an incidence write every tile whose entry was written.
+  Until it has, every step ends with no currents (EVENTS.NO_SOLUTION).
 
 Exchange and step control
 -------------------------
@@ -93,6 +98,12 @@ Exchange and step control
   the tiles must take theirs from the same controller. A reset of the block
   or of the tiles alone then needs no realignment, and no beat is dropped as
   late after it.
+- A tile must send its whole impedance block within one step, before that
+  step's last needed voltage beat. A late impedance beat discards the
+  tile's stored block as well (interface note, section "Input rules"). A
+  block that a step_start cuts, or that arrives late, must therefore be sent
+  whole again, and every step ends with no currents (EVENTS.NO_SOLUTION)
+  until it has.
 - Output beats carry the parity of their own step.
 - xout_data is 0 whenever xout_valid is 0.
 
