@@ -57,7 +57,10 @@
       "+case=partial",
       "+case=resets",
       "+case=rewrites_numbers",
-      "+case=workload"
+      "+case=workload",
+      "+case=latency_rings",
+      "+case=latency_pairs",
+      "+case=latency_gaps"
     ]
   },
   "spec": "doc/interface.rst",

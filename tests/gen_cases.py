@@ -1874,9 +1874,109 @@ def lane_two_part(case):
     case.read(STEP_COUNT)
 
 
+def stride_ends(stride):
+    """Link l from tile l mod 8 port l div 8 to tile (l + stride) mod 8 port 4 + l div 8."""
+    ends = {}
+    for link in range(ifs.LINKS):
+        ends[(link % 8, link // 8)] = (link, False)
+        ends[((link + stride) % 8, 4 + link // 8)] = (link, True)
+    return ends
+
+
+def paired_ends(rng):
+    """The 64 ports of tiles 0 to 7 paired at random into 32 links, signs at random."""
+    ports = [(tile, port) for tile in range(8) for port in range(ifs.PORTS)]
+    rng.shuffle(ports)
+    ends = {}
+    for link in range(ifs.LINKS):
+        for port in ports[2 * link:2 * link + 2]:
+            ends[port] = (link, rng.random() < 0.5)
+    return ends
+
+
+def packed_ends(empty):
+    """Links not in empty on entries 2m and 2m+1 in link order, entry 8 tile + port."""
+    ends = {}
+    links = [link for link in range(ifs.LINKS) if link not in empty]
+    for position, link in enumerate(links):
+        for entry in (2 * position, 2 * position + 1):
+            ends[(entry // ifs.PORTS, entry % ifs.PORTS)] = (link, entry % 2 == 1)
+    return ends
+
+
+def solve_step(case, mark="solve"):
+    """Voltages alone, in random order, with no gap."""
+    voltages = case.random_voltages()
+    case.mark(mark)
+    case.step()
+    beats = [bits for tile in case.mapped_tiles() for bits in case.voltage_beats(tile, voltages[tile])]
+    case.rng.shuffle(beats)
+    case.send(beats)
+    case.wait_done(SOLVE_WAIT)
+
+
+def latency_layout(case, ends, base, solves=2):
+    """A new layout of 32 links: a marked switching step, then marked solves."""
+    if case.model.enable:
+        case.write(CONTROL, 0)
+        case.poll(STATUS, BUSY, 0, 1000)
+    case.configure(ifs.LINKS, ends, base)
+    case.write(CONTROL, 1)
+    case.run_step(case.blocks_for(case.mapped_tiles()), mark="switch", wait=SWITCH_WAIT)
+    for _ in range(solves):
+        solve_step(case)
+
+
+def case_latency_rings():
+    case = Case("latency_rings", 21)
+    base = case.base_matrix(ifs.LINKS)
+
+    case.comment("ring of eight full tiles, link l from tile l mod 8 to tile l + 1")
+    latency_layout(case, stride_ends(1), base)
+    case.comment("new blocks of every tile")
+    case.run_step(case.blocks_for(range(8)), mark="switch", wait=SWITCH_WAIT)
+    solve_step(case)
+    for stride in range(2, 7):
+        case.comment("ring of stride %d" % stride)
+        latency_layout(case, stride_ends(stride), base)
+    case.check_status(events=0)
+    case.read(STEP_COUNT)
+    case.end()
+    return case
+
+
+def case_latency_pairs():
+    case = Case("latency_pairs", 22)
+    base = case.base_matrix(ifs.LINKS)
+    for layout in range(4):
+        case.comment("random pairing %d of the ports of tiles 0 to 7" % layout)
+        latency_layout(case, paired_ends(case.rng), base)
+    case.check_status(events=0)
+    case.read(STEP_COUNT)
+    case.end()
+    return case
+
+
+def case_latency_gaps():
+    case = Case("latency_gaps", 23)
+    base = case.base_matrix(ifs.LINKS)
+    case.comment("link 0 empty, link l on entries 2l - 2 and 2l - 1")
+    latency_layout(case, packed_ends({0}), base)
+    case.comment("link 5 empty")
+    latency_layout(case, packed_ends({5}), base, solves=1)
+    for count in range(2, 7):
+        case.comment("links 0 to %d empty" % (count - 1))
+        latency_layout(case, packed_ends(set(range(count))), base, solves=1)
+    case.check_status(events=0)
+    case.read(STEP_COUNT)
+    case.end()
+    return case
+
+
 CASES = [case_axi_regs, case_drops, case_partial, case_resets, case_overrun,
          case_factor, case_banks, case_links, case_masks, case_rewrites_numbers,
-         case_coverage2, case_workload]
+         case_coverage2, case_workload,
+         case_latency_rings, case_latency_pairs, case_latency_gaps]
 
 # Revision 2 reads another ID and keeps the first aborted row, so the cases
 # that read the ID have copies of their own, with the aborts added.

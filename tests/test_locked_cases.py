@@ -10,6 +10,7 @@ GENERATOR = os.path.join(ROOT, "tests", "gen_cases.py")
 LOCKED = ("axi_regs", "banks", "coverage2", "drops", "factor", "links", "masks", "overrun", "partial",
           "resets", "rewrites_numbers", "workload")
 REVISION_TWO = ("axi_regs_rev2", "resets_rev2")
+OTHERS = ("latency_gaps", "latency_pairs", "latency_rings")
 
 
 def generate(revision, folder):
@@ -32,8 +33,16 @@ def differing(names, generated, reference):
 
 
 def test_locked_cases_regenerate(tmp_path):
-    assert generate(1, tmp_path) == sorted(LOCKED)
+    names = generate(1, tmp_path)
+    assert set(LOCKED) <= set(names)
     assert differing(LOCKED, tmp_path, CASE_DIR) == []
+
+
+def test_other_cases_regenerate(tmp_path):
+    names = generate(1, tmp_path)
+    others = sorted(set(names) - set(LOCKED))
+    assert others == sorted(OTHERS)
+    assert differing(others, tmp_path, CASE_DIR) == []
 
 
 def test_revision_two_cases_regenerate(tmp_path):
