@@ -60,7 +60,8 @@
       "+case=workload",
       "+case=latency_rings",
       "+case=latency_pairs",
-      "+case=latency_gaps"
+      "+case=latency_gaps",
+      "+case=abandon"
     ]
   },
   "spec": "doc/interface.rst",

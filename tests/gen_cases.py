@@ -33,6 +33,21 @@ LATE_GUARD = 16      # fewest cycles from a solve start to an impedance beat of 
 ABANDON_PER_LINK = 12  # most cycles per link from a solve start to its abandon
 BUSY_GUARD = 48      # fewest cycles from an abandon to a STATUS read
 
+# An abandon of a switching step whose factor succeeds must land before the
+# step's first current beat. The factor alone takes at least one cycle for
+# every FMA of a lane, on five lanes, the most that the block is planned
+# with (2,281 cycles at 32 links), and the substitutions after it are the
+# margin. The simulator sent the first beat of a 32-link switching step
+# some 3,800 cycles after its solve start, 520 of them for the solve.
+FACTOR_LANES = 5
+
+
+def abandon_limit(link_count):
+    """Most cycles from a switching solve start to an abandon of its step."""
+    operations = sum(m * m + 2 * m for m in range(link_count))
+    return max(ABANDON_PER_LINK * link_count, operations // FACTOR_LANES)
+
+
 # Bounds on a refused pivot, from rings of 6 to 32 links in the simulator
 # with some margin. The pivot of row k among n links is refused within
 # abort_cycles() of the solve start, and the solve with the factor in use
@@ -107,7 +122,7 @@ class Case:
             if step.aborted_row is None:
                 assert step.new_factor is not None, (self.name, "abandon near step_done")
                 elapsed = self.most + delay - self.solved[1]
-                assert elapsed <= ABANDON_PER_LINK * model.link_count, (self.name, "abandon near the drain", elapsed)
+                assert elapsed <= abandon_limit(model.link_count), (self.name, "abandon near the drain", elapsed)
             else:
                 # The model records the abort at the solve start, so the
                 # abandon must come after the refused pivot, and before the
@@ -1973,10 +1988,57 @@ def case_latency_gaps():
     return case
 
 
+# Abandon offsets in cycles from the solve start of a switching step whose
+# factor would succeed, even rounds by overrun and odd ones by disable. The
+# step after each abandon has its pivot refused at row 1, and at row 29 in
+# every sixth round, so that its own factor then runs nearly to the end.
+ABANDON_OFFSETS = tuple(100 + 90 * number for number in range(24))
+
+
+def case_abandon():
+    case = Case("abandon", 24)
+
+    case.comment("ring of eight full tiles, factor in use from every block")
+    case.configure(ifs.LINKS, stride_ends(1), case.base_matrix(ifs.LINKS))
+    case.write(CONTROL, 1)
+    case.run_step(case.blocks_for(range(8)), wait=SWITCH_WAIT)
+    case.check_status(events=0)
+    in_use = case.model.factor_in_use
+    assert in_use is not None and case.model.current, case.name
+
+    for number, offset in enumerate(ABANDON_OFFSETS):
+        overrun = number % 2 == 0
+        row = 29 if number % 6 == 5 else 1
+        case.comment("%s %d cycles after the solve start of a good factor, then a pivot refused at row %d" %
+                     ("overrun" if overrun else "disable", offset, row))
+        blocks = case.blocks_for(range(8))
+        case.run_step(blocks, wait=None)
+        assert case.model.step.switching and case.model.step.new_factor is not None, case.name
+        case.idle(offset)
+        if not overrun:
+            case.write(CONTROL, 0)
+            case.write(CONTROL, 1)
+
+        # Z_t(p, p) at the first end of the row's link adds -256 to its
+        # pivot, and every earlier pivot stays as it was.
+        tile, port = row % 8, row // 8
+        spoiled = [line[:] for line in blocks[tile]]
+        spoiled[port][port] = from_float(-256.0)
+        case.run_step({tile: spoiled}, wait=SWITCH_WAIT)
+        assert case.model.step.aborted_row == row, (case.name, case.model.step.aborted_row)
+        assert case.model.factor_in_use is in_use, case.name
+        case.check_status(events=PIVOT_ERROR | (OVERRUN if overrun else 0))
+        case.clear_events()
+    case.read(PIVOT_ROW)
+    case.read(STEP_COUNT)
+    case.end()
+    return case
+
+
 CASES = [case_axi_regs, case_drops, case_partial, case_resets, case_overrun,
          case_factor, case_banks, case_links, case_masks, case_rewrites_numbers,
          case_coverage2, case_workload,
-         case_latency_rings, case_latency_pairs, case_latency_gaps]
+         case_latency_rings, case_latency_pairs, case_latency_gaps, case_abandon]
 
 # Revision 2 reads another ID and keeps the first aborted row, so the cases
 # that read the ID have copies of their own, with the aborts added.
