@@ -415,7 +415,7 @@ module ifs_lane #(
     .op_need          (w_op_need),
     .op_give          (w_op_give),
     .issue            (w_issue),
-    .vector_bank_next (bank_next),
+    .vector_bank_next (bank_next[1:0]),
     .read_want        (w_read_want),
     .read_vector      (w_read_vector),
     .read_address     (w_read_address),

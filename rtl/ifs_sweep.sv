@@ -37,7 +37,7 @@ module ifs_sweep #(
   input  logic              issue,
 
   // reads of the next cycle
-  input  logic [2:0]        vector_bank_next,
+  input  logic [1:0]        vector_bank_next,
   output logic              read_want,
   output logic              read_vector,         // a voltage, else a factor word of the own bank
   output logic [7:0]        read_address,
@@ -254,9 +254,10 @@ module ifs_sweep #(
 
   // RIGHT-HAND SIDE READS
 
-  // Any first end whose voltage bank comes round next cycle is read, and the
-  // second ends only after every first end, so that each row's two updates are
-  // well apart.
+  // Both vector banks of a port's parity hold its voltage, the bank of the
+  // other tile parity at word 32 + w, so an end can be read in every second
+  // cycle. Any first end that can be read next cycle is, and the second ends
+  // only after every first end, so that each row's two updates are well apart.
   logic [7:0] match0;
   logic [7:0] match1;
   logic [7:0] pick;
@@ -266,8 +267,8 @@ module ifs_sweep #(
 
   always_comb begin
     for (int b = 0; b < COLS; b++) begin
-      match0[b] = pending0[b] && 3'(end_bank[b][0]) == vector_bank_next;
-      match1[b] = pending1[b] && 3'(end_bank[b][1]) == vector_bank_next;
+      match0[b] = pending0[b] && end_bank[b][0][0] == vector_bank_next[0];
+      match1[b] = pending1[b] && end_bank[b][1][0] == vector_bank_next[0];
     end
     for (int b = COLS; b < 8; b++) begin
       match0[b] = 1'b0;
@@ -329,7 +330,8 @@ module ifs_sweep #(
     if (phase == RHS && pick_any && held < 3'(QUEUE)) begin
       read_want    = 1'b1;
       read_vector  = 1'b1;
-      read_address = {3'd0, end_address[pick_row][pick_end]};
+      read_address = {2'd0, end_bank[pick_row][pick_end][1] ^ vector_bank_next[1],
+                      end_address[pick_row][pick_end]};
     end else if (phase == SOLVE && held < 3'(QUEUE)) begin
       unique case (read_place.part)
         W_Z0, W_Z: begin

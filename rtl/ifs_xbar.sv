@@ -31,7 +31,7 @@ module ifs_xbar #(
   // exchange input
   input  logic [3:0]             vin_we,
   input  logic [3:0][4:0]        vin_addr,
-  input  logic [3:0][31:0]       vin_data,
+  input  logic [3:0][31:0]       vin_data,       // ports b and b ^ 2 carry the same value
   input  logic [3:0]             tin_we,
   input  logic [3:0][7:0]        tin_addr,
   input  logic [3:0][31:0]       tin_data,
@@ -201,6 +201,13 @@ module ifs_xbar #(
           input_addr = VECTORS == 4 ? {3'd0, vin_addr[port]} : {2'd0, 1'(port / 2), vin_addr[port]};
           input_data = vin_data[port];
         end
+      // Copy for the bank of the other tile parity, at word 32 + w. Ports b
+      // and b ^ 2 carry the same value, so the copy takes this bank's data.
+      if (VECTORS == 4 && vin_we[b ^ 2]) begin
+        input_here = 1'b1;
+        input_addr = {3'd1, vin_addr[b ^ 2]};
+        input_data = vin_data[b];
+      end
     end
 
     assign from      = lane_at(b, slot);

@@ -171,6 +171,7 @@ module solver_tb;
     tin_we = '0;
   endtask
 
+  // As the exchange input does, both ports of a parity carry the value.
   task automatic write_voltages(input int base);
     for (int t = 0; t < 16; t++)
       for (int ph = 0; ph < 4; ph++) begin
@@ -178,9 +179,10 @@ module solver_tb;
         for (int parity = 0; parity < 2; parity++) begin
           int bank;
           bank = 2 * (t % 2) + parity;
-          vin_we[bank]   = 1'b1;
-          vin_addr[bank] = 5'(4 * (t / 2) + ph);
-          vin_data[bank] = data[base + 8 * t + 2 * ph + parity];
+          vin_we[bank]       = 1'b1;
+          vin_addr[bank]     = 5'(4 * (t / 2) + ph);
+          vin_data[bank]     = data[base + 8 * t + 2 * ph + parity];
+          vin_data[bank ^ 2] = data[base + 8 * t + 2 * ph + parity];
         end
         tick();
       end
