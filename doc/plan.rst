@@ -124,8 +124,9 @@ Memories
 --------
 
 All 20 macros are fakeram7_256x32 (8.36 x 42.0 um, one read-write port, pins
-on M4 along one long edge). Every exchange beat writes its two values into
-two different banks, so the input never meets itself on a bank.
+on M4 along one long edge). An exchange beat writes each bank at most once
+(a voltage beat writes its two values and their copies into the four vector
+banks), so the input never meets itself on a bank.
 
 =============  =====  =========================================================
 set            banks  contents and map
@@ -134,7 +135,8 @@ factor A, B    4 + 4  the factor in use and the factor being built, swapped when
                       a factor ends without error; row i in the bank of lane
                       lane(i), word (i div 4) x 32 + j
 vectors        4      voltage of tile t, port p in bank 2(t mod 2) + (p mod 2),
-                      word (t div 2) x 4 + p div 2; e, y and x above word 32
+                      word (t div 2) x 4 + p div 2, and a copy in the bank of
+                      the other tile parity, 32 words higher
 base           4      Zb row i in bank i mod 4, word (i div 4) x 32 + j
 tile blocks    4      Z_t(p, q) in bank 2(t mod 2) + (q mod 2), word
                       32 (t div 2) + 4p + (q div 2)
@@ -164,6 +166,16 @@ The substitutions keep y and x in the lanes, row i in lane(i), and read L
 and U from the lane's own bank. Each step of either recurrence is one FMA and
 one broadcast, seven cycles.
 
+Before its forward pass each lane reads the voltages at the ends of its rows
+and forms e in its vector registers. Both vector banks of a port's parity
+hold the voltage, so the rotation brings every end within reach of a lane in
+every second cycle, whatever the layout. A lane reads its first ends (at
+most eight) before its second ends (at most eight), which keeps the two
+updates of a row apart. Its reads therefore end about 32 cycles after the
+solve start at the latest, and its last update of e about 10 cycles later.
+Lane 0 broadcasts y(0) once its own e is complete, and the other lanes need
+theirs only a step later.
+
 The cycle-level schedule model (model/schedule.py) counts bank ports, the
 FMA's six stages, the broadcast, the seven-cycle reciprocal and the operand
 buffers. Its report, at n = 32:
@@ -171,8 +183,8 @@ buffers. Its report, at n = 32:
 ======  ===========================  ============  ==========  ============
 lanes   configuration                no switching  switching   busiest lane
 ======  ===========================  ============  ==========  ============
-4       8 tiles, 512 contributions   578           3,840       3,008 ops
-4       16 tiles, 256 contributions  570           3,720       2,944 ops
+4       8 tiles, 512 contributions   567           3,840       3,008 ops
+4       16 tiles, 256 contributions  564           3,720       2,944 ops
 5       8 tiles, 512 contributions   571           3,812       2,712 ops
 5       16 tiles, 256 contributions  573           3,697       2,656 ops
 ======  ===========================  ============  ==========  ============
@@ -180,11 +192,11 @@ lanes   configuration                no switching  switching   busiest lane
 The figures are at the pins, with 5 cycles of input pipeline and 70 of drain
 (64 beats). The RTL applies tile contributions while a block is still
 loading, which the model does not, and measures better. The bench at L = 4
-of the frozen RTL gives 580 and 3,788 cycles for the 512-contribution case
-(run ``banks``) and 579 and 3,731 for the workload, in the release runs'
-bench. The margin on the switching step is small (12 cycles in the worst
-case). The next levers are to start the forward pass in the last block's
-pivot tail (about 80 cycles) and to shorten the pivot chain.
+gives 566 and 3,782 cycles for the 512-contribution case (run ``banks``) and
+566 and 3,731 for the workload. The margin on the switching step is small
+(12 cycles in the worst case). The next levers are to start the forward pass
+in the last block's pivot tail (about 80 cycles) and to shorten the pivot
+chain.
 
 Size
 ----

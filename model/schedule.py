@@ -373,7 +373,11 @@ class Engine:
                 for index, (i, e) in enumerate(pending[l]):
                     t, p = divmod(self.ends[i][e], 8)
                     vbank = 2 * (t % 2) + p % 2 if self.vector_banks == 4 else p % 2
-                    if vbank == bank and (e == 0 or (i, 0) in last):
+                    reachable = vbank == bank
+                    if self.vector_banks == 4 and bank is not None:
+                        # both banks of the port's parity hold the voltage
+                        reachable = vbank % 2 == bank % 2
+                    if reachable and (e == 0 or (i, 0) in last):
                         data[l].append(((i, e), cycle + READ))
                         pending[l].pop(index)
                         break
