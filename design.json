@@ -61,6 +61,7 @@
       "+case=latency_rings",
       "+case=latency_pairs",
       "+case=latency_gaps",
+      "+case=latency_lanes",
       "+case=abandon"
     ]
   },

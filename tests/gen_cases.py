@@ -1988,6 +1988,74 @@ def case_latency_gaps():
     return case
 
 
+def folded_lane(link):
+    """Lane of a row in the folded order 0 1 2 3 3 2 1 0."""
+    block, position = divmod(link, 4)
+    return position if block % 2 == 0 else 3 - position
+
+
+def one_bank_ends(rng, lane_banks):
+    """Both ends of every row of a lane in the vector bank that lane_banks gives it."""
+    pools = {}
+    for bank in range(4):
+        pools[bank] = [(tile, port) for tile in range(ifs.TILES) for port in range(ifs.PORTS)
+                       if 2 * (tile % 2) + port % 2 == bank]
+        rng.shuffle(pools[bank])
+    ends = {}
+    for link in range(ifs.LINKS):
+        bank = lane_banks[folded_lane(link)]
+        ends[pools[bank].pop()] = (link, False)
+        ends[pools[bank].pop()] = (link, True)
+    return ends
+
+
+def even_port_ends(rng):
+    """Every end on an even port of any tile."""
+    ports = [(tile, port) for tile in range(ifs.TILES) for port in range(0, ifs.PORTS, 2)]
+    rng.shuffle(ports)
+    ends = {}
+    for link in range(ifs.LINKS):
+        for port in ports[2 * link:2 * link + 2]:
+            ends[port] = (link, rng.random() < 0.5)
+    return ends
+
+
+def grouped_ends(groups):
+    """Group g of eight links joins tile 2g, port p, to tile 2g + 1, port p."""
+    ends = {}
+    for group, links in enumerate(groups):
+        for port, link in enumerate(links):
+            ends[(2 * group, port)] = (link, False)
+            ends[(2 * group + 1, port)] = (link, True)
+    return ends
+
+
+def case_latency_lanes():
+    case = Case("latency_lanes", 25)
+    base = case.base_matrix(ifs.LINKS)
+    for lane_banks in ((0, 1, 2, 3), (1, 2, 3, 0), (3, 2, 1, 0)):
+        case.comment("every end of lane l's rows in vector bank %d, %d, %d, %d" % lane_banks)
+        latency_layout(case, one_bank_ends(case.rng, lane_banks), base)
+    for layout in range(2):
+        case.comment("every end on an even port, layout %d" % layout)
+        latency_layout(case, even_port_ends(case.rng), base)
+
+    # Block 0's contributions crowd the columns of lane 0 (0, 7, 8, 15, 16,
+    # 23, 24, 31), first within each row, then across the block's rows.
+    case.comment("each row of block 0 meets the columns of one lane")
+    heavy = [0, 7, 8, 15, 16, 23, 24, 31, 3, 4, 11, 12, 19, 20, 27, 28,
+             1, 6, 9, 14, 17, 22, 25, 30, 2, 5, 10, 13, 18, 21, 26, 29]
+    latency_layout(case, grouped_ends([heavy[8 * group:8 * group + 8] for group in range(4)]), base)
+    case.comment("rows 0 to 3 share their tiles with the columns of lane 0")
+    first = [0, 1, 2, 3, 7, 8, 15, 16]
+    rest = [link for link in range(ifs.LINKS) if link not in first]
+    latency_layout(case, grouped_ends([first] + [rest[8 * group:8 * group + 8] for group in range(3)]), base)
+    case.check_status(events=0)
+    case.read(STEP_COUNT)
+    case.end()
+    return case
+
+
 # Abandon offsets in cycles from the solve start of a switching step whose
 # factor would succeed, even rounds by overrun and odd ones by disable. The
 # step after each abandon has its pivot refused at row 1, and at row 29 in
@@ -2038,7 +2106,8 @@ def case_abandon():
 CASES = [case_axi_regs, case_drops, case_partial, case_resets, case_overrun,
          case_factor, case_banks, case_links, case_masks, case_rewrites_numbers,
          case_coverage2, case_workload,
-         case_latency_rings, case_latency_pairs, case_latency_gaps, case_abandon]
+         case_latency_rings, case_latency_pairs, case_latency_gaps, case_latency_lanes,
+         case_abandon]
 
 # Revision 2 reads another ID and keeps the first aborted row, so the cases
 # that read the ID have copies of their own, with the aborts added.
