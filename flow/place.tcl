@@ -185,6 +185,19 @@ read_sdc $::env(SDC_FILE)
 detailed_placement
 check_placement
 
+# SPARE PLACES
+# Repair after the tree may move cells off the supply rails that sag most, and a spare or a
+# revision tie moved that way leaves its cluster or its partner. Both are locked once legal.
+set locked 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^spare_r\d+_c\d+_} $name] || [regexp {^u_regs\.g_revision\[\d+\]\.u_tie\.u_(high|low)$} $name]} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
+puts "spares: $locked spare and revision tie cells locked in place"
+
 # TIMING
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
