@@ -40,7 +40,7 @@ module ifs_lane #(
   input  logic [3:0]                asm_current,  // block being assembled
   output logic                      asm_ready,
   output logic                      asm_idle,
-  output logic                      asm_taken,
+  output logic [LANES*((32+LANES-1)/LANES)-1:0] asm_busy, // words a contribution must not reach yet
 
   // broadcasts in
   input  logic [1:0]                mult_valid,  // one bus per context
@@ -209,6 +209,7 @@ module ifs_lane #(
   logic [1:0]                s_load_grant;
   logic [1:0]                s_load_write;
   logic [1:0][WB-1:0]        s_load_word;
+  logic [1:0][WORDS-1:0]     s_load_coming;
   logic [1:0]                s_read_want;
   logic [1:0][7:0]           s_read_address;
   logic [1:0]                s_read_grant;
@@ -264,6 +265,7 @@ module ifs_lane #(
       .load_hold     (tags[3].valid && tags[3].to_context && tags[3].context_id == 1'(c)),
       .load_write    (s_load_write[c]),
       .load_word     (s_load_word[c]),
+      .load_coming   (s_load_coming[c]),
       .read_want     (s_read_want[c]),
       .read_address  (s_read_address[c]),
       .read_grant    (s_read_grant[c]),
@@ -578,51 +580,36 @@ module ifs_lane #(
 
   // ASSEMBLY DELIVERIES
 
-  logic [1:0]                 d_valid;
-  logic [1:0][WB+32:0]        d_entry;           // word, sign, value
-  logic                       d_pop;
-  logic                       asm_context;
+  // The assembler sends a contribution only to a word that will be free when
+  // it arrives, so the intake holds one and issues it in its first cycle.
+  logic           d_valid;
+  logic [WB+32:0] d_entry;                       // word, sign, value
+  logic           asm_context;
 
   // Deliveries are for the block that the assembler is working on.
   logic asm_here;
 
-  assign delivery_empty = d_valid == 2'b00;
+  assign delivery_empty = !d_valid;
   assign asm_context    = s_assembling[1] && s_block[1] == asm_current;
   assign asm_here       = s_assembling[asm_context] && s_block[asm_context] == asm_current;
   assign asm_ready      = asm_here;
 
   always_ff @(posedge clk) begin
-    if (rst || clear || factor_clear) begin
-      d_valid <= '0;
-    end else begin
-      if (d_pop) begin
-        d_valid[0] <= d_valid[1];
-        d_entry[0] <= d_entry[1];
-        d_valid[1] <= 1'b0;
-        if (asm_valid) begin
-          if (d_valid[1]) begin
-            d_valid[1] <= 1'b1;
-            d_entry[1] <= {asm_word, asm_negative, asm_value};
-          end else begin
-            d_valid[0] <= 1'b1;
-            d_entry[0] <= {asm_word, asm_negative, asm_value};
-          end
-        end
-      end else if (asm_valid) begin
-        if (d_valid[0]) begin
-          d_valid[1] <= 1'b1;
-          d_entry[1] <= {asm_word, asm_negative, asm_value};
-        end else begin
-          d_valid[0] <= 1'b1;
-          d_entry[0] <= {asm_word, asm_negative, asm_value};
-        end
-      end
-    end
+    if (rst || clear || factor_clear)
+      d_valid <= 1'b0;
+    else
+      d_valid <= asm_valid;
+    if (asm_valid)
+      d_entry <= {asm_word, asm_negative, asm_value};
   end
 
   logic [WB-1:0] d_word;
 
-  assign d_word = d_entry[0][WB+32:33];
+  assign d_word = d_entry[WB+32:33];
+
+  // A base word already read from its bank is written before a contribution
+  // sent now can reach it.
+  assign asm_busy = c_pending[asm_context] & ~s_load_coming[asm_context];
 
   // WRITEBACK TAGS
 
@@ -701,8 +688,14 @@ module ifs_lane #(
 
   logic [1:0][WORDS-1:0] c_pending;
 
-  assign asm_ok   = d_valid[0] && asm_here && !c_pending[asm_context][d_word];
+  assign asm_ok   = d_valid && asm_here && !c_pending[asm_context][d_word];
   assign asm_idle = delivery_empty;
+
+  // A delivery that does not issue at once is lost to the next one.
+  always @(posedge clk) begin
+    if (!rst)
+      assert (!d_valid || asm_ok);
+  end
 
   // vector operand of the sweep, with the result of this cycle passed on
   logic [2:0]  w_row;
@@ -742,10 +735,8 @@ module ifs_lane #(
       pick_sweep = 1'b1;
   end
 
-  assign s_issue   = pick_stream;
-  assign w_issue   = pick_sweep;
-  assign d_pop     = pick_asm;
-  assign asm_taken = pick_asm;
+  assign s_issue = pick_stream;
+  assign w_issue = pick_sweep;
 
   for (genvar c = 0; c < 2; c++) begin : g_pop
     assign q_pop[c] = pick_stream[c] && s_op_pop[c];
@@ -759,7 +750,7 @@ module ifs_lane #(
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      port_busy[c]   = ready[c] || (asm_context == 1'(c) && d_valid[0] && asm_here);
+      port_busy[c]   = ready[c] || (asm_context == 1'(c) && d_valid && asm_here);
       c_read_word[c] = ready[c] ? s_op_word[c] : s_store_word[c];
       if (asm_context == 1'(c) && asm_here)
         c_read_word[c] = d_word;
@@ -778,11 +769,11 @@ module ifs_lane #(
 
   always_comb begin
     a_next    = c_read_data[asm_context];
-    b_next    = d_entry[0][31:0];
+    b_next    = d_entry[31:0];
     c_next    = c_read_data[asm_context];
     issue_tag = '0;
     if (pick_asm) begin
-      a_next               = d_entry[0][32] ? MINUS_ONE : ONE;
+      a_next               = d_entry[32] ? MINUS_ONE : ONE;
       issue_tag.valid      = 1'b1;
       issue_tag.factor     = 1'b1;
       issue_tag.to_context = 1'b1;

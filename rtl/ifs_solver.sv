@@ -150,7 +150,7 @@ module ifs_solver #(
 
   logic [LANES-1:0]   asm_ready;
   logic [LANES-1:0]   asm_idle;
-  logic [LANES-1:0]   asm_taken;
+  logic [LANES-1:0][LANES*COLS-1:0] asm_busy;
   logic [LANES-1:0]   asm_deliver;
   logic [WB-1:0]      asm_word;
   logic               asm_negative;
@@ -175,7 +175,7 @@ module ifs_solver #(
     .entry_negative   (entry_negative),
     .lane_ready       (asm_ready),
     .lane_idle        (asm_idle),
-    .lane_taken       (asm_taken),
+    .lane_busy        (asm_busy),
     .deliver          (asm_deliver),
     .deliver_word     (asm_word),
     .deliver_negative (asm_negative),
@@ -256,7 +256,7 @@ module ifs_solver #(
       .asm_current    (asm_current),
       .asm_ready      (asm_ready[l]),
       .asm_idle       (asm_idle[l]),
-      .asm_taken      (asm_taken[l]),
+      .asm_busy       (asm_busy[l]),
       .mult_valid     (mult_valid),
       .mult_row       (mult_row),
       .mult_step      (mult_step),

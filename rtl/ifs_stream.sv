@@ -49,6 +49,7 @@ module ifs_stream #(
   input  logic                        load_hold,     // a result reaches the register file when this load would
   output logic                        load_write,
   output logic [$clog2(LANES*((32+LANES-1)/LANES))-1:0] load_word,
+  output logic [LANES*((32+LANES-1)/LANES)-1:0] load_coming,  // words whose base is read and not yet written
   output logic                        read_want,
   output logic [7:0]                  read_address,
   input  logic                        read_grant,
@@ -565,6 +566,13 @@ module ifs_stream #(
 
   assign load_write = load_pipe[2][WB];
   assign load_word  = load_pipe[2][WB-1:0];
+
+  always_comb begin
+    load_coming = '0;
+    for (int stage = 0; stage < 3; stage++)
+      if (load_pipe[stage][WB])
+        load_coming[load_pipe[stage][WB-1:0]] = 1'b1;
+  end
 
   always_comb begin
     load_done = !load_pipe[0][WB] && !load_pipe[1][WB] && !load_pipe[2][WB];
