@@ -14,13 +14,14 @@ module ifs_assemble #(
   // lanes
   input  logic [LANES-1:0]          lane_ready,   // the lane holds the current block, loaded
   input  logic [LANES-1:0]          lane_idle,    // no delivery waits in the lane
-  input  logic [LANES-1:0][LANES*((32+LANES-1)/LANES)-1:0] lane_busy, // words not free for a contribution
+  input  logic [LANES-1:0][LANES-1:0][3:0] lane_loaded, // base words read so far, by row
   output logic [LANES-1:0]          deliver,
   output logic [$clog2(LANES*((32+LANES-1)/LANES))-1:0] deliver_word,
   output logic                      deliver_negative,
   output logic [31:0]               deliver_value,
   output logic [3:0]                current,
   output logic [3:0]                finished,     // blocks wholly delivered
+  output logic [LANES-1:0]          rows_complete, // rows of the current block whose contributions have all issued
 
   // tile banks
   output logic                      tile_ce,
@@ -57,25 +58,29 @@ module ifs_assemble #(
   endfunction
 
   // For row i and the ends ei of link i and ej of link j, the contribution
-  // Z_t(p, q) exists when both ends are in tile t. Taking the passes in the
-  // order (ei, ej) = 00, 01, 10, 11 and the links j upward within a pass gives
-  // every element its contributions in (t, p, q) order. Within a pass the rows
-  // of the block take turns, one a cycle, so that a row whose lane is loading
-  // or busy does not hold up the others.
+  // Z_t(p, q) exists when both ends are in tile t. Taking the pairs of ends in
+  // the order (ei, ej) = 00, 01, 10, 11 gives every element its contributions
+  // in (t, p, q) order. Each row is sent in groups of eight links, the four
+  // pairs of ends in turn within a group, so that the row follows its base
+  // load, which runs through the columns upward. The rows of the block take
+  // turns, one a cycle and the row in the lowest group first, so that a row
+  // held up by its lane does not hold up the others and the rows end close
+  // together.
   typedef enum logic [1:0] {IDLE, SCAN, DRAIN} state_t;
 
   state_t                state;
   logic [3:0]            blocks;
   logic [RB-1:0]         r;
-  logic [1:0]            pass;                   // {ei, ej}
-  logic [31:0]           hits;                   // links of row r left in the pass
-  logic [3:0]            tile;
-  logic [2:0]            port;
-  logic                  negative;
+  logic [1:0]            group;                  // links 8 group to 8 group + 7
+  logic [31:0]           hits;                   // bit 8 {ei, ej} + k for link 8 group + k
+  logic [1:0][3:0]       tile;                   // by end of row r
+  logic [1:0][2:0]       port;
+  logic [1:0]            negative;
   logic [5:0]            row;
   logic [3:0]            rows;
-  logic [LANES-1:0]      spent;                  // rows with no hit left in the pass
-  logic [LANES-1:0][5:0] resume;                 // first link of each row not yet sent
+  logic [LANES-1:0]      done;                   // rows wholly sent
+  logic [LANES-1:0][1:0] row_group;
+  logic [LANES-1:0][4:0] resume;                 // first bit of hits of each row not yet sent
 
   logic [5:0] links;
 
@@ -86,7 +91,7 @@ module ifs_assemble #(
 
   assign rows = links - 6'(LANES * current) >= 6'(LANES) ? 4'(LANES) : 4'(links - 6'(LANES * current));
 
-  // next row in turn with hits left
+  // next row with hits left, other than the current one if there is one
   logic [RB-1:0] turn;
   logic          turn_other;
 
@@ -96,75 +101,85 @@ module ifs_assemble #(
     for (int k = LANES - 1; k >= 1; k--) begin
       logic [RB-1:0] candidate;
       candidate = RB'((32'(r) + k) % LANES);
-      if (!spent[candidate] && 4'(candidate) < rows) begin
+      if (!done[candidate] && 4'(candidate) < rows && (!turn_other || row_group[candidate] <= row_group[turn])) begin
         turn       = candidate;
         turn_other = 1'b1;
       end
     end
   end
 
-  // The row after the current one is set up while the current one is sent,
+  // The visit after the current one is set up while the current one is sent,
   // so that a turn costs no cycle.
   logic [3:0]    next_block;
   logic [RB-1:0] next_r;
-  logic [1:0]    next_pass;
-  logic [5:0]    from;
+  logic [1:0]    next_group;
+  logic [4:0]    from;
 
   always_comb begin
     next_block = current;
     next_r     = turn;
-    next_pass  = pass;
+    next_group = row_group[turn];
     from       = resume[turn];
     if (state == IDLE) begin
       next_block = '0;
       next_r     = '0;
-      next_pass  = '0;
+      next_group = '0;
       from       = '0;
     end else if (state == DRAIN) begin
       next_block = current + 1'b1;
       next_r     = '0;
-      next_pass  = '0;
+      next_group = '0;
       from       = '0;
     end else if (!turn_other) begin
-      next_r    = '0;
-      next_pass = pass + 1'b1;
-      from      = '0;
+      next_r     = r;
+      next_group = group + 1'b1;
+      from       = '0;
     end
   end
 
   assign row = 6'(LANES * next_block) + 6'(next_r);
 
   logic [31:0] hit_next;
-  logic [6:0]  end_i;
-
-  assign end_i = end_index[row % 32][next_pass[1]];
 
   always_comb begin
-    for (int jj = 0; jj < 32; jj++)
-      hit_next[jj] = end_valid[row % 32][next_pass[1]] && 6'(jj) < links && 6'(jj) >= from
-                     && end_valid[jj][next_pass[0]] && end_index[jj][next_pass[0]][6:3] == end_i[6:3];
+    for (int pair = 0; pair < 4; pair++)
+      for (int k = 0; k < 8; k++) begin
+        logic [4:0] link;
+        logic       ei;
+        logic       ej;
+        link = {next_group, 3'(k)};
+        ei   = pair[1];
+        ej   = pair[0];
+        hit_next[8 * pair + k] = end_valid[row % 32][ei] && 6'(link) < links && 5'(8 * pair + k) >= from
+                                 && end_valid[link][ej] && end_index[link][ej][6:3] == end_index[row % 32][ei][6:3];
+      end
   end
 
   // lowest hit
-  logic [4:0]  j;
+  logic [4:0]  position;
   logic [31:0] lowest;
+  logic [1:0]  pair;                             // {ei, ej}
+  logic [4:0]  j;
   logic [6:0]  end_j;
   logic [2:0]  q;
 
   always_comb begin
-    j = '0;
+    position = '0;
     for (int b = 31; b >= 0; b--)
       if (hits[b])
-        j = 5'(b);
+        position = 5'(b);
   end
 
   assign lowest = hits & -hits;
-  assign end_j  = end_index[j][pass[0]];
+  assign pair   = position[4:3];
+  assign j      = {group, position[2:0]};
+  assign end_j  = end_index[j][pair[0]];
   assign q      = end_j[2:0];
 
   // The lane issues a contribution in the cycle it arrives, four cycles after
-  // the send. Its word must be free by then: the base is loaded or on its way,
-  // no earlier contribution is in the FMA, and none is still in this pipeline.
+  // the send, and its result is written seven cycles later. A word is free
+  // for a send when its base has been read from the bank and none of the last
+  // seven sends went to it. The lane reads a row's base words in column order.
   typedef struct packed {
     logic          valid;
     logic [RB-1:0] row;
@@ -172,29 +187,82 @@ module ifs_assemble #(
     logic          negative;
   } sent_t;
 
-  sent_t [3:0]  pipe;                            // pipe[2] is at the lanes, pipe[3] in their intake
-  logic  [31:0] recent;
-  logic  [31:0] free;
+  sent_t [6:0]  pipe;                            // pipe[2] is at the lanes
+  logic  [7:0]  recent;                          // links of the group lately sent for row r
+  logic  [7:0]  free;
   logic         send;
   logic  [31:0] hits_left;
 
   always_comb begin
     recent = '0;
-    for (int s = 0; s < 4; s++)
-      if (pipe[s].valid && pipe[s].row == r)
-        recent[pipe[s].column] = 1'b1;
+    for (int s = 0; s < 7; s++)
+      if (pipe[s].valid && pipe[s].row == r && pipe[s].column[4:3] == group)
+        recent[pipe[s].column[2:0]] = 1'b1;
   end
 
   always_comb begin
-    for (int column = 0; column < 32; column++) begin
+    for (int k = 0; k < 8; k++) begin
+      logic [4:0]    column;
       logic [RB-1:0] lane;
-      lane         = RB'(lane_of(6'(column)));
-      free[column] = lane_ready[lane] && !lane_busy[lane][WB'(32'(r) * COLS + column / LANES)] && !recent[column];
+      column  = {group, 3'(k)};
+      lane    = RB'(lane_of(6'(column)));
+      free[k] = lane_ready[lane] && 32'(lane_loaded[lane][r]) > 32'(column) / LANES && !recent[k];
     end
   end
 
-  assign send      = state == SCAN && (lowest & free) != '0;
-  assign hits_left = send ? hits & ~lowest : hits;
+  // A hit whose word is not free is set aside in one held slot, and the row
+  // goes on. The held contribution goes first once its word is free, and
+  // until then no later hit of its element is sent.
+  typedef struct packed {
+    logic          valid;
+    logic [RB-1:0] row;
+    logic [4:0]    column;
+    logic [3:0]    tile;
+    logic [2:0]    port;
+    logic [2:0]    q;
+    logic          negative;
+  } held_t;
+
+  held_t held;
+  logic  held_ready;
+  logic  held_busy;
+  logic  held_element;
+  logic  send_held;
+  logic  send_hit;
+  logic  set_aside;
+
+  always_comb begin
+    logic [RB-1:0] lane;
+    lane      = RB'(lane_of(6'(held.column)));
+    held_busy = !lane_ready[lane] || 32'(lane_loaded[lane][held.row]) <= 32'(held.column) / LANES;
+    for (int s = 0; s < 7; s++)
+      if (pipe[s].valid && pipe[s].row == held.row && pipe[s].column == held.column)
+        held_busy = 1'b1;
+  end
+
+  assign held_ready   = held.valid && !held_busy;
+  assign held_element = held.valid && held.row == r && held.column == j;
+  assign send_held    = state == SCAN && held_ready;
+  assign send_hit     = state == SCAN && !held_ready && !held_element && (lowest & {4{free}}) != '0;
+  assign set_aside    = state == SCAN && !held.valid && hits != '0 && (lowest & {4{free}}) == '0;
+  assign send         = send_held || send_hit;
+  assign hits_left    = send_hit || set_aside ? hits & ~lowest : hits;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear || state != SCAN) begin
+      held.valid <= 1'b0;
+    end else if (set_aside) begin
+      held.valid    <= 1'b1;
+      held.row      <= r;
+      held.column   <= j;
+      held.tile     <= tile[pair[1]];
+      held.port     <= port[pair[1]];
+      held.q        <= q;
+      held.negative <= negative[pair[1]] ^ entry_negative[end_j];
+    end else if (send_held) begin
+      held.valid <= 1'b0;
+    end
+  end
 
   logic drained;
 
@@ -214,7 +282,7 @@ module ifs_assemble #(
             finished <= '0;
           end
         SCAN:
-          if (!turn_other && hits_left == '0 && pass == 2'd3) begin
+          if (!turn_other && hits_left == '0 && group == 2'd3 && !set_aside && (!held.valid || send_held)) begin
             state <= DRAIN;
           end
         DRAIN:
@@ -228,34 +296,58 @@ module ifs_assemble #(
     end
   end
 
-  // the next row in turn, or the next pass once every row is spent
+  // the next row in turn, or the next group of the row left alone
   logic advance;
 
-  assign advance = (state == IDLE && start) || (state == SCAN && (turn_other || (hits_left == '0 && pass != 2'd3)))
+  assign advance = (state == IDLE && start) || (state == SCAN && (turn_other || (hits_left == '0 && group != 2'd3)))
                    || (state == DRAIN && current + 1'b1 < blocks && drained);
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      hits     <= hit_next;
-      r        <= next_r;
-      pass     <= next_pass;
-      tile     <= end_i[6:3];
-      port     <= end_i[2:0];
-      negative <= entry_negative[end_i];
+      hits  <= hit_next;
+      r     <= next_r;
+      group <= next_group;
+      for (int e = 0; e < 2; e++) begin
+        tile[e]     <= end_index[row % 32][e][6:3];
+        port[e]     <= end_index[row % 32][e][2:0];
+        negative[e] <= entry_negative[end_index[row % 32][e]];
+      end
     end else if (state == SCAN) begin
       hits <= hits_left;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state != SCAN || (!turn_other && hits_left == '0)) begin
-      spent  <= '0;
-      resume <= '0;
+    if (state != SCAN) begin
+      done      <= '0;
+      row_group <= '0;
+      resume    <= '0;
+    end else if (hits_left == '0) begin
+      resume[r] <= '0;
+      if (group == 2'd3)
+        done[r] <= 1'b1;
+      else
+        row_group[r] <= group + 1'b1;
+    end else if (send_hit || set_aside) begin
+      resume[r] <= position + 1'b1;
+    end
+  end
+
+  // rows whose contributions have all issued in the lanes
+  always_ff @(posedge clk) begin
+    if (rst || clear || state == IDLE || (state == DRAIN && drained)) begin
+      rows_complete <= '0;
     end else begin
-      if (send)
-        resume[r] <= 6'(j) + 1'b1;
-      if (hits_left == '0)
-        spent[r] <= 1'b1;
+      for (int rr = 0; rr < LANES; rr++) begin
+        logic issued;
+        issued = state == DRAIN || done[rr] || 4'(rr) >= rows;
+        if (held.valid && held.row == RB'(rr))
+          issued = 1'b0;
+        for (int s = 0; s < 4; s++)
+          if (pipe[s].valid && pipe[s].row == RB'(rr))
+            issued = 1'b0;
+        rows_complete[rr] <= issued;
+      end
     end
   end
 
@@ -267,22 +359,26 @@ module ifs_assemble #(
       tile_ce <= 1'b0;
     else
       tile_ce <= send;
-    tile_bank <= {tile[0], q[0]};
-    tile_addr <= {tile[3:1], port, q[2:1]};
+    tile_bank <= {tile[pair[1]][0], q[0]};
+    tile_addr <= {tile[pair[1]][3:1], port[pair[1]], q[2:1]};
+    if (send_held) begin
+      tile_bank <= {held.tile[0], held.q[0]};
+      tile_addr <= {held.tile[3:1], held.port, held.q[2:1]};
+    end
   end
 
   sent_t sent;
 
   assign sent.valid    = send;
-  assign sent.row      = r;
-  assign sent.column   = j;
-  assign sent.negative = negative ^ entry_negative[end_j];
+  assign sent.row      = send_held ? held.row : r;
+  assign sent.column   = send_held ? held.column : j;
+  assign sent.negative = send_held ? held.negative : negative[pair[1]] ^ entry_negative[end_j];
 
   always_ff @(posedge clk) begin
     if (rst || clear)
       pipe <= '0;
     else
-      pipe <= {pipe[2:0], sent};
+      pipe <= {pipe[5:0], sent};
   end
 
   always_comb begin

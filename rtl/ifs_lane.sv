@@ -38,9 +38,10 @@ module ifs_lane #(
   input  logic [31:0]               asm_value,
   input  logic [3:0]                asm_finished, // blocks whose contributions are all delivered
   input  logic [3:0]                asm_current,  // block being assembled
+  input  logic [LANES-1:0]          asm_rows,     // rows of that block whose contributions have all issued
   output logic                      asm_ready,
   output logic                      asm_idle,
-  output logic [LANES*((32+LANES-1)/LANES)-1:0] asm_busy, // words a contribution must not reach yet
+  output logic [LANES-1:0][3:0]     asm_loaded,   // base words read so far, by row of the block
 
   // broadcasts in
   input  logic [1:0]                mult_valid,  // one bus per context
@@ -209,7 +210,7 @@ module ifs_lane #(
   logic [1:0]                s_load_grant;
   logic [1:0]                s_load_write;
   logic [1:0][WB-1:0]        s_load_word;
-  logic [1:0][WORDS-1:0]     s_load_coming;
+  logic [1:0][LANES-1:0][3:0] s_load_count;
   logic [1:0]                s_read_want;
   logic [1:0][7:0]           s_read_address;
   logic [1:0]                s_read_grant;
@@ -221,6 +222,7 @@ module ifs_lane #(
   logic [1:0]                s_store_pending;
   logic [1:0]                s_store_grant;
   logic [1:0]                asm_finished_block;
+  logic [1:0]                asm_open;
   logic                      delivery_empty;
 
   for (genvar c = 0; c < 2; c++) begin : g_stream
@@ -242,8 +244,7 @@ module ifs_lane #(
       .free          (s_free[c]),
       .step_code     (s_code[c]),
       .row_stored    (s_row_stored[c]),
-      .asm_finished  (asm_finished_block[c]),
-      .asm_idle      (delivery_empty),
+      .asm_open      (asm_open[c]),
       .op_valid      (s_op_valid[c]),
       .op_a          (s_op_a[c]),
       .op_b          (s_op_b[c]),
@@ -265,7 +266,7 @@ module ifs_lane #(
       .load_hold     (tags[3].valid && tags[3].to_context && tags[3].context_id == 1'(c)),
       .load_write    (s_load_write[c]),
       .load_word     (s_load_word[c]),
-      .load_coming   (s_load_coming[c]),
+      .load_count    (s_load_count[c]),
       .read_want     (s_read_want[c]),
       .read_address  (s_read_address[c]),
       .read_grant    (s_read_grant[c]),
@@ -279,6 +280,7 @@ module ifs_lane #(
     );
 
     assign asm_finished_block[c] = asm_finished > s_block[c];
+    assign asm_open[c]           = asm_finished_block[c] ? delivery_empty : s_block[c] == asm_current && asm_rows[0];
 
     // A row of the other context's block is readable once that block has
     // stored it, or has left the context.
@@ -581,7 +583,7 @@ module ifs_lane #(
   // ASSEMBLY DELIVERIES
 
   // The assembler sends a contribution only to a word that will be free when
-  // it arrives, so the intake holds one and issues it in its first cycle.
+  // it arrives, so the intake holds one and issues it at once.
   logic           d_valid;
   logic [WB+32:0] d_entry;                       // word, sign, value
   logic           asm_context;
@@ -590,8 +592,8 @@ module ifs_lane #(
   logic asm_here;
 
   assign delivery_empty = !d_valid;
-  assign asm_context    = s_assembling[1] && s_block[1] == asm_current;
-  assign asm_here       = s_assembling[asm_context] && s_block[asm_context] == asm_current;
+  assign asm_context    = s_active[1] && s_block[1] == asm_current;
+  assign asm_here       = (s_assembling[asm_context] || s_running[asm_context]) && s_block[asm_context] == asm_current;
   assign asm_ready      = asm_here;
 
   always_ff @(posedge clk) begin
@@ -607,9 +609,7 @@ module ifs_lane #(
 
   assign d_word = d_entry[WB+32:33];
 
-  // A base word already read from its bank is written before a contribution
-  // sent now can reach it.
-  assign asm_busy = c_pending[asm_context] & ~s_load_coming[asm_context];
+  assign asm_loaded = s_load_count[asm_context];
 
   // WRITEBACK TAGS
 
@@ -679,7 +679,10 @@ module ifs_lane #(
       end
     end
 
+    // A block may run while its later rows are still being assembled, so an
+    // operation waits until the row of its word has all its contributions.
     assign ready[c] = s_running[c] && s_op_valid[c] && !c_pending[c][s_op_word[c]]
+                      && (asm_finished_block[c] || asm_rows[32'(s_op_word[c]) / COLS])
                       && (s_op_b[c] != 2'd0 || q_valid[c])
                       && (s_op_a[c] != 2'd1 || mult_ok)
                       && ((s_op_a[c] != 2'd2 && s_op_b[c] != 2'd1) || recip_ok)
@@ -691,9 +694,16 @@ module ifs_lane #(
   assign asm_ok   = d_valid && asm_here && !c_pending[asm_context][d_word];
   assign asm_idle = delivery_empty;
 
-  // A delivery that does not issue at once is lost to the next one.
+  // A delivery that does not issue at once is lost to the next one. The check
+  // waits for the first reset, as the flops start unknown.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst)
+    if (rst)
+      reset_seen <= 1'b1;
+    else if (reset_seen)
       assert (!d_valid || asm_ok);
   end
 
@@ -752,7 +762,7 @@ module ifs_lane #(
     for (int c = 0; c < 2; c++) begin
       port_busy[c]   = ready[c] || (asm_context == 1'(c) && d_valid && asm_here);
       c_read_word[c] = ready[c] ? s_op_word[c] : s_store_word[c];
-      if (asm_context == 1'(c) && asm_here)
+      if (asm_context == 1'(c) && asm_here && d_valid)
         c_read_word[c] = d_word;
     end
   end

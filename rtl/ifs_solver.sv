@@ -150,13 +150,14 @@ module ifs_solver #(
 
   logic [LANES-1:0]   asm_ready;
   logic [LANES-1:0]   asm_idle;
-  logic [LANES-1:0][LANES*COLS-1:0] asm_busy;
+  logic [LANES-1:0][LANES-1:0][3:0] asm_loaded;
   logic [LANES-1:0]   asm_deliver;
   logic [WB-1:0]      asm_word;
   logic               asm_negative;
   logic [31:0]        asm_value;
   logic [3:0]         asm_current;
   logic [3:0]         asm_finished;
+  logic [LANES-1:0]   asm_rows;
   logic               tile_ce;
   logic [1:0]         tile_bank;
   logic [7:0]         tile_addr;
@@ -175,13 +176,14 @@ module ifs_solver #(
     .entry_negative   (entry_negative),
     .lane_ready       (asm_ready),
     .lane_idle        (asm_idle),
-    .lane_busy        (asm_busy),
+    .lane_loaded      (asm_loaded),
     .deliver          (asm_deliver),
     .deliver_word     (asm_word),
     .deliver_negative (asm_negative),
     .deliver_value    (asm_value),
     .current          (asm_current),
     .finished         (asm_finished),
+    .rows_complete    (asm_rows),
     .tile_ce          (tile_ce),
     .tile_bank        (tile_bank),
     .tile_addr        (tile_addr),
@@ -254,9 +256,10 @@ module ifs_solver #(
       .asm_value      (asm_value),
       .asm_finished   (asm_finished),
       .asm_current    (asm_current),
+      .asm_rows       (asm_rows),
       .asm_ready      (asm_ready[l]),
       .asm_idle       (asm_idle[l]),
-      .asm_busy       (asm_busy[l]),
+      .asm_loaded     (asm_loaded[l]),
       .mult_valid     (mult_valid),
       .mult_row       (mult_row),
       .mult_step      (mult_step),

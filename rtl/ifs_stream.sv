@@ -15,15 +15,14 @@ module ifs_stream #(
 
   output logic                        active,
   output logic [3:0]                  block,
-  output logic                        assembling,    // or loading: contributions are taken
+  output logic                        assembling,    // or loading
   output logic                        running,
   output logic                        free,
   output logic [5:0]                  step_code,     // step + 1 of the next operation, 63 when past the last
   output logic [LANES-1:0]            row_stored,
 
   // assembly
-  input  logic                        asm_finished,
-  input  logic                        asm_idle,
+  input  logic                        asm_open,      // the first row of the block, or all of it, is delivered
 
   // next operation
   output logic                        op_valid,
@@ -49,7 +48,7 @@ module ifs_stream #(
   input  logic                        load_hold,     // a result reaches the register file when this load would
   output logic                        load_write,
   output logic [$clog2(LANES*((32+LANES-1)/LANES))-1:0] load_word,
-  output logic [LANES*((32+LANES-1)/LANES)-1:0] load_coming,  // words whose base is read and not yet written
+  output logic [LANES-1:0][3:0]       load_count,    // base words read so far, by row
   output logic                        read_want,
   output logic [7:0]                  read_address,
   input  logic                        read_grant,
@@ -438,7 +437,7 @@ module ifs_stream #(
 
   logic enter;                                   // the assembly wait of this block ends
 
-  assign enter = part == ASSEMBLE && asm_finished && asm_idle;
+  assign enter = part == ASSEMBLE && asm_open;
 
   // The state after this cycle, without and with an issue.
   state_t              now;
@@ -566,13 +565,7 @@ module ifs_stream #(
 
   assign load_write = load_pipe[2][WB];
   assign load_word  = load_pipe[2][WB-1:0];
-
-  always_comb begin
-    load_coming = '0;
-    for (int stage = 0; stage < 3; stage++)
-      if (load_pipe[stage][WB])
-        load_coming[load_pipe[stage][WB-1:0]] = 1'b1;
-  end
+  assign load_count = load_pointer;
 
   always_comb begin
     load_done = !load_pipe[0][WB] && !load_pipe[1][WB] && !load_pipe[2][WB];
@@ -609,7 +602,7 @@ module ifs_stream #(
   always_ff @(posedge clk) begin
     if (rst || clear || start) begin
       reading <= 1'b0;
-    end else if (part == ASSEMBLE && asm_finished && asm_idle) begin
+    end else if (enter) begin
       read_k  <= '0;
       reading <= tail_first != 0 && step_has(6'd0);
       read_l  <= lane_of(6'd0) == 3'(LANE);
