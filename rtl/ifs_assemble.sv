@@ -343,7 +343,7 @@ module ifs_assemble #(
         issued = state == DRAIN || done[rr] || 4'(rr) >= rows;
         if (held.valid && held.row == RB'(rr))
           issued = 1'b0;
-        for (int s = 0; s < 4; s++)
+        for (int s = 0; s < 3; s++)
           if (pipe[s].valid && pipe[s].row == RB'(rr))
             issued = 1'b0;
         rows_complete[rr] <= issued;
