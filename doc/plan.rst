@@ -594,7 +594,10 @@ The check bounds the first three at 40 um. The fabric must hold a fix of
 about 20 gates and 4 flops anywhere. Two clusters give the gates and four
 the flops, and from a corner of the core the fourth cluster is one and a
 half pitches away in each direction, 90 um, so the check bounds that reach
-at 95 um.
+at 95 um for clk. The six aclk flops stand in one column about 18 um from
+the west edge, so from the band's north or south corner the fourth is three
+and a half pitches along the column and 18 um across, 117 um, and the check
+bounds the aclk reach at 120 um.
 
 Ties, trees and repair
 ~~~~~~~~~~~~~~~~~~~~~~

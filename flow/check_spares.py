@@ -21,11 +21,13 @@ args = parser.parse_args()
 # Manhattan distances between cell centres, in um. The grid's 31.8 x 28.3 um pitch puts every
 # point of a full grid within 30 um of a cluster, and clusters moved into the bank channels add a
 # few. A fix's four flops come from four clusters, and from a corner of the core the fourth lies
-# one and a half pitches away in each direction, 90 um.
+# one and a half pitches away in each direction, 90 um. The six aclk flops stand in one column,
+# about 18 um from the west edge, so from the band's north or south corner the fourth lies three
+# and a half pitches up or down and 18 um across, 117 um.
 KIND_DISTANCE = 40.0
 FIX_GATES = 20
 FIX_FLOPS = 4
-FIX_REACH = 95.0
+FIX_REACH = {"clk": 95.0, "aclk": 120.0}
 ACLK_FLOPS = 4
 PAIR_DISTANCE = 2.0
 REVISION_BITS = 8
@@ -425,8 +427,9 @@ for name, clock, where in registers:
     if needed > reach[clock][0]:
         reach[clock] = (needed, name)
 for clock in ("clk", "aclk"):
-    check(reach[clock][0] <= FIX_REACH, f"fix: {FIX_GATES} spare gates and {FIX_FLOPS} {clock} flops within "
-          f"{reach[clock][0]:.1f} um of every {clock} register ({reach[clock][1]}), bound {FIX_REACH:.0f} um")
+    check(reach[clock][0] <= FIX_REACH[clock], f"fix: {FIX_GATES} spare gates and {FIX_FLOPS} {clock} flops "
+          f"within {reach[clock][0]:.1f} um of every {clock} register ({reach[clock][1]}), "
+          f"bound {FIX_REACH[clock]:.0f} um")
 
 # REVISION TIES
 value = 0
