@@ -94,6 +94,7 @@ module ifs_assemble #(
   // next row with hits left, other than the current one if there is one
   logic [RB-1:0] turn;
   logic          turn_other;
+  logic          last_hit;                       // at most one hit left in the visit
 
   always_comb begin
     turn       = r;
@@ -105,6 +106,13 @@ module ifs_assemble #(
         turn       = candidate;
         turn_other = 1'b1;
       end
+    end
+
+    // The first row keeps the turn through its last hit and its empty groups,
+    // because the block starts its factor once that row is complete.
+    if (r == '0 && group != 2'd3 && last_hit) begin
+      turn       = r;
+      turn_other = 1'b0;
     end
   end
 
@@ -170,11 +178,12 @@ module ifs_assemble #(
         position = 5'(b);
   end
 
-  assign lowest = hits & -hits;
-  assign pair   = position[4:3];
-  assign j      = {group, position[2:0]};
-  assign end_j  = end_index[j][pair[0]];
-  assign q      = end_j[2:0];
+  assign lowest   = hits & -hits;
+  assign last_hit = hits == lowest;
+  assign pair     = position[4:3];
+  assign j        = {group, position[2:0]};
+  assign end_j    = end_index[j][pair[0]];
+  assign q        = end_j[2:0];
 
   // The lane issues a contribution in the cycle it arrives, four cycles after
   // the send, and its result is written seven cycles later. A word is free
