@@ -190,11 +190,38 @@ lanes   configuration                no switching  switching   busiest lane
 ======  ===========================  ============  ==========  ============
 
 The figures are at the pins, with 5 cycles of input pipeline and 70 of drain
-(64 beats). The RTL applies tile contributions while a block is still
-loading, which the model does not, and measures better. The bench at L = 4
-gives 566 and 3,782 cycles for the 512-contribution case (run ``banks``) and
-566 and 3,731 for the workload. The margin on the switching step is small
-(12 cycles in the worst case). The next levers are to start the forward pass
+(64 beats). The model's assembly keeps one delivery in flight a lane, which
+the RTL no longer does, so its switching figures are pessimistic.
+
+The assembler reads each contribution from its tile bank and sends it to the
+lane that owns its column, one a cycle. The lane applies it on arrival, so
+it sends only to a word that will be free then: one whose base the lane has
+read and to which none of the last seven sends went, seven being the FMA's
+round trip. The rows of a block take turns, and each row is sent in four
+groups of eight links, the four pairs of ends in turn within a group, so it
+follows its base load through the columns. A contribution whose word is not
+free waits in one held slot while its row goes on, and nothing later to its
+element passes it. A block starts its factor once its first row is
+complete, and an operation waits until the row of its word is complete.
+The assembly of a block therefore takes about one cycle for each of its
+contributions (at most 64), whatever columns they fall in, and only the
+first blocks, whose factor work is short, wait on it.
+
+We measured both latencies on the bench over the locked cases and over
+layouts chosen to be the worst that we could construct: rings of eight full
+tiles at strides 1 to 6, four random pairings of the 64 ports of tiles 0
+to 7, packed layouts with one or more links empty, every end of a lane's
+rows in one vector bank, every end on an even port, and two layouts that
+crowd block 0's contributions into one lane's columns. The worst figures
+are 582 cycles without switching (run ``latency_lanes``, one vector bank a
+lane) and 3,798 with switching (run ``latency_pairs``, a random pairing),
+against 600 and 3,800. The 512-contribution case of the locked bench
+(``banks``) gives 566 and 3,786, the workload 566 and 3,702. Without
+switching the bound holds on any layout by the collect argument above. With
+switching it holds on every layout measured, by 2 cycles, and we have no
+proof that no layout is slower: the spread over the layouts above is 3,702
+to 3,798, and single steps move by several cycles with the order in which
+rows and groups take turns. The next levers are to start the forward pass
 in the last block's pivot tail (about 80 cycles) and to shorten the pivot
 chain.
 
