@@ -1,0 +1,137 @@
+Abandons and step latencies
+===========================
+
+Four faults of the RTL were found at the ports against the interface note
+and the requirements: an abandoned factor could write into the factor in
+use, a step_start or disable in a drain's last cycles gave both outcomes at
+once, and legal layouts missed both latency bounds. Each now has a test of
+its own on the project's benches, seen to fail on the RTL before its mend
+(commit 9787ef5) and to pass after it. The figures below are from
+``bash tests/run_bench.sh`` and ``bash tests/unit/step_end.sh`` on RTL; the
+per-step figures of failing runs come from a copy of the bench with its
+budgets raised, kept outside the project.
+
+Abandoned factor
+----------------
+
+The sequencer chose the factor set from its phase, and the phase left
+FACTOR at the same edge that registered ``clear``. A lane's bank request is
+registered, so a store granted in the cycle before an overrun or a disable
+was presented one cycle later, with the set in use selected. The set being
+built now stays selected for that cycle (commit d4b6738).
+
+The case ``abandon`` builds a factor from eight full tiles, then cuts 24
+good switching factors at offsets from 100 to 2,170 cycles after their
+solve start, by overrun and by disable in turn, each followed by a step
+whose pivot is refused, so that it is solved with the first factor. Before
+the mend it failed at the first overrun, 280 cycles in::
+
+    BENCH FAIL cycle 31717: beat 230343a44a2a422f865a, line 2577 expects 230343a44a2a422f8639
+
+After the mend every fallback current is bit-exact.
+
+End of a drain
+--------------
+
+A step_start or a disable in the DRAIN phase was counted as an overrun even
+after the exchange output had committed the last beat, and with it
+step_done, which the registered abandon could no longer stop. The exchange
+output now tells the sequencer when the step's end is committed, and a
+step_start or disable from then on ends the step: no OVERRUN, no abandon,
+no flush, and BUSY only until that step_done (commit 7ebebc5).
+
+The unit bench ``step_end`` puts the next step_start, and separately an
+ENABLE = 0 write, at each offset from 12 cycles before step_done to 2 after,
+and judges each trial against the ended and the abandoned outcome.
+
+==================  ===============================  ========================
+RTL                 result                           offsets that mixed
+==================  ===============================  ========================
+before the mend     39 passed, 6 failed              step_start at -2 and -1
+                                                     (both slot phases),
+                                                     disable at -5 and -4
+after the mend      45 passed, 0 failed              none
+==================  ===============================  ========================
+
+Solve-only latency
+------------------
+
+A lane read an end's voltage only when that voltage's vector bank came round
+in the rotation, once in four cycles, so a lane whose ends shared one bank
+collected for up to 64 cycles before its forward pass. Every voltage is now
+also written to the bank of the other tile parity, and a lane reaches every
+end in every second cycle (commit 4d0dbea).
+
+==============================================  ========  ========
+layout (n = 32)                                 before    after
+==============================================  ========  ========
+link 0 empty, link l on entries 2l-2 and 2l-1   605, 606  576
+links 0 to k-1 empty, k = 2 to 6                602       574
+link 5 empty                                    609       579
+every end of a lane's rows in one bank          614       582
+every end on an even port                       593       581
+locked cases banks, workload                    580, 579  566, 566
+==============================================  ========  ========
+
+Switching latency
+-----------------
+
+The assembler sent each contribution to the lane that owns its column, with
+two deliveries outstanding a lane against a round trip of about five
+cycles, so one lane took about two contributions in five cycles. In a ring
+of eight full tiles the hits of one row's pass all fall in one lane, and
+block 0 spent 146 cycles on 64 contributions.
+
+Three kinds of mend were tried on scratch copies of the RTL before the one
+that was kept, each measured on the same layouts:
+
+=========================================  =====  =====  =====  ========  =====
+variant                                    banks  heavy  share  pairings  rings
+=========================================  =====  =====  =====  ========  =====
+RTL before the mend                        3,788  3,902  3,854  3,826     3,866
+lane intake 8 deep, 8 credits              3,788  3,802  3,810  3,793     3,802
+rows in turn within a pass                 3,806  3,798  3,834  3,814     3,822
+credit back in the cycle of the take       3,802  3,806  3,822  3,810     3,810
+rows in turn and 8-deep intake             3,798  3,782  3,798  3,790     3,790
+=========================================  =====  =====  =====  ========  =====
+
+"heavy" puts each row of block 0 against the columns of one lane, "share"
+sends 40 of block 0's 64 contributions to lane 0. The deep intake costs
+about 44 um2 an entry for the four lanes and still missed. The mend that was
+kept (commits 913c297, 5d98f23, 2215e0d and f767b2d) removes the credits
+instead: the lane applies a contribution on arrival, and the assembler sends
+only to a word that will be free then, lets the rows take turns in groups
+of eight links behind the base load, and holds one contribution aside. A
+block starts its factor once its first row is complete. On packed layouts a
+row's contributions all sit in one group, and its walk through the three
+empty groups kept row 0 from completing for 12 cycles (link 5 empty: 3,809
+cycles), so the first row of a block now walks its empty groups at once.
+The lane's intake shrinks from two entries to one and the credits go, 69
+flops fewer in all.
+
+==================  ==============  ===============  ============  ============
+case                switch before   switch after     solve before  solve after
+==================  ==============  ===============  ============  ============
+banks (locked)      3,788           3,786            580           566
+workload (locked)   3,731           3,702            579           566
+latency_rings       3,866           3,788            581           566
+latency_pairs       3,842           3,798            582           571
+latency_gaps        3,817           3,793            606           579
+latency_lanes       3,900 (first)   3,790            not measured  582
+==================  ==============  ===============  ============  ============
+
+"first" is the first step over the bound, where the bench stopped; the
+solve steps of latency_lanes were not measured on the RTL before the mends,
+and the scratch layout of the same kind gave 614. The worst figures are 582
+and 3,798 cycles against 600 and 3,800. The
+switching bound holds on every layout measured, by 2 cycles. It is not
+proven for every legal layout: single steps move by several cycles with the
+order in which rows and groups take turns, and the assembly of the first
+blocks stays on the critical path.
+
+Not checked here
+----------------
+
+Timing, area and equivalence of the new RTL are judged in the sign-off of
+the new layouts (runs.rst). The schedule model still counts one delivery in
+flight a lane and gives 3,840 cycles for 512 contributions.
