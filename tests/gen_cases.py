@@ -2056,6 +2056,39 @@ def case_latency_lanes():
     return case
 
 
+def crowded_block_ends(block, rng):
+    """Rows of one block share their tiles with the columns of lane 0."""
+    rows = [4 * block + row for row in range(4)]
+    lane_zero = [link for link in range(ifs.LINKS) if folded_lane(link) == 0 and link not in rows]
+    rest = [link for link in range(ifs.LINKS) if link not in rows and link not in lane_zero]
+    rng.shuffle(rest)
+    pool = lane_zero + rest
+    groups = [rows[:2] + pool[:6], rows[2:] + pool[6:12], pool[12:20], pool[20:28]]
+    return grouped_ends(groups)
+
+
+def case_latency_elements():
+    case = Case("latency_elements", 26)
+    base = case.base_matrix(ifs.LINKS)
+
+    # Each row's contributions fall on four elements, four to an element,
+    # one element in each group of eight links.
+    case.comment("tile k holds links k, k + 8, k + 16 and k + 24, both ends")
+    ends = {}
+    for tile in range(8):
+        for place in range(4):
+            ends[(tile, 2 * place)] = (tile + 8 * place, False)
+            ends[(tile, 2 * place + 1)] = (tile + 8 * place, True)
+    latency_layout(case, ends, base, solves=1)
+    for block in range(1, 4):
+        case.comment("rows of block %d share their tiles with the columns of lane 0" % block)
+        latency_layout(case, crowded_block_ends(block, case.rng), base, solves=1)
+    case.check_status(events=0)
+    case.read(STEP_COUNT)
+    case.end()
+    return case
+
+
 # Abandon offsets in cycles from the solve start of a switching step whose
 # factor would succeed, even rounds by overrun and odd ones by disable. The
 # step after each abandon has its pivot refused at row 1, and at row 29 in
@@ -2107,7 +2140,7 @@ CASES = [case_axi_regs, case_drops, case_partial, case_resets, case_overrun,
          case_factor, case_banks, case_links, case_masks, case_rewrites_numbers,
          case_coverage2, case_workload,
          case_latency_rings, case_latency_pairs, case_latency_gaps, case_latency_lanes,
-         case_abandon]
+         case_latency_elements, case_abandon]
 
 # Revision 2 reads another ID and keeps the first aborted row, so the cases
 # that read the ID have copies of their own, with the aborts added.

@@ -61,9 +61,20 @@ for revision in "${revisions[@]}"; do
   build "$revision"
 done
 
+# LISTED MISSES
+# A case named as a key of its own in signoff/pending is a known miss: its failure is printed
+# and counted apart, and a listed case that passes fails the runner, so that its row goes.
+listed=()
+if [ -f signoff/pending ]; then
+  while read -r key _; do
+    [[ -n $key && $key != \#* && $key != *:* ]] && listed+=("$key")
+  done < signoff/pending
+fi
+
 # RUNS
 # Verilator prints its own report lines, starting with "- ", after $finish.
 failed=0
+missed=0
 total=0
 for name in "${names[@]}"; do
   log="$out/$name.log"
@@ -75,11 +86,22 @@ for name in "${names[@]}"; do
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
   total=$((total + milliseconds))
   last=$(grep -v '^- ' "$log" | tail -n 1)
+  is_listed=0
+  [[ " ${listed[*]} " == *" $name "* ]] && is_listed=1
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
     printf '%-24s pass %6d ms  %s\n' "$name" "$milliseconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+    if [ $is_listed -eq 1 ]; then
+      echo "run_bench: $name is listed as a miss in signoff/pending but passes" >&2
+      failed=$((failed + 1))
+    fi
   else
-    printf '%-24s FAIL %6d ms  %s\n' "$name" "$milliseconds" "$(grep -m1 -E 'BENCH FAIL|%Error' "$log" || echo "exit $status, last line: $last")"
-    failed=$((failed + 1))
+    printf '%-24s %-4s %6d ms  %s\n' "$name" "$([ $is_listed -eq 1 ] && echo MISS || echo FAIL)" "$milliseconds" \
+      "$(grep -m1 -E 'BENCH FAIL|%Error' "$log" || echo "exit $status, last line: $last")"
+    if [ $is_listed -eq 1 ]; then
+      missed=$((missed + 1))
+    else
+      failed=$((failed + 1))
+    fi
   fi
 done
 
@@ -88,4 +110,8 @@ if [ $failed -ne 0 ]; then
   echo "run_bench: $failed of ${#names[@]} runs failed, logs in $out" >&2
   exit 1
 fi
-echo "run_bench: ${#names[@]} runs passed"
+if [ $missed -ne 0 ]; then
+  echo "run_bench: $((${#names[@]} - missed)) runs passed, $missed listed misses failed as listed in signoff/pending"
+else
+  echo "run_bench: ${#names[@]} runs passed"
+fi
