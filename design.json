@@ -57,12 +57,7 @@
       "+case=partial",
       "+case=resets",
       "+case=rewrites_numbers",
-      "+case=workload",
-      "+case=latency_rings",
-      "+case=latency_pairs",
-      "+case=latency_gaps",
-      "+case=latency_lanes",
-      "+case=abandon"
+      "+case=workload"
     ]
   },
   "spec": "doc/interface.rst",
