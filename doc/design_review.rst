@@ -332,3 +332,42 @@ which worked cases through the placed base with the fabric, gave rows 62 to 68.
      used spare flops would leave working registers out of scan                flop leaves it out of scan, and the run record    cells"; the metal-fix run
      unseen.                                                                   of each fix says so.                              record
 ===  ==============================================================  ========  ================================================  ==============================
+
+Review of release 1.4 (voltage copies, assembly order, latency claims)
+----------------------------------------------------------------------
+
+One review read the requirements and the amended plan alone, after the mends
+of the abandon faults and of the two step latencies, and worked cases
+through the doubled voltage writes, the new assembly order and the latency
+claims. It found no fault in the voltage copies: a beat's two values and
+their copies land in four different banks, once each, and the copies use
+words that nothing else uses.
+
+===  ==============================================================  ========  ================================================  ==============================
+#    failing case                                                    severity  fix                                               covered by
+===  ==============================================================  ========  ================================================  ==============================
+69   Tile k holds links k, k + 8, k + 16 and k + 24 with both ends,  high      None in this release: the bound is listed as not  case ``latency_elements``
+     so each row's contributions fall four to an element, one                  met (signoff/pending, README), and the levers     (3,830 cycles), run by
+     element a group, and the first blocks assemble slowly.                    are named in the plan's section Schedule.         tests/run_bench.sh
+70   Block b + 1's contributions crowd lane 0 while block b runs     high      None needed: the lane applies a contribution on   case ``latency_elements``
+     its pivots, and the plan did not say how they share the FMA.              arrival, ahead of the factor's operations, and    (blocks 1 to 3 crowded,
+                                                                               the send rule holds because nothing waits in      3,784 to 3,786 cycles)
+                                                                               the lane; the plan says so.
+71   The switching claim of 3,798 cycles had 2 cycles of margin, no  high      The claim is withdrawn: the plan and README say   case ``latency_elements``
+     bound, and rows 69 and 70 lay outside the layouts measured.               the bound is not met, with the worst figure.
+72   "Row complete" was not defined, so an operation could read a    medium    Complete once the row's last contribution has     every bench case, bit for bit
+     word whose last contribution was still in the FMA.                        issued; an operation also waits for its word's
+                                                                               pending write, as every operation does.
+73   An abandon during assembly left contributions in flight and     medium    The plan states that an abandon clears the        cases ``abandon`` and
+     the held slot undefined.                                                  pipeline, the held slot and the intake, and that  ``overrun``
+                                                                               the 12-cycle flush outlasts the FMA's round
+                                                                               trip.
+74   With fewer than seven rows a lane, the two updates of a row's   medium    The plan states that the second update waits on   case ``partial``
+     e could issue one cycle apart.                                            the first's pending write.
+75   "None of the last seven sends" read as a count of sends could   low       Worded as seven cycles, which the assembler       every bench case
+     never free a held contribution at a row's end.                            counts.
+76   The speed grade section still gave latency margins of 20 and    low       It refers to the section Schedule.                none needed
+     12 cycles.
+77   The plan said a lane holds row i, while the assembly has the    low       The lane holds the block's four rows in its       none needed
+     lane own columns.                                                         eight columns.
+===  ==============================================================  ========  ================================================  ==============================

@@ -149,10 +149,11 @@ spread evenly.
 Schedule
 --------
 
-The factor is left-looking by blocks of four rows, one row a lane. Each lane
-holds its row in a register file of 32 words. It builds row i of M there from
-the base bank and the tile contributions of the two ends of link i, in the
-specified order, so M is never written to a bank. Then, for each earlier
+The factor is left-looking by blocks of four rows. Each lane holds, in a
+register file of 32 words, the block's four rows in the eight columns that
+it owns (below). The block's rows of M are built there from the base banks
+and the tile contributions of the ends of their links, in the specified
+order, so M is never written to a bank. Then, for each earlier
 pivot k, it takes r(k) and U(k, j) and does the scaling and the updates in
 its register file. During the factor a lane owns the columns of its folded
 index, so one bank word of pivot row k serves four updates and the lanes
@@ -171,7 +172,9 @@ and forms e in its vector registers. Both vector banks of a port's parity
 hold the voltage, so the rotation brings every end within reach of a lane in
 every second cycle, whatever the layout. A lane reads its first ends (at
 most eight) before its second ends (at most eight), which keeps the two
-updates of a row apart. Its reads therefore end about 32 cycles after the
+updates of a row apart where a lane has seven rows or more. With fewer rows
+the second update waits on the first, as every operation on e waits for a
+pending write of its row. Its reads therefore end about 32 cycles after the
 solve start at the latest, and its last update of e about 10 cycles later.
 Lane 0 broadcasts y(0) once its own e is complete, and the other lanes need
 theirs only a step later.
@@ -196,13 +199,18 @@ the RTL no longer does, so its switching figures are pessimistic.
 The assembler reads each contribution from its tile bank and sends it to the
 lane that owns its column, one a cycle. The lane applies it on arrival, so
 it sends only to a word that will be free then: one whose base the lane has
-read and to which none of the last seven sends went, seven being the FMA's
-round trip. The rows of a block take turns, and each row is sent in four
+read and to which nothing was sent in the last seven cycles, seven being
+the FMA's round trip. The rows of a block take turns, and each row is sent in four
 groups of eight links, the four pairs of ends in turn within a group, so it
 follows its base load through the columns. A contribution whose word is not
 free waits in one held slot while its row goes on, and nothing later to its
 element passes it. A block starts its factor once its first row is
-complete, and an operation waits until the row of its word is complete.
+complete, that is once the row's last contribution has issued in the lane,
+and an operation waits until the row of its word is complete and, as every
+operation does, until its word has no pending write. An abandon clears the
+assembler's pipeline, its held slot and the lanes' intake, and the next
+solve starts after the 12-cycle flush, which is longer than the FMA's
+round trip, so no stale sum lands on a new base.
 The assembly of a block therefore takes about one cycle for each of its
 contributions (at most 64), whatever columns they fall in, and only the
 first blocks, whose factor work is short, wait on it.
@@ -212,18 +220,20 @@ layouts chosen to be the worst that we could construct: rings of eight full
 tiles at strides 1 to 6, four random pairings of the 64 ports of tiles 0
 to 7, packed layouts with one or more links empty, every end of a lane's
 rows in one vector bank, every end on an even port, and two layouts that
-crowd block 0's contributions into one lane's columns. The worst figures
-are 582 cycles without switching (run ``latency_lanes``, one vector bank a
-lane) and 3,798 with switching (run ``latency_pairs``, a random pairing),
-against 600 and 3,800. The 512-contribution case of the locked bench
-(``banks``) gives 566 and 3,786, the workload 566 and 3,702. Without
-switching the bound holds on any layout by the collect argument above. With
-switching it holds on every layout measured, by 2 cycles, and we have no
-proof that no layout is slower: the spread over the layouts above is 3,702
-to 3,798, and single steps move by several cycles with the order in which
-rows and groups take turns. The next levers are to start the forward pass
-in the last block's pivot tail (about 80 cycles) and to shorten the pivot
-chain.
+crowd block 0's contributions into one lane's columns. The worst figure
+without switching is 582 cycles (run ``latency_lanes``, one vector bank a
+lane), against 600, and the bound holds on any layout by the collect
+argument above. With switching the bound is not met. A layout in which
+tile k holds links k, k + 8, k + 16 and k + 24 with both ends (run
+``latency_elements``) takes 3,830 cycles, because each row's
+contributions fall four to an element, one element in each group, and each
+waits on the FMA's round trip for the one before, so the first blocks
+assemble slowly. The other layouts measured take 3,702 to 3,798 cycles (the
+512-contribution case ``banks`` 3,786, the workload 3,702), so the margin
+there is 2 cycles, and single steps move by several cycles with the order
+in which rows and groups take turns. The next levers are to start the
+forward pass in the last block's pivot tail (about 80 cycles), which the
+first blocks' assembly cannot reach, and to shorten the pivot chain.
 
 Size
 ----
@@ -822,7 +832,7 @@ data-net transition of each configuration, and the mode files, clocks, port
 budgets, derates and resets are shared.
 
 The period drops by 94 ps. The schedule's cycle counts stay, so the latency
-margins of 20 and 12 cycles do too, and no stage can be added on the
+figures of the 960 MHz block do too (section Schedule), and no stage can be added on the
 substitution recurrence or the panel schedule. The grade closes by the
 flow alone where it can: threshold voltage, sizing, placement and the
 tree. An RTL change is kept for a path that none of those closes, and it
