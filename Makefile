@@ -86,13 +86,21 @@ ECO_SIGNOFF_CONFIG := signoff/ifs_eco.toml
 SIGNOFF_SIDE_BY_SIDE ?= 1
 CONFIG_NAME = $(notdir $(IFS_DIR))
 
-.PHONY: signoff-level signoff-base signoff-eco signoff-metal signoff-grade dropin grade-views grade-ci
+.PHONY: signoff-level signoff-base signoff-eco signoff-metal signoff-grade signoff-latency dropin grade-views grade-ci
 
 signoff: finish eco metal
 	$(GRADE_MAKE) finish $(GRADE_LEF)
 	$(MAKE) $(BASE_VIEWS)/ifs.lef
-	$(MAKE) -k -j $(SIGNOFF_SIDE_BY_SIDE) signoff-grade signoff-base signoff-eco signoff-metal \
-	  && echo "make signoff: every check passed" || { echo "make signoff: FAILED, see above"; exit 1; }
+	$(MAKE) -k -j $(SIGNOFF_SIDE_BY_SIDE) signoff-grade signoff-base signoff-eco signoff-metal signoff-latency \
+	  && echo "make signoff: every check passed, but for the misses listed in signoff/pending:" \
+	    "$$(awk '!/^#/ && $$1 !~ /:/ {print $$1}' signoff/pending 2>/dev/null | tr '\n' ' ')" \
+	  || { echo "make signoff: FAILED, see above"; exit 1; }
+
+# The latency and abandon cases on RTL, with the bench's own budgets: the command's bench takes
+# the twelve locked cases alone, so its latency goals do not see these layouts.
+LATENCY_CASES := latency_rings latency_pairs latency_gaps latency_lanes latency_elements abandon
+signoff-latency:
+	bash tests/run_bench.sh $(LATENCY_CASES)
 
 # One configuration built by the whole flow: the command, then the own checks on its layout.
 signoff-level:
