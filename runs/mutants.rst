@@ -121,3 +121,60 @@ ifs_lane.sv:171, ifs_axi.sv:140). Coverage was 99.27% of lines and 97.96%
 of branches. No mutant of the default draw fell on a gate's enable, and the
 other seeds were not drawn again. A mutant that holds a gate's enable at 1
 would change power only, which the bench does not judge.
+
+Assembly and lane survivors
+---------------------------
+
+The mutant check on the main branch at c74590b passed its bars and left
+four new survivors beside the two old ones above. Yosys draws a mutant in
+one unrolled copy of an expression, so a mutation applied to the whole
+``for`` loop in the RTL is a stronger fault than the drawn one. We therefore
+ran every case of tests/cases (all but the revision 2 ones) on the
+sign-off's own mutant build, with ``+verbose`` and ``+signoff_mutant=N``,
+and compared the printed beats, step_done pulses, AXI reads and writes and
+latencies with the same build run without a mutant. We also built
+hand-applied copies of the RTL.
+
+===================  ===========================================  ==========================
+survivor             mutation                                     caught by
+===================  ===========================================  ==========================
+ifs_assemble.sv:248  held slot ignores the send of the last       not caught, no change
+                     cycle (pipe[0] term of held_busy at 0)
+ifs_assemble.sv:105  row turn picks the higher row group          not caught, timing only
+ifs_lane.sv:283      lane 1 context 0 opens on any block's        not caught, no change
+                     first row
+ifs_lane.sv:721      lane 1 vector bypass ignores to_vector       not caught, no change
+===================  ===========================================  ==========================
+
+- ifs_assemble.sv:248 is the copy for pipe[0] of the loop, found from the
+  mutant's select line in the mutated netlist. No send is made in the cycle
+  that sets a contribution aside, and while the slot is full no later
+  contribution to its element is sent, so pipe[0] never matches the held
+  element. The term is constant and the mutant is equivalent, but the
+  proof did not finish. All 18 runs are cycle-exact with the original.
+  With the term removed for all seven pipe stages, the lane's assertion
+  that a delivery never waits fails in 13 of 18 runs, but the mutant check
+  reads the RTL without assertions.
+- ifs_assemble.sv:105 changes which row of a block takes the next turn.
+  The order of the updates of each element does not depend on it, so every
+  beat value and AXI response is unchanged and only the cycles move. The
+  switch latency moves by up to 4 cycles either way (3,798 to 3,800 in
+  latency_pairs, 3,788 to 3,792 in latency_rings, 3,793 to 3,789 in
+  latency_gaps, 872 to 874 in coverage2), and the solve latency not at
+  all. The specification leaves the cycles free within 3,800, so no test
+  can require the original order. Inverted in all three copies of the
+  loop, the mutation does break the bound (3,802 in latency_pairs, 3,804
+  in latency_lanes and latency_rings).
+- ifs_lane.sv:283 and ifs_lane.sv:721 left all 18 runs cycle-exact with
+  the original. For the second, the bypass also needs a non-vector result
+  of lane 1 (whose tag row is 0) to finish in the cycle in which a sweep
+  waits on row 0 of its vector, and the runs never met that. We did not
+  prove that either cannot reach a port.
+
+Note that latency_elements fails its listed switch bound with or without
+these mutants (3,830 cycles, 3,838 with ifs_assemble.sv:105).
+
+No test was added for these four. The drawn ifs_assemble.sv:105 is the
+only one seen to change anything at the ports, and only within the cycles
+that the specification leaves free. The two lane mutants were not analysed
+to the end, so a layout that reaches them may still exist.
