@@ -166,10 +166,15 @@ ifs_lane.sv:721      lane 1 vector bypass ignores to_vector       not caught, no
   loop, the mutation does break the bound (3,802 in latency_pairs, 3,804
   in latency_lanes and latency_rings).
 - ifs_lane.sv:283 and ifs_lane.sv:721 left all 18 runs cycle-exact with
-  the original. For the second, the bypass also needs a non-vector result
-  of lane 1 (whose tag row is 0) to finish in the cycle in which a sweep
-  waits on row 0 of its vector, and the runs never met that. We did not
-  prove that either cannot reach a port.
+  the original. A scratch copy of the RTL with two ``$display`` probes
+  showed why. The first mutant differs only while lane 1 context 0 is
+  loading or assembling a block other than the one being assembled, and
+  that never happened in any run. The second needs a non-vector result of
+  lane 1 (whose tag row is 0) to finish while row 0 of its vector is
+  pending. This happened 59 times over the runs, but only in 4 cycles of
+  ``links`` was a sweep operation waiting on that row, and each time it
+  also waited on its queue operand (``v_valid`` 0), so it did not issue.
+  We did not prove that either mutant cannot reach a port.
 
 Note that latency_elements fails its listed switch bound with or without
 these mutants (3,830 cycles, 3,838 with ifs_assemble.sv:105).
@@ -178,3 +183,22 @@ No test was added for these four. The drawn ifs_assemble.sv:105 is the
 only one seen to change anything at the ports, and only within the cycles
 that the specification leaves free. The two lane mutants were not analysed
 to the end, so a layout that reaches them may still exist.
+
+``signoff run signoff/ifs.toml --only lock,design,bench,mutants,coverage
+-j 4`` on this record's commit, whose RTL and cases are those of c74590b,
+gave the figures below. The survivors are the same six.
+
+::
+
+   PASS  bench        16 of 16 items passed, 87 s
+   PASS  coverage     3 of 3 items passed, 90 s
+   PASS  mutants      2 of 2 items passed, 570 s
+
+================  ==============
+figure            value
+================  ==============
+mutants, all      27 of 30 (90.0%)
+mutants, control  17 of 20 (85.0%)
+lines             99.36%
+branches          98.07%
+================  ==============
