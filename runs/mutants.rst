@@ -194,11 +194,11 @@ gave the figures below. The survivors are the same six.
    PASS  coverage     3 of 3 items passed, 90 s
    PASS  mutants      2 of 2 items passed, 570 s
 
-================  ==============
+================  ================
 figure            value
-================  ==============
+================  ================
 mutants, all      27 of 30 (90.0%)
 mutants, control  17 of 20 (85.0%)
 lines             99.36%
 branches          98.07%
-================  ==============
+================  ================
