@@ -230,9 +230,6 @@ proc new_output {spare pin name} {
 }
 
 set logic_centre [centre [concat $rows [list $pivot_error $event]]]
-
-# The configuration freezes M6 and above, so the touched nets are routed on M2 to M5 alone.
-set_routing_layers -signal M2-M5
 global_route -start_incremental
 
 set pivot_error_net NULL
@@ -304,7 +301,7 @@ puts "metal: [llength $touched] nets touched: [join $touched { }]"
 
 # ROUTE
 global_route -end_incremental -congestion_report_file $reports/metal_congestion.rpt
-detailed_route -output_drc $reports/metal_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
+detailed_route -output_drc $reports/metal_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
 # BASE LAYERS
 # The fix fails if any cell, fill and taps included, changed its master, place or orientation.

@@ -26,12 +26,12 @@ uncertainty_ns = [0.010, 0.030]    # hold, setup
 # FROZEN
 # A metal-only change of the ECO revision: every cell, fill and taps included, keeps its master
 # and place, and the masks below keep every wire, via and fill shape. The fix's route changed
-# M1 to M5 and V1 to V4 on its seven nets alone (flow/metal_layers.py against the ECO revision's
-# DEF).
+# M1 to M7 and V1 to V6 on its nine nets alone (flow/metal_layers.py against the ECO revision's
+# DEF), so the masks that it leaves unchanged are M8, M9, V7 and V8.
 [frozen]
 start = "build/ifs_eco/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+layers = ["M8", "M9", "V7", "V8"]
 reason = "metal-only functional fix: spare and tie cells are reconnected and only the touched nets are routed again"
 
 # RELEASE 1.3 TARGETS
