@@ -363,8 +363,8 @@ views' check holds them to the ECO revision's rules.
 ID                                         0x49465301              0x49465302
 standard cells                             119,517                 119,517
 hold buffers                               3,836 (1.58% of area)   3,836 (1.58% of area)
-power, workload                            50.09 mW                not judged yet
-worst setup and hold slack                 +26.9 / +2.1 ps         not judged yet
+power, workload                            50.09 mW                50.09 mW
+worst setup and hold slack                 +26.9 / +2.1 ps         +26.9 / +2.1 ps
 =========================================  ======================  ======================
 
 SRAM timing

@@ -79,6 +79,7 @@ grade trial 1.4 c    work tree  routed, GDS     +11.2     0         +5.3       0
 grade sign-off 1.4   c74590b    whole, PASS     +6.5      0         +5.0       0         0    129,937  20,116 um2
 base sign-off 1.4    c74590b    whole, FAIL     +26.9     0         +5.4       0         0    119,467  19,379 um2
 ECO sign-off 1.4     c74590b    whole, FAIL     +26.9     0         +2.1       n/a       0    119,517  19,383 um2
+metal sign-off 1.4   99a7907    whole, FAIL     +26.9     0         +2.1       n/a       0    119,517  19,383 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 The rows of 1.4 come after the mends of the RTL (runs/step-faults.rst).
@@ -96,8 +97,10 @@ are the recorded ``make signoff`` of a clean checkout of c74590b (build/ a
 fresh link, the lock folder beside it, make -j3, each judgement alone at -j
 8). The base failed one goal, its cell area (19,379 um2 against release
 1.3's goal of 19,345 um2), and the ECO revision one too (19,383 against
-19,352 um2); signoff/pending now lists both. The metal-fix revision's
-judgement had not ended when this was written.
+19,352 um2); signoff/pending now lists both. The metal-fix revision
+(judged on its stage run again at 99a7907) passed 27 checks, frozen among
+them, failed the same goal, and its rtl check ended in an error because its
+reader was killed for memory while a partial sign-off ran beside it.
 
 Placed rows give the synthesized cell count. The first routed run of
 51fedc8 failed the floorplan check, and its counts were not kept. The ECO

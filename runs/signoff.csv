@@ -44,18 +44,18 @@ ifs_eco,setup_slack_ns,0.026878
 ifs_eco,synth_cells,98921
 ifs_eco,timed_endpoints,106376
 ifs_eco,wire_length_um,896983
-ifs_metal,bench_solve_latency_cycles,579
-ifs_metal,bench_switch_latency_cycles,3731
-ifs_metal,cell_area_um2,19332.8
+ifs_metal,bench_solve_latency_cycles,566
+ifs_metal,bench_switch_latency_cycles,3702
+ifs_metal,cell_area_um2,19383.3
 ifs_metal,core_area_um2,43125.9
 ifs_metal,die_area_um2,44046.2
 ifs_metal,excepted_endpoints,8
 ifs_metal,exceptions,6
-ifs_metal,hold_slack_ns,0.00196
+ifs_metal,hold_slack_ns,0.002066
 ifs_metal,max_delays_ns,0.5
 ifs_metal,period_ns,1.041
-ifs_metal,power_mw,50.2578
-ifs_metal,setup_slack_ns,0.025219
-ifs_metal,synth_cells,97696
-ifs_metal,timed_endpoints,106640
-ifs_metal,wire_length_um,885076
+ifs_metal,power_mw,50.0929
+ifs_metal,setup_slack_ns,0.026878
+ifs_metal,synth_cells,97431
+ifs_metal,timed_endpoints,106376
+ifs_metal,wire_length_um,897044
