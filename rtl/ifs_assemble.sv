@@ -16,23 +16,24 @@ module ifs_assemble #(
   input  logic [LANES-1:0]          lane_idle,    // no delivery waits in the lane
   input  logic [LANES-1:0][LANES-1:0][3:0] lane_loaded, // base words read so far, by row
   output logic [LANES-1:0]          deliver,
-  output logic [$clog2(LANES*((32+LANES-1)/LANES))-1:0] deliver_word,
-  output logic                      deliver_negative,
-  output logic [31:0]               deliver_value,
+  output logic [LANES-1:0][$clog2(LANES*((32+LANES-1)/LANES))-1:0] deliver_word,
+  output logic [LANES-1:0]          deliver_negative,
+  output logic [LANES-1:0][31:0]    deliver_value,
   output logic [3:0]                current,
   output logic [3:0]                finished,     // blocks wholly delivered
   output logic [LANES-1:0]          rows_complete, // rows of the current block whose contributions have all issued
 
-  // tile banks
-  output logic                      tile_ce,
-  output logic [1:0]                tile_bank,
-  output logic [7:0]                tile_addr,
-  input  logic [31:0]               tile_rdata
+  // tile banks, one read port for each sender
+  output logic [1:0]                tile_ce,
+  output logic [1:0][1:0]           tile_bank,
+  output logic [1:0][7:0]           tile_addr,
+  input  logic [1:0][31:0]          tile_rdata
 );
 
-  localparam int COLS = (32 + LANES - 1) / LANES;
-  localparam int RB   = $clog2(LANES);
-  localparam int WB   = $clog2(LANES * COLS);
+  localparam int COLS    = (32 + LANES - 1) / LANES;
+  localparam int RB      = $clog2(LANES);
+  localparam int WB      = $clog2(LANES * COLS);
+  localparam int SENDERS = 2;
 
   // The index maps are tables built at elaboration, so that no reader builds
   // a divider or multiplier for them.
@@ -60,28 +61,28 @@ module ifs_assemble #(
   // For row i and the ends ei of link i and ej of link j, the contribution
   // Z_t(p, q) exists when both ends are in tile t. Taking the pairs of ends in
   // the order (ei, ej) = 00, 01, 10, 11 gives every element its contributions
-  // in (t, p, q) order. Each row is sent in groups of eight links, the four
-  // pairs of ends in turn within a group, so that the row follows its base
-  // load, which runs through the columns upward. The rows of the block take
-  // turns, one a cycle and the row in the lowest group first, so that a row
-  // held up by its lane does not hold up the others and the rows end close
-  // together.
+  // in (t, p, q) order. Each row is sent in four passes, one for each pair of
+  // ends, through the links upward, so that the first pass follows the row's
+  // base load and the contributions to one element are a whole pass apart.
+  //
+  // Two senders work at once, sender s on the rows of the block with
+  // row mod 2 = s, so that rows 0 and 1 come first. Each reads its own tile
+  // bank and delivers to its own lane in a cycle. Where the two would meet on
+  // a bank or a lane, the sender whose first row left is lower goes. Sender 0
+  // takes its lowest free hit and sender 1 its highest, so that rows which
+  // share a tile seldom pick the same link.
   typedef enum logic [1:0] {IDLE, SCAN, DRAIN} state_t;
 
-  state_t                state;
-  logic [3:0]            blocks;
-  logic [RB-1:0]         r;
-  logic [1:0]            group;                  // links 8 group to 8 group + 7
-  logic [31:0]           hits;                   // bit 8 {ei, ej} + k for link 8 group + k
-  logic [1:0][3:0]       tile;                   // by end of row r
-  logic [1:0][2:0]       port;
-  logic [1:0]            negative;
-  logic [5:0]            row;
-  logic [3:0]            rows;
-  logic [LANES-1:0]      done;                   // rows wholly sent
-  logic [LANES-1:0][1:0] row_group;
-  logic [LANES-1:0][4:0] resume;                 // first bit of hits of each row not yet sent
+  typedef struct packed {
+    logic          valid;
+    logic [RB-1:0] row;
+    logic [4:0]    column;
+    logic          negative;
+  } sent_t;
 
+  state_t     state;
+  logic [3:0] blocks;
+  logic [3:0] rows;
   logic [5:0] links;
 
   always_ff @(posedge clk) begin
@@ -91,191 +92,355 @@ module ifs_assemble #(
 
   assign rows = links - 6'(LANES * current) >= 6'(LANES) ? 4'(LANES) : 4'(links - 6'(LANES * current));
 
-  // next row with hits left, other than the current one if there is one
-  logic [RB-1:0] turn;
-  logic          turn_other;
-  logic          last_hit;                       // at most one hit left in the visit
+  // senders, as seen by each other and by the block
+  logic [SENDERS-1:0]              want;        // a held or a free hit can go
+  logic [SENDERS-1:0][2:0]         want_lane;
+  logic [SENDERS-1:0][1:0]         want_bank;
+  logic [SENDERS-1:0]              rows_left;
+  logic [SENDERS-1:0][RB-1:0]      lead_row;    // first own row with hits left
+  logic                            second_first; // sender 1 goes first where they meet
+  logic                            meet;
+  logic [SENDERS-1:0]              grant;
+  logic [SENDERS-1:0]              idle;        // every row sent, nothing held
+  logic [SENDERS-1:0][6:0]         pipe_valid;
+  logic [SENDERS-1:0][6:0][RB-1:0] pipe_row;
+  logic [SENDERS-1:0][4:0]         pipe_column; // at the lanes
+  logic [SENDERS-1:0]              pipe_negative;
+  logic [SENDERS-1:0][LANES-1:0]   held_rows;   // held or not yet issued
+  logic [SENDERS-1:0][LANES-1:0]   rows_done;
+  logic                            drained;
 
-  always_comb begin
-    turn       = r;
-    turn_other = 1'b0;
-    for (int k = LANES - 1; k >= 1; k--) begin
-      logic [RB-1:0] candidate;
-      candidate = RB'((32'(r) + k) % LANES);
-      if (!done[candidate] && 4'(candidate) < rows && (!turn_other || row_group[candidate] <= row_group[turn])) begin
-        turn       = candidate;
-        turn_other = 1'b1;
-      end
+  assign second_first = rows_left[1] && (!rows_left[0] || lead_row[1] < lead_row[0]);
+  assign meet         = &want && (want_lane[0] == want_lane[1] || want_bank[0] == want_bank[1]);
+  assign grant[0]     = !(meet && second_first);
+  assign grant[1]     = !(meet && !second_first);
+
+  for (genvar s = 0; s < SENDERS; s++) begin : g_sender
+    logic [RB-1:0]         r;
+    logic [1:0]            pair;                 // {ei, ej} of the pass
+    logic [31:0]           hits;                 // by link
+    logic [1:0][3:0]       tile;                 // by end of row r
+    logic [1:0][2:0]       port;
+    logic [1:0]            negative;
+    logic [5:0]            row;
+    localparam int OWN = (LANES + SENDERS - 1) / SENDERS; // rows that a sender can have
+    localparam int MB  = OWN > 1 ? $clog2(OWN) : 1;
+
+    // Own row m is row SENDERS m + s of the block.
+    logic [OWN-1:0]        own;                  // own rows in the block
+    logic [OWN-1:0]        done;                 // own rows wholly sent
+    logic [OWN-1:0][1:0]   row_pair;
+    logic [OWN-1:0][31:0]  pending;              // links of each own row's pass not yet sent
+    logic [MB-1:0]         here;                 // own index of row r
+
+    always_comb begin
+      for (int m = 0; m < OWN; m++)
+        own[m] = SENDERS * m + s < 32'(rows);
     end
 
-    // The first row keeps the turn through its last hit and its empty groups,
-    // because the block starts its factor once that row is complete.
-    if (r == '0 && group != 2'd3 && last_hit) begin
-      turn       = r;
+    assign here = MB'(32'(r) / SENDERS);
+
+    // next own row with hits left, other than the current one if there is one
+    logic [RB-1:0] turn;
+    logic          turn_other;
+    logic          last_hit;                     // at most one hit left in the visit
+    logic          first;                        // no earlier own row has hits left
+    logic [RB-1:0] leader;
+
+    always_comb begin
+      leader = RB'(s);
+      for (int m = OWN - 1; m >= 0; m--)
+        if (own[m] && !done[m])
+          leader = RB'(SENDERS * m + s);
+    end
+
+    assign first        = leader == r;
+    assign rows_left[s] = (own & ~done) != '0;
+    assign lead_row[s]  = leader;
+
+    logic [MB-1:0] turn_index;
+
+    always_comb begin
+      turn_index = here;
       turn_other = 1'b0;
-    end
-  end
-
-  // The visit after the current one is set up while the current one is sent,
-  // so that a turn costs no cycle.
-  logic [3:0]    next_block;
-  logic [RB-1:0] next_r;
-  logic [1:0]    next_group;
-  logic [4:0]    from;
-
-  always_comb begin
-    next_block = current;
-    next_r     = turn;
-    next_group = row_group[turn];
-    from       = resume[turn];
-    if (state == IDLE) begin
-      next_block = '0;
-      next_r     = '0;
-      next_group = '0;
-      from       = '0;
-    end else if (state == DRAIN) begin
-      next_block = current + 1'b1;
-      next_r     = '0;
-      next_group = '0;
-      from       = '0;
-    end else if (!turn_other) begin
-      next_r     = r;
-      next_group = group + 1'b1;
-      from       = '0;
-    end
-  end
-
-  assign row = 6'(LANES * next_block) + 6'(next_r);
-
-  logic [31:0] hit_next;
-
-  always_comb begin
-    for (int pair = 0; pair < 4; pair++)
-      for (int k = 0; k < 8; k++) begin
-        logic [4:0] link;
-        logic       ei;
-        logic       ej;
-        link = {next_group, 3'(k)};
-        ei   = pair[1];
-        ej   = pair[0];
-        hit_next[8 * pair + k] = end_valid[row % 32][ei] && 6'(link) < links && 5'(8 * pair + k) >= from
-                                 && end_valid[link][ej] && end_index[link][ej][6:3] == end_index[row % 32][ei][6:3];
+      for (int k = OWN - 1; k >= 1; k--) begin
+        logic [MB-1:0] candidate;
+        candidate = MB'((32'(here) + k) % OWN);
+        if (own[candidate] && !done[candidate] && (!turn_other || row_pair[candidate] <= row_pair[turn_index])) begin
+          turn_index = candidate;
+          turn_other = 1'b1;
+        end
       end
-  end
+      turn = RB'(SENDERS * 32'(turn_index) + s);
 
-  // lowest hit
-  logic [4:0]  position;
-  logic [31:0] lowest;
-  logic [1:0]  pair;                             // {ei, ej}
-  logic [4:0]  j;
-  logic [6:0]  end_j;
-  logic [2:0]  q;
+      // The first own row keeps the turn through its last hit and its empty
+      // passes, because the factor needs the rows in order.
+      if (first && pair != 2'd3 && last_hit) begin
+        turn       = r;
+        turn_other = 1'b0;
+      end
+    end
 
-  always_comb begin
-    position = '0;
-    for (int b = 31; b >= 0; b--)
-      if (hits[b])
-        position = 5'(b);
-  end
+    // The visit after the current one is set up while the current one is
+    // sent, so that a turn costs no cycle.
+    logic [RB-1:0] next_r;
+    logic [1:0]    next_pair;
+    logic [31:0]   unsent;
+    logic [3:0]    next_block;
 
-  assign lowest   = hits & -hits;
-  assign last_hit = hits == lowest;
-  assign pair     = position[4:3];
-  assign j        = {group, position[2:0]};
-  assign end_j    = end_index[j][pair[0]];
-  assign q        = end_j[2:0];
+    always_comb begin
+      next_block = current;
+      next_r     = turn;
+      next_pair  = row_pair[turn_index];
+      unsent     = pending[turn_index];
+      if (state == IDLE) begin
+        next_block = '0;
+        next_r     = RB'(s);
+        next_pair  = '0;
+        unsent     = '1;
+      end else if (state == DRAIN) begin
+        next_block = current + 1'b1;
+        next_r     = RB'(s);
+        next_pair  = '0;
+        unsent     = '1;
+      end else if (!turn_other) begin
+        next_r     = r;
+        next_pair  = pair + 1'b1;
+        unsent     = '1;
+      end
+    end
 
-  // The lane issues a contribution in the cycle it arrives, four cycles after
-  // the send, and its result is written seven cycles later. A word is free
-  // for a send when its base has been read from the bank and none of the last
-  // seven sends went to it. The lane reads a row's base words in column order.
-  typedef struct packed {
-    logic          valid;
-    logic [RB-1:0] row;
-    logic [4:0]    column;
-    logic          negative;
-  } sent_t;
+    assign row = 6'(LANES * next_block) + 6'(next_r);
 
-  sent_t [6:0]  pipe;                            // pipe[2] is at the lanes
-  logic  [7:0]  recent;                          // links of the group lately sent for row r
-  logic  [7:0]  free;
-  logic         send;
-  logic  [31:0] hits_left;
+    logic [31:0] hit_next;
 
-  always_comb begin
-    recent = '0;
-    for (int s = 0; s < 7; s++)
-      if (pipe[s].valid && pipe[s].row == r && pipe[s].column[4:3] == group)
-        recent[pipe[s].column[2:0]] = 1'b1;
-  end
+    always_comb begin
+      for (int link = 0; link < 32; link++) begin
+        logic ei;
+        logic ej;
+        ei = next_pair[1];
+        ej = next_pair[0];
+        hit_next[link] = end_valid[row % 32][ei] && row < links && 6'(link) < links && unsent[link]
+                         && end_valid[link][ej] && end_index[link][ej][6:3] == end_index[row % 32][ei][6:3];
+      end
+    end
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
+    // The lane issues a contribution in the cycle it arrives, four cycles
+    // after the send, and its result is written seven cycles later. A word is
+    // free for a send when its base has been read from the bank and none of
+    // the last seven sends went to it. The lane reads a row's base words in
+    // column order.
+    sent_t [6:0]  pipe;                          // pipe[2] is at the lanes
+    logic  [31:0] recent;                        // links lately sent for row r
+    logic  [31:0] free;
+
+    always_comb begin
+      recent = '0;
+      for (int p = 0; p < 7; p++)
+        if (pipe[p].valid && pipe[p].row == r)
+          recent[pipe[p].column] = 1'b1;
+    end
+
+    // The last hit of a pass, if its word is not free, is set aside in one
+    // held slot, and the row goes on to its next pass. The held contribution
+    // goes first once its word is free, and until then no later hit of its
+    // element is sent.
+    typedef struct packed {
+      logic          valid;
+      logic [RB-1:0] row;
       logic [4:0]    column;
+      logic [3:0]    tile;
+      logic [2:0]    port;
+      logic [2:0]    q;
+      logic          negative;
+    } held_t;
+
+    held_t held;
+
+    always_comb begin
+      for (int column = 0; column < 32; column++) begin
+        logic [RB-1:0] lane;
+        lane         = RB'(lane_of(6'(column)));
+        free[column] = lane_ready[lane] && 32'(lane_loaded[lane][r]) > 32'(column) / LANES && !recent[column]
+                       && !(held.valid && held.row == r && held.column == 5'(column));
+      end
+    end
+
+    // The hits of one pass go to different elements, so they may be sent in
+    // any order. A free one goes, else the lowest is set aside.
+    logic [31:0] ready;
+    logic [4:0]  position;
+    logic [31:0] lowest;
+    logic [31:0] chosen;
+    logic [4:0]  j;
+    logic [6:0]  end_j;
+    logic [2:0]  q;
+
+    assign ready = hits & free;
+
+    always_comb begin
+      position = '0;
+      if (ready == '0 || s == 0) begin
+        for (int b = 31; b >= 0; b--)
+          if (ready != '0 ? ready[b] : hits[b])
+            position = 5'(b);
+      end else begin
+        for (int b = 0; b < 32; b++)
+          if (ready[b])
+            position = 5'(b);
+      end
+    end
+
+    assign lowest   = hits & -hits;
+    assign chosen   = 32'(1) << position;
+    assign last_hit = hits == lowest;
+    assign j        = position;
+    assign end_j    = end_index[j][pair[0]];
+    assign q        = end_j[2:0];
+
+    logic held_busy;
+    logic held_ready;
+    logic send_held;
+    logic send_hit;
+    logic set_aside;
+    logic send;
+    logic [31:0] hits_left;
+
+    always_comb begin
       logic [RB-1:0] lane;
-      column  = {group, 3'(k)};
-      lane    = RB'(lane_of(6'(column)));
-      free[k] = lane_ready[lane] && 32'(lane_loaded[lane][r]) > 32'(column) / LANES && !recent[k];
+      lane      = RB'(lane_of(6'(held.column)));
+      held_busy = !lane_ready[lane] || 32'(lane_loaded[lane][held.row]) <= 32'(held.column) / LANES;
+      for (int p = 0; p < 7; p++)
+        if (pipe[p].valid && pipe[p].row == held.row && pipe[p].column == held.column)
+          held_busy = 1'b1;
     end
-  end
 
-  // A hit whose word is not free is set aside in one held slot, and the row
-  // goes on. The held contribution goes first once its word is free, and
-  // until then no later hit of its element is sent.
-  typedef struct packed {
-    logic          valid;
-    logic [RB-1:0] row;
-    logic [4:0]    column;
-    logic [3:0]    tile;
-    logic [2:0]    port;
-    logic [2:0]    q;
-    logic          negative;
-  } held_t;
+    assign held_ready = held.valid && !held_busy;
 
-  held_t held;
-  logic  held_ready;
-  logic  held_busy;
-  logic  held_element;
-  logic  send_held;
-  logic  send_hit;
-  logic  set_aside;
+    assign want[s]      = state == SCAN && (held_ready || ready != '0);
+    assign want_lane[s] = held_ready ? lane_of(6'(held.column)) : lane_of(6'(j));
+    assign want_bank[s] = held_ready ? {held.tile[0], held.q[0]} : {tile[pair[1]][0], q[0]};
 
-  always_comb begin
-    logic [RB-1:0] lane;
-    lane      = RB'(lane_of(6'(held.column)));
-    held_busy = !lane_ready[lane] || 32'(lane_loaded[lane][held.row]) <= 32'(held.column) / LANES;
-    for (int s = 0; s < 7; s++)
-      if (pipe[s].valid && pipe[s].row == held.row && pipe[s].column == held.column)
-        held_busy = 1'b1;
-  end
+    assign send_held = state == SCAN && held_ready && grant[s];
+    assign send_hit  = state == SCAN && !held_ready && ready != '0 && grant[s];
+    assign set_aside = state == SCAN && !held.valid && hits != '0 && last_hit && ready == '0;
+    assign send      = send_held || send_hit;
+    assign hits_left = send_hit || set_aside ? hits & ~chosen : hits;
 
-  assign held_ready   = held.valid && !held_busy;
-  assign held_element = held.valid && held.row == r && held.column == j;
-  assign send_held    = state == SCAN && held_ready;
-  assign send_hit     = state == SCAN && !held_ready && !held_element && (lowest & {4{free}}) != '0;
-  assign set_aside    = state == SCAN && !held.valid && hits != '0 && (lowest & {4{free}}) == '0;
-  assign send         = send_held || send_hit;
-  assign hits_left    = send_hit || set_aside ? hits & ~lowest : hits;
-
-  always_ff @(posedge clk) begin
-    if (rst || clear || state != SCAN) begin
-      held.valid <= 1'b0;
-    end else if (set_aside) begin
-      held.valid    <= 1'b1;
-      held.row      <= r;
-      held.column   <= j;
-      held.tile     <= tile[pair[1]];
-      held.port     <= port[pair[1]];
-      held.q        <= q;
-      held.negative <= negative[pair[1]] ^ entry_negative[end_j];
-    end else if (send_held) begin
-      held.valid <= 1'b0;
+    always_ff @(posedge clk) begin
+      if (rst || clear || state != SCAN) begin
+        held.valid <= 1'b0;
+      end else if (set_aside) begin
+        held.valid    <= 1'b1;
+        held.row      <= r;
+        held.column   <= j;
+        held.tile     <= tile[pair[1]];
+        held.port     <= port[pair[1]];
+        held.q        <= q;
+        held.negative <= negative[pair[1]] ^ entry_negative[end_j];
+      end else if (send_held) begin
+        held.valid <= 1'b0;
+      end
     end
+
+    // the next row in turn, or the next pass of the row left alone
+    // The first own row keeps the turn while it sends, because the factor
+    // needs it first.
+    logic stay;
+    logic advance;
+
+    assign stay    = first && (send_hit || set_aside) && hits_left != '0;
+    assign advance = (state == IDLE && start) || (state == SCAN && ((turn_other && !stay) || (hits_left == '0 && pair != 2'd3)))
+                     || (state == DRAIN && current + 1'b1 < blocks && drained);
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        hits <= hit_next;
+        r    <= next_r;
+        pair <= next_pair;
+        for (int e = 0; e < 2; e++) begin
+          tile[e]     <= end_index[row % 32][e][6:3];
+          port[e]     <= end_index[row % 32][e][2:0];
+          negative[e] <= entry_negative[end_index[row % 32][e]];
+        end
+      end else if (state == SCAN) begin
+        hits <= hits_left;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (state != SCAN) begin
+        done     <= '0;
+        row_pair <= '0;
+        pending  <= '1;
+      end else if (hits_left == '0) begin
+        pending[here] <= '1;
+        if (pair == 2'd3)
+          done[here] <= 1'b1;
+        else
+          row_pair[here] <= pair + 1'b1;
+      end else begin
+        pending[here] <= hits_left;
+      end
+    end
+
+    assign idle[s] = (own & ~done) == '0 && !held.valid;
+
+    always_comb begin
+      held_rows[s] = '0;
+      if (held.valid)
+        held_rows[s][held.row] = 1'b1;
+      for (int p = 0; p < 3; p++)
+        if (pipe[p].valid)
+          held_rows[s][pipe[p].row] = 1'b1;
+    end
+
+    always_comb begin
+      for (int k = 0; k < LANES; k++)
+        rows_done[s][k] = k % SENDERS != s || !own[k / SENDERS] || done[k / SENDERS];
+    end
+
+    // TILE READ
+
+    // Z_t(p, q) in bank 2 (t mod 2) + (q mod 2), word 32 (t div 2) + 4 p + (q div 2)
+    always_ff @(posedge clk) begin
+      if (rst || clear)
+        tile_ce[s] <= 1'b0;
+      else
+        tile_ce[s] <= send;
+      tile_bank[s] <= {tile[pair[1]][0], q[0]};
+      tile_addr[s] <= {tile[pair[1]][3:1], port[pair[1]], q[2:1]};
+      if (send_held) begin
+        tile_bank[s] <= {held.tile[0], held.q[0]};
+        tile_addr[s] <= {held.tile[3:1], held.port, held.q[2:1]};
+      end
+    end
+
+    sent_t sent;
+
+    assign sent.valid    = send;
+    assign sent.row      = send_held ? held.row : r;
+    assign sent.column   = send_held ? held.column : j;
+    assign sent.negative = send_held ? held.negative : negative[pair[1]] ^ entry_negative[end_j];
+
+    always_ff @(posedge clk) begin
+      if (rst || clear)
+        pipe <= '0;
+      else
+        pipe <= {pipe[5:0], sent};
+    end
+
+    for (genvar p = 0; p < 7; p++) begin : g_pipe
+      assign pipe_valid[s][p] = pipe[p].valid;
+      assign pipe_row[s][p]   = pipe[p].row;
+    end
+    assign pipe_column[s]   = pipe[2].column;
+    assign pipe_negative[s] = pipe[2].negative;
   end
 
-  logic drained;
+  // BLOCKS
 
-  assign drained = !pipe[0].valid && !pipe[1].valid && !pipe[2].valid && &lane_idle;
+  assign drained = (pipe_valid[0][2:0] | pipe_valid[1][2:0]) == '0 && &lane_idle;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -291,9 +456,8 @@ module ifs_assemble #(
             finished <= '0;
           end
         SCAN:
-          if (!turn_other && hits_left == '0 && group == 2'd3 && !set_aside && (!held.valid || send_held)) begin
+          if (&idle)
             state <= DRAIN;
-          end
         DRAIN:
           if (drained) begin
             finished <= current + 1'b1;
@@ -305,99 +469,34 @@ module ifs_assemble #(
     end
   end
 
-  // the next row in turn, or the next group of the row left alone
-  logic advance;
-
-  assign advance = (state == IDLE && start) || (state == SCAN && (turn_other || (hits_left == '0 && group != 2'd3)))
-                   || (state == DRAIN && current + 1'b1 < blocks && drained);
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      hits  <= hit_next;
-      r     <= next_r;
-      group <= next_group;
-      for (int e = 0; e < 2; e++) begin
-        tile[e]     <= end_index[row % 32][e][6:3];
-        port[e]     <= end_index[row % 32][e][2:0];
-        negative[e] <= entry_negative[end_index[row % 32][e]];
-      end
-    end else if (state == SCAN) begin
-      hits <= hits_left;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (state != SCAN) begin
-      done      <= '0;
-      row_group <= '0;
-      resume    <= '0;
-    end else if (hits_left == '0) begin
-      resume[r] <= '0;
-      if (group == 2'd3)
-        done[r] <= 1'b1;
-      else
-        row_group[r] <= group + 1'b1;
-    end else if (send_hit || set_aside) begin
-      resume[r] <= position + 1'b1;
-    end
-  end
-
   // rows whose contributions have all issued in the lanes
   always_ff @(posedge clk) begin
     if (rst || clear || state == IDLE || (state == DRAIN && drained)) begin
       rows_complete <= '0;
     end else begin
-      for (int rr = 0; rr < LANES; rr++) begin
-        logic issued;
-        issued = state == DRAIN || done[rr] || 4'(rr) >= rows;
-        if (held.valid && held.row == RB'(rr))
-          issued = 1'b0;
-        for (int s = 0; s < 3; s++)
-          if (pipe[s].valid && pipe[s].row == RB'(rr))
-            issued = 1'b0;
-        rows_complete[rr] <= issued;
+      for (int k = 0; k < LANES; k++)
+        rows_complete[k] <= (state == DRAIN || (rows_done[0][k] && rows_done[1][k])) && !held_rows[0][k] && !held_rows[1][k];
+    end
+  end
+
+  // DELIVERY
+
+  // The senders' contributions reach different lanes in a cycle.
+  always_comb begin
+    deliver          = '0;
+    deliver_word     = '0;
+    deliver_negative = '0;
+    deliver_value    = '0;
+    for (int s = 0; s < SENDERS; s++) begin
+      logic [RB-1:0] lane;
+      lane = RB'(lane_of(6'(pipe_column[s])));
+      if (pipe_valid[s][2]) begin
+        deliver[lane]          = 1'b1;
+        deliver_word[lane]     = WB'(32'(pipe_row[s][2]) * COLS + 32'(pipe_column[s]) / LANES);
+        deliver_negative[lane] = pipe_negative[s];
+        deliver_value[lane]    = tile_rdata[s];
       end
     end
   end
-
-  // TILE READ
-
-  // Z_t(p, q) in bank 2 (t mod 2) + (q mod 2), word 32 (t div 2) + 4 p + (q div 2)
-  always_ff @(posedge clk) begin
-    if (rst || clear)
-      tile_ce <= 1'b0;
-    else
-      tile_ce <= send;
-    tile_bank <= {tile[pair[1]][0], q[0]};
-    tile_addr <= {tile[pair[1]][3:1], port[pair[1]], q[2:1]};
-    if (send_held) begin
-      tile_bank <= {held.tile[0], held.q[0]};
-      tile_addr <= {held.tile[3:1], held.port, held.q[2:1]};
-    end
-  end
-
-  sent_t sent;
-
-  assign sent.valid    = send;
-  assign sent.row      = send_held ? held.row : r;
-  assign sent.column   = send_held ? held.column : j;
-  assign sent.negative = send_held ? held.negative : negative[pair[1]] ^ entry_negative[end_j];
-
-  always_ff @(posedge clk) begin
-    if (rst || clear)
-      pipe <= '0;
-    else
-      pipe <= {pipe[5:0], sent};
-  end
-
-  always_comb begin
-    deliver = '0;
-    if (pipe[2].valid)
-      deliver[RB'(lane_of(6'(pipe[2].column)))] = 1'b1;
-  end
-
-  assign deliver_word     = WB'(32'(pipe[2].row) * COLS + 32'(pipe[2].column) / LANES);
-  assign deliver_negative = pipe[2].negative;
-  assign deliver_value    = tile_rdata;
 
 endmodule

@@ -15,7 +15,7 @@ module ifs_stream #(
 
   output logic                        active,
   output logic [3:0]                  block,
-  output logic                        assembling,    // or loading
+  output logic                        assembling,
   output logic                        running,
   output logic                        free,
   output logic [5:0]                  step_code,     // step + 1 of the next operation, 63 when past the last
@@ -136,7 +136,7 @@ module ifs_stream #(
   // STATE
 
   typedef enum logic [3:0] {
-    IDLE, LOAD, ASSEMBLE, MULT, SCALE_L, UPDATE, SCALE_U, DIAG, SCALE_COLUMN, TAIL, SCALE_NEXT, STORE
+    IDLE, ASSEMBLE, MULT, SCALE_L, UPDATE, SCALE_U, DIAG, SCALE_COLUMN, TAIL, SCALE_NEXT, STORE
   } part_t;
 
   part_t         part;
@@ -453,7 +453,7 @@ module ifs_stream #(
       if (rst || clear) begin
         after[take].part = IDLE;
       end else if (start) begin
-        after[take].part  = LOAD;
+        after[take].part  = ASSEMBLE;
         after[take].block = start_block;
         after[take].rows  = link_count - 6'(LANES * start_block) >= 6'(LANES)
                             ? 4'(LANES) : 4'(link_count - 6'(LANES * start_block));
@@ -463,9 +463,6 @@ module ifs_stream #(
         after[take].index = '0;
         after[take].low   = '0;
         after[take].width = '0;
-      end else if (part == LOAD) begin
-        if (load_done)
-          after[take].part = ASSEMBLE;
       end else if (part == STORE) begin
         if (store_done)
           after[take].part = IDLE;
@@ -510,7 +507,7 @@ module ifs_stream #(
   assign op_users     = op.users;
 
   assign active     = part != IDLE;
-  assign assembling = part == ASSEMBLE || part == LOAD;
+  assign assembling = part == ASSEMBLE;
   assign running    = active && !assembling && part != STORE;
   assign free       = part == IDLE;
 
@@ -526,11 +523,11 @@ module ifs_stream #(
   // LOAD
 
   // Zb(i, j) in base bank i mod 4. Each row has its own pointer, and the time
-  // slot picks the row whose base bank the lane reaches next cycle.
+  // slot picks the row whose base bank the lane reaches next cycle. Loads go on
+  // while the block runs, because every operation waits for its word's load.
   logic [LANES-1:0][3:0] load_pointer;
   logic [2:0][WB:0]      load_pipe;             // valid and word, three cycles to the data
   logic [RB-1:0]         load_row;
-  logic                  load_done;
 
   always_comb begin
     load_want    = 1'b0;
@@ -539,7 +536,7 @@ module ifs_stream #(
     for (int row = 0; row < LANES; row++) begin
       logic [5:0] i;
       i = base_row + 6'(row);
-      if (part == LOAD && !load_hold && 4'(row) < rows && load_pointer[row] < own_columns
+      if (part != IDLE && !load_hold && 4'(row) < rows && load_pointer[row] < own_columns
           && 3'(i % 6'd4) == bank_next) begin
         load_want    = 1'b1;
         load_row     = RB'(row);
@@ -566,13 +563,6 @@ module ifs_stream #(
   assign load_write = load_pipe[2][WB];
   assign load_word  = load_pipe[2][WB-1:0];
   assign load_count = load_pointer;
-
-  always_comb begin
-    load_done = !load_pipe[0][WB] && !load_pipe[1][WB] && !load_pipe[2][WB];
-    for (int row = 0; row < LANES; row++)
-      if (4'(row) < rows && load_pointer[row] < own_columns)
-        load_done = 1'b0;
-  end
 
   // OPERAND READS
 
