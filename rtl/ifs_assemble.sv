@@ -82,18 +82,28 @@ module ifs_assemble #(
 
   state_t     state;
   logic [3:0] blocks;
-  logic [3:0] rows;
   logic [5:0] links;
+  logic [3:0] rows;                              // rows of the block being sent
+  logic [3:0] rows_next;                         // of the block after it
+  logic [3:0] rows_first;                        // of block 0
 
+  function automatic logic [3:0] rows_of(input logic [5:0] count, input logic [3:0] block);
+    logic [5:0] left;
+    left = count - 6'(LANES * block);
+    return left >= 6'(LANES) ? 4'(LANES) : 4'(left);
+  endfunction
+
+  // The sizes are registered ahead of the block, to keep them off the
+  // paths into the next visit.
   always_ff @(posedge clk) begin
-    links  <= link_count;
-    blocks <= 4'((32'(link_count) + LANES - 1) / LANES);
+    links      <= link_count;
+    blocks     <= 4'((32'(link_count) + LANES - 1) / LANES);
+    rows_first <= rows_of(links, '0);
+    rows_next  <= rows_of(links, current + 1'b1);
   end
 
-  assign rows = links - 6'(LANES * current) >= 6'(LANES) ? 4'(LANES) : 4'(links - 6'(LANES * current));
-
   // senders, as seen by each other and by the block
-  logic [SENDERS-1:0]              want;        // a held or a free hit can go
+  logic [SENDERS-1:0]              want;        // a proposal waits
   logic [SENDERS-1:0][2:0]         want_lane;
   logic [SENDERS-1:0][1:0]         want_bank;
   logic [SENDERS-1:0]              rows_left;
@@ -212,7 +222,17 @@ module ifs_assemble #(
 
     assign row = 6'(LANES * next_block) + 6'(next_r);
 
+    logic        row_exists;
     logic [31:0] hit_next;
+
+    always_comb begin
+      if (state == IDLE)
+        row_exists = s < 32'(rows_first);
+      else if (state == DRAIN)
+        row_exists = s < 32'(rows_next);
+      else
+        row_exists = 4'(next_r) < rows;
+    end
 
     always_comb begin
       for (int link = 0; link < 32; link++) begin
@@ -220,23 +240,37 @@ module ifs_assemble #(
         logic ej;
         ei = next_pair[1];
         ej = next_pair[0];
-        hit_next[link] = end_valid[row % 32][ei] && row < links && 6'(link) < links && unsent[link]
+        hit_next[link] = end_valid[row % 32][ei] && row_exists && 6'(link) < links && unsent[link]
                          && end_valid[link][ej] && end_index[link][ej][6:3] == end_index[row % 32][ei][6:3];
       end
     end
 
-    // The lane issues a contribution in the cycle it arrives, four cycles
-    // after the send, and its result is written seven cycles later. A word is
-    // free for a send when its base has been read from the bank and none of
-    // the last seven sends went to it. The lane reads a row's base words in
-    // column order.
+    // A contribution is first proposed, and sent from the proposal register
+    // once the other sender does not meet it. The lane issues it in the cycle
+    // it arrives, four cycles after the send, and its result is written seven
+    // cycles later. A word is free for a proposal when its base has been read
+    // from the bank and neither the proposal nor the last six sends went to
+    // it, since the proposal is sent a cycle later at the earliest. The lane
+    // reads a row's base words in column order.
+    typedef struct packed {
+      logic          valid;
+      logic [RB-1:0] row;
+      logic [4:0]    column;
+      logic [1:0]    bank;
+      logic [7:0]    address;
+      logic          negative;
+    } proposal_t;
+
+    proposal_t    proposal;
     sent_t [6:0]  pipe;                          // pipe[2] is at the lanes
-    logic  [31:0] recent;                        // links lately sent for row r
+    logic  [31:0] recent;                        // links lately proposed or sent for row r
     logic  [31:0] free;
 
     always_comb begin
       recent = '0;
-      for (int p = 0; p < 7; p++)
+      if (proposal.valid && proposal.row == r)
+        recent[proposal.column] = 1'b1;
+      for (int p = 0; p < 6; p++)
         if (pipe[p].valid && pipe[p].row == r)
           recent[pipe[p].column] = 1'b1;
     end
@@ -267,7 +301,7 @@ module ifs_assemble #(
     end
 
     // The hits of one pass go to different elements, so they may be sent in
-    // any order. A free one goes, else the lowest is set aside.
+    // any order. A free one is proposed, else the lowest is set aside.
     logic [31:0] ready;
     logic [4:0]  position;
     logic [31:0] lowest;
@@ -300,8 +334,9 @@ module ifs_assemble #(
 
     logic held_busy;
     logic held_ready;
-    logic send_held;
-    logic send_hit;
+    logic open;                                  // the proposal register takes one
+    logic take_held;
+    logic take_hit;
     logic set_aside;
     logic send;
     logic [31:0] hits_left;
@@ -310,22 +345,48 @@ module ifs_assemble #(
       logic [RB-1:0] lane;
       lane      = RB'(lane_of(6'(held.column)));
       held_busy = !lane_ready[lane] || 32'(lane_loaded[lane][held.row]) <= 32'(held.column) / LANES;
-      for (int p = 0; p < 7; p++)
+      if (proposal.valid && proposal.row == held.row && proposal.column == held.column)
+        held_busy = 1'b1;
+      for (int p = 0; p < 6; p++)
         if (pipe[p].valid && pipe[p].row == held.row && pipe[p].column == held.column)
           held_busy = 1'b1;
     end
 
     assign held_ready = held.valid && !held_busy;
 
-    assign want[s]      = state == SCAN && (held_ready || ready != '0);
-    assign want_lane[s] = held_ready ? lane_of(6'(held.column)) : lane_of(6'(j));
-    assign want_bank[s] = held_ready ? {held.tile[0], held.q[0]} : {tile[pair[1]][0], q[0]};
+    assign want[s]      = proposal.valid;
+    assign want_lane[s] = lane_of(6'(proposal.column));
+    assign want_bank[s] = proposal.bank;
 
-    assign send_held = state == SCAN && held_ready && grant[s];
-    assign send_hit  = state == SCAN && !held_ready && ready != '0 && grant[s];
-    assign set_aside = state == SCAN && !held.valid && hits != '0 && last_hit && ready == '0;
-    assign send      = send_held || send_hit;
-    assign hits_left = send_hit || set_aside ? hits & ~chosen : hits;
+    assign send      = proposal.valid && grant[s];
+    assign open      = !proposal.valid || grant[s];
+    assign take_held = state == SCAN && open && held_ready;
+    assign take_hit  = state == SCAN && open && !held_ready && ready != '0;
+    assign set_aside = state == SCAN && !held.valid && hits != '0 && last_hit && !take_hit;
+    assign hits_left = take_hit || set_aside ? hits & ~chosen : hits;
+
+    // Z_t(p, q) in bank 2 (t mod 2) + (q mod 2), word 32 (t div 2) + 4 p + (q div 2)
+    always_ff @(posedge clk) begin
+      if (rst || clear || state == IDLE) begin
+        proposal.valid <= 1'b0;
+      end else if (take_held) begin
+        proposal.valid    <= 1'b1;
+        proposal.row      <= held.row;
+        proposal.column   <= held.column;
+        proposal.bank     <= {held.tile[0], held.q[0]};
+        proposal.address  <= {held.tile[3:1], held.port, held.q[2:1]};
+        proposal.negative <= held.negative;
+      end else if (take_hit) begin
+        proposal.valid    <= 1'b1;
+        proposal.row      <= r;
+        proposal.column   <= j;
+        proposal.bank     <= {tile[pair[1]][0], q[0]};
+        proposal.address  <= {tile[pair[1]][3:1], port[pair[1]], q[2:1]};
+        proposal.negative <= negative[pair[1]] ^ entry_negative[end_j];
+      end else if (send) begin
+        proposal.valid <= 1'b0;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst || clear || state != SCAN) begin
@@ -338,7 +399,7 @@ module ifs_assemble #(
         held.port     <= port[pair[1]];
         held.q        <= q;
         held.negative <= negative[pair[1]] ^ entry_negative[end_j];
-      end else if (send_held) begin
+      end else if (take_held) begin
         held.valid <= 1'b0;
       end
     end
@@ -349,7 +410,7 @@ module ifs_assemble #(
     logic stay;
     logic advance;
 
-    assign stay    = first && (send_hit || set_aside) && hits_left != '0;
+    assign stay    = first && (take_hit || set_aside) && hits_left != '0;
     assign advance = (state == IDLE && start) || (state == SCAN && ((turn_other && !stay) || (hits_left == '0 && pair != 2'd3)))
                      || (state == DRAIN && current + 1'b1 < blocks && drained);
 
@@ -384,12 +445,14 @@ module ifs_assemble #(
       end
     end
 
-    assign idle[s] = (own & ~done) == '0 && !held.valid;
+    assign idle[s] = (own & ~done) == '0 && !held.valid && !proposal.valid;
 
     always_comb begin
       held_rows[s] = '0;
       if (held.valid)
         held_rows[s][held.row] = 1'b1;
+      if (proposal.valid)
+        held_rows[s][proposal.row] = 1'b1;
       for (int p = 0; p < 3; p++)
         if (pipe[p].valid)
           held_rows[s][pipe[p].row] = 1'b1;
@@ -402,26 +465,21 @@ module ifs_assemble #(
 
     // TILE READ
 
-    // Z_t(p, q) in bank 2 (t mod 2) + (q mod 2), word 32 (t div 2) + 4 p + (q div 2)
     always_ff @(posedge clk) begin
       if (rst || clear)
         tile_ce[s] <= 1'b0;
       else
         tile_ce[s] <= send;
-      tile_bank[s] <= {tile[pair[1]][0], q[0]};
-      tile_addr[s] <= {tile[pair[1]][3:1], port[pair[1]], q[2:1]};
-      if (send_held) begin
-        tile_bank[s] <= {held.tile[0], held.q[0]};
-        tile_addr[s] <= {held.tile[3:1], held.port, held.q[2:1]};
-      end
+      tile_bank[s] <= proposal.bank;
+      tile_addr[s] <= proposal.address;
     end
 
     sent_t sent;
 
     assign sent.valid    = send;
-    assign sent.row      = send_held ? held.row : r;
-    assign sent.column   = send_held ? held.column : j;
-    assign sent.negative = send_held ? held.negative : negative[pair[1]] ^ entry_negative[end_j];
+    assign sent.row      = proposal.row;
+    assign sent.column   = proposal.column;
+    assign sent.negative = proposal.negative;
 
     always_ff @(posedge clk) begin
       if (rst || clear)
@@ -447,6 +505,7 @@ module ifs_assemble #(
       state    <= IDLE;
       current  <= '0;
       finished <= '0;
+      rows     <= '0;
     end else begin
       unique case (state)
         IDLE:
@@ -454,6 +513,7 @@ module ifs_assemble #(
             state    <= SCAN;
             current  <= '0;
             finished <= '0;
+            rows     <= rows_first;
           end
         SCAN:
           if (&idle)
@@ -462,6 +522,7 @@ module ifs_assemble #(
           if (drained) begin
             finished <= current + 1'b1;
             current  <= current + 1'b1;
+            rows     <= rows_next;
             state    <= current + 1'b1 < blocks ? SCAN : IDLE;
           end
         default: ;
