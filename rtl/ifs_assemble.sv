@@ -102,6 +102,21 @@ module ifs_assemble #(
     rows_next  <= rows_of(links, current + 1'b1);
   end
 
+  // The lanes' state is taken a cycle late, and as nothing outside a block's
+  // scan, so that a new block never sees the last one's loads.
+  logic [LANES-1:0]             ready_seen;
+  logic [LANES-1:0][LANES-1:0][3:0] loaded_seen;
+
+  always_ff @(posedge clk) begin
+    if (state != SCAN) begin
+      ready_seen  <= '0;
+      loaded_seen <= '0;
+    end else begin
+      ready_seen  <= lane_ready;
+      loaded_seen <= lane_loaded;
+    end
+  end
+
   // senders, as seen by each other and by the block
   logic [SENDERS-1:0]              want;        // a proposal waits
   logic [SENDERS-1:0][2:0]         want_lane;
@@ -258,7 +273,8 @@ module ifs_assemble #(
       logic [4:0]    column;
       logic [1:0]    bank;
       logic [7:0]    address;
-      logic          negative;
+      logic          negative;                   // of the row's end
+      logic [6:0]    end_j;                      // entry of link j's end
     } proposal_t;
 
     proposal_t    proposal;
@@ -285,8 +301,8 @@ module ifs_assemble #(
       logic [4:0]    column;
       logic [3:0]    tile;
       logic [2:0]    port;
-      logic [2:0]    q;
-      logic          negative;
+      logic          negative;                   // of the row's end
+      logic [6:0]    end_j;                      // entry of link j's end, q in its low bits
     } held_t;
 
     held_t held;
@@ -295,7 +311,7 @@ module ifs_assemble #(
       for (int column = 0; column < 32; column++) begin
         logic [RB-1:0] lane;
         lane         = RB'(lane_of(6'(column)));
-        free[column] = lane_ready[lane] && 32'(lane_loaded[lane][r]) > 32'(column) / LANES && !recent[column]
+        free[column] = ready_seen[lane] && 32'(loaded_seen[lane][r]) > 32'(column) / LANES && !recent[column]
                        && !(held.valid && held.row == r && held.column == 5'(column));
       end
     end
@@ -344,7 +360,7 @@ module ifs_assemble #(
     always_comb begin
       logic [RB-1:0] lane;
       lane      = RB'(lane_of(6'(held.column)));
-      held_busy = !lane_ready[lane] || 32'(lane_loaded[lane][held.row]) <= 32'(held.column) / LANES;
+      held_busy = !ready_seen[lane] || 32'(loaded_seen[lane][held.row]) <= 32'(held.column) / LANES;
       if (proposal.valid && proposal.row == held.row && proposal.column == held.column)
         held_busy = 1'b1;
       for (int p = 0; p < 6; p++)
@@ -373,16 +389,18 @@ module ifs_assemble #(
         proposal.valid    <= 1'b1;
         proposal.row      <= held.row;
         proposal.column   <= held.column;
-        proposal.bank     <= {held.tile[0], held.q[0]};
-        proposal.address  <= {held.tile[3:1], held.port, held.q[2:1]};
+        proposal.bank     <= {held.tile[0], held.end_j[0]};
+        proposal.address  <= {held.tile[3:1], held.port, held.end_j[2:1]};
         proposal.negative <= held.negative;
+        proposal.end_j    <= held.end_j;
       end else if (take_hit) begin
         proposal.valid    <= 1'b1;
         proposal.row      <= r;
         proposal.column   <= j;
         proposal.bank     <= {tile[pair[1]][0], q[0]};
         proposal.address  <= {tile[pair[1]][3:1], port[pair[1]], q[2:1]};
-        proposal.negative <= negative[pair[1]] ^ entry_negative[end_j];
+        proposal.negative <= negative[pair[1]];
+        proposal.end_j    <= end_j;
       end else if (send) begin
         proposal.valid <= 1'b0;
       end
@@ -397,8 +415,8 @@ module ifs_assemble #(
         held.column   <= j;
         held.tile     <= tile[pair[1]];
         held.port     <= port[pair[1]];
-        held.q        <= q;
-        held.negative <= negative[pair[1]] ^ entry_negative[end_j];
+        held.negative <= negative[pair[1]];
+        held.end_j    <= end_j;
       end else if (take_held) begin
         held.valid <= 1'b0;
       end
@@ -479,7 +497,7 @@ module ifs_assemble #(
     assign sent.valid    = send;
     assign sent.row      = proposal.row;
     assign sent.column   = proposal.column;
-    assign sent.negative = proposal.negative;
+    assign sent.negative = proposal.negative ^ entry_negative[proposal.end_j];
 
     always_ff @(posedge clk) begin
       if (rst || clear)
