@@ -423,13 +423,17 @@ module ifs_assemble #(
     end
 
     // the next row in turn, or the next pass of the row left alone
-    // The first own row keeps the turn while it sends, because the factor
-    // needs it first.
+    // The first own row keeps the turn while it has a free hit, because the
+    // factor needs it first. A pass is over once its last hit can go or be
+    // set aside. Both are judged without the other sender, to keep the
+    // arbitration off these enables.
     logic stay;
     logic advance;
+    logic pass_over;
 
-    assign stay    = first && (take_hit || set_aside) && hits_left != '0;
-    assign advance = (state == IDLE && start) || (state == SCAN && ((turn_other && !stay) || (hits_left == '0 && pair != 2'd3)))
+    assign pass_over = hits == '0 || (last_hit && !held.valid);
+    assign stay      = first && !last_hit && ready != '0;
+    assign advance   = (state == IDLE && start) || (state == SCAN && ((turn_other && !stay) || (pass_over && pair != 2'd3)))
                      || (state == DRAIN && current + 1'b1 < blocks && drained);
 
     always_ff @(posedge clk) begin
