@@ -2089,6 +2089,66 @@ def case_latency_elements():
     return case
 
 
+def drawn_tiles_ends(rng):
+    """32 links between the 64 ports of eight tiles drawn from sixteen."""
+    tiles = rng.sample(range(ifs.TILES), 8)
+    return paired_ports([(tile, port) for tile in tiles for port in range(ifs.PORTS)], rng)
+
+
+def one_parity_ends(rng):
+    """32 links between the 64 ports of the eight tiles of one parity, so that
+    every row's contributions fall in two of the four tile banks."""
+    tiles = range(1, ifs.TILES, 2) if rng.random() < 0.5 else range(0, ifs.TILES, 2)
+    return paired_ports([(tile, port) for tile in tiles for port in range(ifs.PORTS)], rng)
+
+
+def shared_tile_ends(rng):
+    """Links 0 to 3 each with one end in a tile that they share, every other end
+    at random on the ports of eight tiles drawn from sixteen."""
+    tiles = rng.sample(range(ifs.TILES), 8)
+    ports = [(tile, port) for tile in tiles for port in range(ifs.PORTS)]
+    rng.shuffle(ports)
+    first = [(tiles[0], port) for port in rng.sample(range(ifs.PORTS), 4)]
+    rest = [port for port in ports if port not in first]
+    ends = {}
+    for link in range(4):
+        ends[first[link]] = (link, rng.random() < 0.5)
+        ends[rest.pop()] = (link, rng.random() < 0.5)
+    for link in range(4, ifs.LINKS):
+        for _ in range(2):
+            ends[rest.pop()] = (link, rng.random() < 0.5)
+    return ends
+
+
+def paired_ports(ports, rng):
+    rng.shuffle(ports)
+    ends = {}
+    for link in range(ifs.LINKS):
+        for port in ports[2 * link:2 * link + 2]:
+            ends[port] = (link, rng.random() < 0.5)
+    return ends
+
+
+# Draws of twenty random layouts of eight full tiles, as (kind, seed)
+LAYOUT_DRAWS = (("paired", 5), ("paired", 18), ("shared_tile", 36))
+
+
+def case_latency_draws():
+    case = Case("latency_draws", 27)
+    base = case.base_matrix(ifs.LINKS)
+    kinds = {"paired": paired_ends, "drawn_tiles": drawn_tiles_ends, "shared_tile": shared_tile_ends,
+             "one_parity": one_parity_ends}
+    for kind, seed in LAYOUT_DRAWS:
+        rng = random.Random(seed * 7919)
+        for layout in range(20):
+            case.comment("%s layout %d of draw %d" % (kind.replace("_", " "), layout, seed))
+            latency_layout(case, kinds[kind](rng), base, solves=0)
+    case.check_status(events=0)
+    case.read(STEP_COUNT)
+    case.end()
+    return case
+
+
 # Abandon offsets in cycles from the solve start of a switching step whose
 # factor would succeed, even rounds by overrun and odd ones by disable. The
 # step after each abandon has its pivot refused at row 1, and at row 29 in
@@ -2140,7 +2200,7 @@ CASES = [case_axi_regs, case_drops, case_partial, case_resets, case_overrun,
          case_factor, case_banks, case_links, case_masks, case_rewrites_numbers,
          case_coverage2, case_workload,
          case_latency_rings, case_latency_pairs, case_latency_gaps, case_latency_lanes,
-         case_latency_elements, case_abandon]
+         case_latency_elements, case_latency_draws, case_abandon]
 
 # Revision 2 reads another ID and keeps the first aborted row, so the cases
 # that read the ID have copies of their own, with the aborts added.
