@@ -197,43 +197,66 @@ The figures are at the pins, with 5 cycles of input pipeline and 70 of drain
 the RTL no longer does, so its switching figures are pessimistic.
 
 The assembler reads each contribution from its tile bank and sends it to the
-lane that owns its column, one a cycle. The lane applies it on arrival, so
-it sends only to a word that will be free then: one whose base the lane has
-read and to which nothing was sent in the last seven cycles, seven being
-the FMA's round trip. The rows of a block take turns, and each row is sent in four
-groups of eight links, the four pairs of ends in turn within a group, so it
-follows its base load through the columns. A contribution whose word is not
-free waits in one held slot while its row goes on, and nothing later to its
-element passes it. A block starts its factor once its first row is
-complete, that is once the row's last contribution has issued in the lane,
-and an operation waits until the row of its word is complete and, as every
-operation does, until its word has no pending write. An abandon clears the
-assembler's pipeline, its held slot and the lanes' intake, and the next
-solve starts after the 12-cycle flush, which is longer than the FMA's
-round trip, so no stale sum lands on a new base.
-The assembly of a block therefore takes about one cycle for each of its
-contributions (at most 64), whatever columns they fall in, and only the
-first blocks, whose factor work is short, wait on it.
+lane that owns its column. Two senders work side by side, one on the
+block's even rows and one on its odd rows, so that rows 0 and 1 are built
+first. Each has a read port of its own on the tile banks and delivers to
+one lane in a cycle. A row is sent in four passes, one for each pair of ends
+(ei, ej) = 00, 01, 10, 11, and each pass runs through the links upward,
+behind the row's base load. The hits of one pass fall on different
+elements, so they may go in any order, and the contributions to one element
+are a whole pass apart and keep the specified order.
+
+The lane applies a contribution on arrival, so a sender only takes one whose
+word will be free then: the lane has read its base, and the last sum sent to
+that word is back from the FMA, whose round trip is seven cycles. A
+contribution taken goes into the sender's proposal register and is sent
+from there in the next cycle, unless the other sender's proposal wants the
+same tile bank or lane, in which case the sender whose first unfinished row
+is lower goes. The send is registered as the tile bank's read, so a proposal
+that waits reads nothing. No other user meets the senders on the tile banks:
+impedance beats after the collect phase are dropped, a step_start that brings
+new ones abandons the factor first, and the register window reaches the
+banks only while ENABLE and BUSY are 0 (interface note, Ordering). The last contribution of a pass, if its word is not free,
+waits in one held slot while its row goes on to its next pass, and nothing
+later to its element passes it. The first unfinished row of a sender keeps
+the sender while it has free contributions, and otherwise the sender's rows
+take turns, the row in the lowest pass first.
+
+A row is complete once its sender has walked its four passes, with or
+without hits, and nothing of the row is held, proposed or on its way to a
+lane, and the assembler tells all four lanes. A lane context starts its
+block once the block's first row is complete. An operation waits until the
+row of its word is complete and, as every operation does, until its word
+has no pending write. Every word of a context is pending from the
+context's start until its base is written, so the base loads go on beside
+the block's first steps. A contribution takes the FMA in the cycle it
+arrives, ahead of the factor's operations in either context. An abandon clears
+the assembler's registers and the lanes' intake, and the next solve starts
+after the 12-cycle flush, which is longer than the FMA's round trip, so no
+stale sum lands on a new base. Only the first blocks, whose factor work is
+short, wait on the assembly. On the layouts below, block 0's rows are all
+complete 10 to 84 cycles after the factor starts.
 
 We measured both latencies on the bench over the locked cases and over
 layouts chosen to be the worst that we could construct: rings of eight full
 tiles at strides 1 to 6, four random pairings of the 64 ports of tiles 0
 to 7, packed layouts with one or more links empty, every end of a lane's
-rows in one vector bank, every end on an even port, and two layouts that
-crowd block 0's contributions into one lane's columns. The worst figure
-without switching is 582 cycles (run ``latency_lanes``, one vector bank a
-lane), against 600, and the bound holds on any layout by the collect
-argument above. With switching the bound is not met. A layout in which
-tile k holds links k, k + 8, k + 16 and k + 24 with both ends (run
-``latency_elements``) takes 3,830 cycles, because each row's
-contributions fall four to an element, one element in each group, and each
-waits on the FMA's round trip for the one before, so the first blocks
-assemble slowly. The other layouts measured take 3,702 to 3,798 cycles (the
-512-contribution case ``banks`` 3,786, the workload 3,702), so the margin
-there is 2 cycles, and single steps move by several cycles with the order
-in which rows and groups take turns. The next levers are to start the
-forward pass in the last block's pivot tail (about 80 cycles), which the
-first blocks' assembly cannot reach, and to shorten the pivot chain.
+rows in one vector bank, every end on an even port, layouts that crowd a
+block's contributions into one lane's columns, the layout in which tile k
+holds links k, k + 8, k + 16 and k + 24 with both ends, and 60 random
+layouts of eight full tiles (run ``latency_draws``: tiles drawn from
+sixteen, the tiles of one parity, and the first block's rows meeting in
+one tile). The worst figure without switching is 582 cycles (run
+``latency_lanes``, one vector bank a lane), against 600, and the bound
+holds on any layout by the collect argument above. The worst figure with
+switching is 3,788 cycles (run ``latency_draws``), against 3,800, and the
+other layouts take 3,694 to 3,785 cycles (``banks`` 3,750, the workload
+3,711). The switching figure has no argument for every layout. It rests on
+the factor's first block, which waits on the base load of row 0 (one bank
+holds its 32 words and serves one a cycle) and on up to four contributions
+to one element, a round trip apart, so single layouts move it by about ten
+cycles. The levers left are to start the forward pass in the last block's
+pivot tail (about 80 cycles) and to shorten the pivot chain.
 
 Size
 ----
@@ -412,7 +435,7 @@ so the macro gets an edge only in a cycle in which it is read or written.
 
 - ce is decoded from registers. The lanes register their factor, base and
   vector requests together with the address and write data, the assembly
-  unit its tile read, the exchange input its voltage and impedance writes,
+  unit its two tile reads, the exchange input its voltage and impedance writes,
   and the crossbar the register window's request. The crossbar's bank
   select, driven by the sequencer's slot, phase and in-use registers, is
   the only logic between those registers and the gate. ce is therefore
