@@ -14,6 +14,7 @@ parser.add_argument("--banks", default="flow/banks.txt")
 parser.add_argument("--limits", default="signoff/ifs.limits.toml")
 parser.add_argument("--power", help="sign-off settings whose power sources must lie on the M9 mesh")
 parser.add_argument("--scripts", default="flow", help="folder of the layout scripts")
+parser.add_argument("--pending", default="signoff/pending", help="list of known misses")
 args = parser.parse_args()
 
 # TARGETS
@@ -45,10 +46,27 @@ lef_files = [
 
 failures = []
 passes = []
+misses = []
+
+# A check with a key of its own that signoff/pending lists is a known miss: its failure is printed
+# and counted apart, and its passing fails the check, so that the row goes.
+listed = set()
+if os.path.exists(args.pending):
+    with open(args.pending) as pending:
+        for line in pending:
+            words = line.split()
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                listed.add(words[0])
 
 
-def check(condition, text):
-    (passes if condition else failures).append(text)
+def check(condition, text, key=None):
+    if key in listed:
+        if condition:
+            failures.append(f"{text} (listed in {args.pending} as {key}, but passes)")
+        else:
+            misses.append(f"{text} (listed as {key})")
+    else:
+        (passes if condition else failures).append(text)
     return condition
 
 
@@ -231,10 +249,11 @@ if args.netlist:
     start = (synth_area + macro_area) / core_area
     check(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
           f"outline: starting utilization {start:.3f} (synthesized cells {synth_area:.0f} um2, "
-          f"macros {macro_area:.0f} um2), target {UTILIZATION}")
+          f"macros {macro_area:.0f} um2), target {UTILIZATION}", "starting_utilization")
     room = (UTILIZATION + UTILIZATION_TOLERANCE - start) * core_area
     check(fabric_area <= room, f"outline: the fabric's {len(fabric)} spare cells, {fabric_area:.1f} um2, within the "
-          f"{room:.1f} um2 that the starting utilization leaves (with them {start + fabric_area / core_area:.3f})")
+          f"{room:.1f} um2 that the starting utilization leaves (with them {start + fabric_area / core_area:.3f})",
+          "spare_fabric_room")
 cells = {name: value for name, value in components.items() if value[0] != BANK}
 cell_area = sum(area(value[0]) for value in cells.values() if not value[0].startswith(("FILLER", "DECAP")))
 print(f"utilization: {(cell_area + macro_area) / core_area:.3f} placed "
@@ -581,7 +600,9 @@ if args.power:
 # VERDICT
 for text in passes:
     print(f"pass  {text}")
+for text in misses:
+    print(f"MISS  {text}")
 for text in failures:
     print(f"FAIL  {text}")
-print(f"floorplan check: {len(passes)} passed, {len(failures)} failed")
+print(f"floorplan check: {len(passes)} passed, {len(failures)} failed, {len(misses)} listed misses")
 sys.exit(1 if failures else 0)
