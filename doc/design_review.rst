@@ -371,3 +371,36 @@ words that nothing else uses.
 77   The plan said a lane holds row i, while the assembly has the    low       The lane holds the block's four rows in its       none needed
      lane own columns.                                                         eight columns.
 ===  ==============================================================  ========  ================================================  ==============================
+
+Review of the assembly with two senders
+---------------------------------------
+
+The assembly was reworked once more for the switching bound, and one review
+read the requirements and the amended plan alone. It found no fault in the
+order of contributions to one element, in the senders' tie-break, at n = 1
+and n = 5, in the 12-cycle flush or in the collect argument. Its findings
+on the RTL's side were questions of wording, and the plan now answers them.
+
+===  ==============================================================  ========  ================================================  ==============================
+#    failing case                                                    severity  fix                                               covered by
+===  ==============================================================  ========  ================================================  ==============================
+78   A register-window access or an impedance beat meets a sender    high      None needed: the interface note keeps them apart  cases ``axi_regs`` (TILE read
+     on a tile bank, and only the two senders were arbitrated.                 (window only while ENABLE and BUSY are 0, late    refused while enabled),
+                                                                               impedance beats dropped, a new step abandons the  ``overrun`` and ``abandon``
+                                                                               factor first); the plan says so.
+79   A row with no contribution (n = 32, link 28 empty) never        medium    None needed: a row is complete once its sender    case ``latency_gaps`` (empty
+     completes, so its block never starts.                                     has walked its four passes, hits or none, and     links), ``partial`` (odd n)
+                                                                               nothing of it is in flight, and all four lanes
+                                                                               are told; the plan says so.
+80   An update of a word whose base read is not yet issued reads     medium    None needed: every word of a context is pending   every bench case, bit for bit
+     the old word, and the base lands on its result.                           from the context's start until its base is
+                                                                               written; the plan says so.
+81   The switching claim of 3,788 cycles has a margin of 12 cycles,  medium    None in this release: the plan gives the worst    case ``latency_draws``
+     no bound, and single layouts move it by several cycles.                   figures, says that no bound is argued, and names
+                                                                               the levers left; contributions take the FMA
+                                                                               ahead of the factor's operations, as stated.
+82   The senders' arbitration on the tile banks' enable path,        low       None needed: the send is registered as the        the sign-off's timing of the
+     already one leaf buffer short, or a losing proposal's read.               bank's read, so the bank decode alone stays       banks' gate enables
+                                                                               before the gate and a waiting proposal reads
+                                                                               nothing.
+===  ==============================================================  ========  ================================================  ==============================

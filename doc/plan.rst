@@ -718,12 +718,16 @@ undriven net or unread input among them. The trial read the routed base
 that commit c926d53 builds, whose rebuilt DEF equals the one it read.
 
 The fabric enters after the starting utilization is measured, so that
-figure does not move: 0.519 for the base and 0.525 for the speed grade,
-against 0.52 within 0.01. Counted as if it had come from synthesis, the
-fabric's 93.4 um2 would give 0.521 and 0.527, inside the 495.7 um2 and
-226.0 um2 that the bound leaves. The floorplan and targets checks name the
-fabric apart, hold it to that room, and leave it out of the SLVT and
-hold-buffer shares so that it cannot dilute them. In the regions it takes
+figure does not move, and the floorplan check holds it to the room that
+0.52 within 0.01 leaves, as if it had come from synthesis. When the fabric
+was added the starting utilization was 0.519 for the base and 0.525 for the
+speed grade, which left it 495.7 and 226.0 um2. The assembler's second
+sender (section Schedule) has since raised it to 0.530 and 0.533, beyond
+the bound in both and with no room for the fabric. Both misses are listed
+in signoff/pending, because the outline is fixed and the switching bound
+needs the sender. The floorplan and targets checks name the fabric apart
+and leave it out of the SLVT and hold-buffer shares so that it cannot
+dilute them. In the regions it takes
 13.2 um2 of the west band, 43.4 um2 of the lane area and at most 3.1 um2
 of a channel. Every region keeps more than a third of its rows free.
 

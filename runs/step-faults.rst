@@ -122,12 +122,81 @@ latency_lanes       3,900 (first)   3,790            not measured  582
 
 "first" is the first step over the bound, where the bench stopped; the
 solve steps of latency_lanes were not measured on the RTL before the mends,
-and the scratch layout of the same kind gave 614. The worst figures are 582
-and 3,798 cycles against 600 and 3,800. The
-switching bound holds on every layout measured, by 2 cycles. It is not
-proven for every legal layout: single steps move by several cycles with the
-order in which rows and groups take turns, and the assembly of the first
-blocks stays on the critical path.
+and the scratch layout of the same kind gave 614. The worst figures were 582
+and 3,798 cycles against 600 and 3,800. A review of the amended plan then
+found a layout at 3,830 cycles (tile k holds links k, k + 8, k + 16 and
+k + 24 with both ends, case ``latency_elements``): each row's
+contributions fall four to an element, one element in each group of eight
+links, so the row waits a round trip between them and block 0 took 132
+cycles to assemble. Release 1.4's recorded run (commit c74590b) was built
+from that RTL, with the case listed in signoff/pending.
+
+Two senders
+-----------
+
+The factor starts on block 0, and from there it runs at the pace of its
+pivot chain and its busiest lane, whatever the layout. The switching
+latency therefore moves with the time that block 0 takes to assemble. On
+the RTL of c74590b that was 80 cycles for the banks layout and 132 for
+latency_elements, against a floor of about 40, set by the base load of row
+0 (one bank, 32 words) and by up to four contributions to one element, a
+round trip apart.
+
+The assembler was reworked in four steps on one scratch copy of the RTL,
+each measured on the latency cases:
+
+- Passes by pair of ends instead of groups of links: the hits of a pass go
+  to different elements, so any free one may go, and a row does not wait a
+  round trip inside a group. latency_elements 3,830 to 3,804, but
+  latency_pairs 3,798 to 3,810.
+- The first unfinished row keeps the assembler while it sends: 3,790 and
+  3,798, but 36 draws of 20 random layouts (tiles drawn from sixteen,
+  random pairings of tiles 0 to 7, the tiles of one parity, block 0's rows
+  meeting in one tile) reached 3,810.
+- Two senders, on the even and the odd rows, each with a read port on the
+  tile banks and its own lane in a cycle: block 0 assembled in 50 to 72
+  cycles, and the draws stayed within 3,786.
+- A lane context starts its block without waiting for the end of its base
+  load, since every word is pending until its base lands: pivot 0's
+  reciprocal now starts 9 cycles after row 0 is complete, where it waited
+  for the last base word before (37 against 66 cycles into the banks
+  layout's factor).
+
+Synthesis then put the assembler on the critical path: the 960 MHz estimate
+missed by 126 ps and the 1,056 MHz one by 356 ps, and the grade's placement
+of that netlist read -239.6 ps, against -34.6 ps for c74590b. Each sender
+now proposes into a register and sends from there once the other does not
+meet it on a bank or a lane, the lanes' ready and loaded counts reach the
+senders from registers, the entry's sign is looked up at the send, and the
+row's turn and the end of its pass are judged without the other sender. The
+960 MHz estimate then missed by 15 ps at the exchange output, as before.
+
+===================  =============  =============  ========  ========
+case                 c74590b        two senders    rows of   rows of
+                                                   block 0   block 0
+                                                   before    after
+===================  =============  =============  ========  ========
+banks (locked)       3,786          3,750          80        51
+workload (locked)    3,702          3,711
+latency_rings        3,788          3,780
+latency_pairs        3,798          3,778
+latency_gaps         3,793          3,785
+latency_lanes        3,790          3,778
+latency_elements     3,830          3,784          132       69
+latency_draws        3,796          3,788
+36 draws (scratch)   3,830 (first)  3,792
+===================  =============  =============  ========  ========
+
+The draws were made by a scratch script from the case generator's layout
+functions, with seeds 1 to 36; the three slowest draws on the final RTL are
+kept as ``latency_draws``. On c74590b 12 of the 36 draws had a step over
+the bound, and the bench stopped at the first. A layout's figure moves by
+up to 4 cycles with the state that earlier steps leave (the bank rotation's
+phase at the factor's start and the order of the beats): the same layout as
+draw 5's slowest gave 3,784 to 3,786 over eight phases in latency_draws'
+setting, and 3,792 in the scratch run. The switching bound is met on every
+layout measured, by 8 cycles at least, and no bound is argued for every
+layout.
 
 Not checked here
 ----------------
