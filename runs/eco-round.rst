@@ -297,8 +297,7 @@ session                                slack       reference     arrival at
 sign-off, FF alone, its extraction     +2.22 ps    lane 1 word   152.1 ps
 probe, FF alone, sign-off extraction   +6.04 ps    lane 1 queue  155.9 ps
 probe, FF alone, router extraction     +7.58 ps    lane 1 queue  156.8 ps
-probe, three corners, router           +3.61 ps    (not printed)
-extraction, the round's steps
+probe, three corners, router steps     +3.61 ps    not printed
 =====================================  ==========  ============  ===========
 
 Data arrival after the reference (38.3 ps), capture clock arrival
@@ -354,14 +353,14 @@ input endpoints of the revision's sign-off, the round's session (three
 corners linked) and a session of the fast corner alone read, against
 10 ps of uncertainty:
 
-======================================  ===========  ==========  ============
-endpoint (from the input)               round, FF    FF alone    sign-off of
-                                        three linked             the revision
-======================================  ===========  ==========  ============
-scan_in[3] to lane 0 FMA s1_row[1][12]  +3.85 ps     +4.35 ps    +3.50 ps
-s_axi_wdata[7] to u_axi.req_wdata[7]    +3.86 ps     +3.87 ps    +3.61 ps
-xin_data[2] to u_xin.data_pin[2]        +4.39 ps     +4.90 ps    +4.78 ps
-======================================  ===========  ==========  ============
+======================================  ============  ==========  ============
+endpoint (from the input)               round, FF     FF alone    sign-off of
+                                        three linked              the revision
+======================================  ============  ==========  ============
+scan_in[3] to lane 0 FMA s1_row[1][12]  +3.85 ps      +4.35 ps    +3.50 ps
+s_axi_wdata[7] to u_axi.req_wdata[7]    +3.86 ps      +3.87 ps    +3.61 ps
+xin_data[2] to u_xin.data_pin[2]        +4.39 ps      +4.90 ps    +4.78 ps
+======================================  ============  ==========  ============
 
 The round left all three untouched. Its three-corner view reads them 0.0
 to 0.5 ps below the fast corner alone, so on this base it is the more
