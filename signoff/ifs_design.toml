@@ -16,17 +16,17 @@ scheme = "reset"
 from = ["aresetn"]
 reason = "AXI reset, asynchronous at the pin; two-flop synchronizer in aclk"
 
-# LATENCY AND ABANDON CASES
+# LATENCY, ABANDON AND VALUE CASES
 # The bench takes twelve runs, the locked cases, so the cases on the worst layouts found for the
-# two step latencies and on abandons during a factor run as a second set of the same bench, for
-# coverage and mutants.
+# two step latencies, on abandons during a factor and on the smallest exponents run as a second
+# set of the same bench, for coverage and mutants.
 [[extra_bench]]
 top = "ifs_tb"
 files = ["tb/fakeram7_256x32.sv", "tb/ICGx1_ASAP7_75t_R.sv", "tb/TIEHIx1_ASAP7_75t_R.sv",
          "tb/TIELOx1_ASAP7_75t_R.sv", "tb/ifs_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+case=latency_rings", "+case=latency_pairs", "+case=latency_gaps", "+case=latency_lanes",
-            "+case=latency_elements", "+case=latency_draws", "+case=abandon"]
+            "+case=latency_elements", "+case=latency_draws", "+case=abandon", "+case=tiny_values"]
 
 # SCAN
 [[inserted]]

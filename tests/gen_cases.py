@@ -2196,11 +2196,44 @@ def case_abandon():
     return case
 
 
+def case_tiny_values():
+    case = Case("tiny_values", 28)
+
+    # Values from 2^-95 to 2^-94 have the exponent field 32, the smallest that
+    # differs from a zero's in one bit alone. Link 0 has one end and no base,
+    # so its pivot is the tile's entry, and link 1's right-hand side is one
+    # such voltage.
+    tiny = [from_float(scale * 2.0 ** -95) for scale in (1.0, 1.25, 1.5, 1.75, 1.9921875)]
+    ends = {(0, 0): (0, False), (1, 1): (1, True), (2, 2): (1, False)}
+    base = [[from_float(0.0)] * ifs.LINKS for _ in range(ifs.LINKS)]
+    base[1][1] = from_float(2.0)
+    case.comment("link 0 on tile 0 port 0 alone with no base, link 1 from tile 1 port 1 to tile 2 port 2")
+    case.configure(2, ends, base)
+    case.write(CONTROL, 1)
+    for number, value in enumerate(tiny):
+        case.comment("pivot of link 0 from a tile entry with exponent field 32, value %d" % number)
+        blocks = case.blocks_for([0, 1, 2])
+        blocks[0][0][0] = value
+        voltages = case.random_voltages()
+        voltages[1][1] = from_float(0.0)
+        voltages[2][2] = tiny[(number + 2) % len(tiny)]
+        case.run_step(blocks, voltages, wait=SWITCH_WAIT)
+        case.comment("voltages alone, link 1's from one tiny end")
+        voltages = case.random_voltages()
+        voltages[1][1] = tiny[number]
+        voltages[2][2] = from_float(0.0)
+        case.run_step(None, voltages)
+    case.check_status(events=0)
+    case.read(STEP_COUNT)
+    case.end()
+    return case
+
+
 CASES = [case_axi_regs, case_drops, case_partial, case_resets, case_overrun,
          case_factor, case_banks, case_links, case_masks, case_rewrites_numbers,
          case_coverage2, case_workload,
          case_latency_rings, case_latency_pairs, case_latency_gaps, case_latency_lanes,
-         case_latency_elements, case_latency_draws, case_abandon]
+         case_latency_elements, case_latency_draws, case_abandon, case_tiny_values]
 
 # Revision 2 reads another ID and keeps the first aborted row, so the cases
 # that read the ID have copies of their own, with the aborts added.
