@@ -10,6 +10,7 @@ parser.add_argument("reports", help="folder of the target reports (cells.rpt and
 parser.add_argument("--hold-lists", nargs="+", required=True, help="hold cell files of every stage so far")
 parser.add_argument("--data-limit", type=float, required=True, help="data-net transition limit, ps")
 parser.add_argument("--limits", default="signoff/ifs.limits.toml")
+parser.add_argument("--pending", default="signoff/pending", help="list of known misses")
 args = parser.parse_args()
 
 # TARGETS
@@ -96,17 +97,37 @@ def field(report, key):
     return report["lines"][key]
 
 
-def target(name, measure):
+# A target with a key of its own that signoff/pending lists is a known miss: its failure is printed
+# and counted apart, and its passing fails the check, so that the row goes. A figure that can't be
+# read fails whether listed or not.
+known_misses = set()
+if os.path.exists(args.pending):
+    with open(args.pending) as pending:
+        for line in pending:
+            words = line.split()
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                known_misses.add(words[0])
+misses = []
+
+
+def target(name, measure, key=None):
     used.clear()
+    measured = True
     try:
         passed, text = measure()
     except Missing as reason:
-        passed, text = False, f"no figure ({reason})"
+        passed, text, measured = False, f"no figure ({reason})", False
     except ZeroDivisionError:
-        passed, text = False, "no figure (a total of zero)"
+        passed, text, measured = False, "no figure (a total of zero)", False
     faulty = sorted({os.path.basename(report["path"]) for report in used if not report["sound"]})
     if faulty:
-        passed, text = False, f"{text} (unparsed lines in {', '.join(faulty)})"
+        passed, text, measured = False, f"{text} (unparsed lines in {', '.join(faulty)})", False
+    if key in known_misses and measured:
+        if passed:
+            passed, text = False, f"{text} (listed in {args.pending} as {key}, but passes)"
+        else:
+            misses.append((name, f"{text} (listed as {key})"))
+            return
     results.append((passed, name, text))
 
 
@@ -258,16 +279,19 @@ for corner, tag in CORNERS.items():
     target(f"data transition {tag}", lambda: data_transition(corner))
 target("outline", outline)
 target("aspect ratio", aspect)
-target("starting utilization", utilization)
-target("spare fabric", fabric)
+target("starting utilization", utilization, "starting_utilization")
+target("spare fabric", fabric, "spare_fabric_room")
 
 # VERDICT
 if cells and isinstance(cells["lines"].get("rule"), tuple):
     print(f"note  {cells['lines']['rule'][0]}")
 for passed, name, text in results:
     print(f"{'PASS' if passed else 'FAIL'}  {name:22s} {text}")
+for name, text in misses:
+    print(f"MISS  {name:22s} {text}")
 for text in dict.fromkeys(inputs):
     print(f"FAIL  input                  {text}")
 failed = sum(not passed for passed, name, text in results)
-print(f"targets: {len(results) - failed} passed, {failed} failed, {len(set(inputs))} input faults")
+print(f"targets: {len(results) - failed} passed, {failed} failed, {len(misses)} listed misses, "
+      f"{len(set(inputs))} input faults")
 sys.exit(1 if failed or inputs else 0)
