@@ -1,61 +1,61 @@
 name,figure,value
 ifs,bench_solve_latency_cycles,566
-ifs,bench_switch_latency_cycles,3702
-ifs,cell_area_um2,19379.2
+ifs,bench_switch_latency_cycles,3711
+ifs,cell_area_um2,19685.3
 ifs,core_area_um2,43125.9
 ifs,die_area_um2,44046.2
 ifs,excepted_endpoints,8
 ifs,exceptions,6
-ifs,hold_slack_ns,0.005436
+ifs,hold_slack_ns,0.004965
 ifs,max_delays_ns,0.5
 ifs,period_ns,1.041
-ifs,power_mw,50.0923
-ifs,setup_slack_ns,0.026878
-ifs,synth_cells,98921
-ifs,timed_endpoints,106376
-ifs,wire_length_um,897014
+ifs,power_mw,50.3988
+ifs,setup_slack_ns,0.006175
+ifs,synth_cells,100202
+ifs,timed_endpoints,107880
+ifs,wire_length_um,911717
 ifs_1056,bench_solve_latency_cycles,566
-ifs_1056,bench_switch_latency_cycles,3702
-ifs_1056,cell_area_um2,20116.3
+ifs_1056,bench_switch_latency_cycles,3711
+ifs_1056,cell_area_um2,20740.6
 ifs_1056,core_area_um2,43125.9
 ifs_1056,die_area_um2,44046.2
 ifs_1056,excepted_endpoints,8
 ifs_1056,exceptions,6
-ifs_1056,hold_slack_ns,0.005026
+ifs_1056,hold_slack_ns,0.005065
 ifs_1056,max_delays_ns,0.5
 ifs_1056,period_ns,0.947
-ifs_1056,power_mw,53.1996
-ifs_1056,setup_slack_ns,0.006473
-ifs_1056,synth_cells,98668
-ifs_1056,timed_endpoints,106376
-ifs_1056,wire_length_um,891950
+ifs_1056,power_mw,54.2899
+ifs_1056,setup_slack_ns,0.002826
+ifs_1056,synth_cells,102667
+ifs_1056,timed_endpoints,107880
+ifs_1056,wire_length_um,916786
 ifs_eco,bench_solve_latency_cycles,566
-ifs_eco,bench_switch_latency_cycles,3702
-ifs_eco,cell_area_um2,19383.3
+ifs_eco,bench_switch_latency_cycles,3711
+ifs_eco,cell_area_um2,19691.2
 ifs_eco,core_area_um2,43125.9
 ifs_eco,die_area_um2,44046.2
 ifs_eco,excepted_endpoints,8
 ifs_eco,exceptions,6
-ifs_eco,hold_slack_ns,0.002061
+ifs_eco,hold_slack_ns,0.000659
 ifs_eco,max_delays_ns,0.5
 ifs_eco,period_ns,1.041
-ifs_eco,power_mw,50.0928
-ifs_eco,setup_slack_ns,0.026878
-ifs_eco,synth_cells,98921
-ifs_eco,timed_endpoints,106376
-ifs_eco,wire_length_um,896983
+ifs_eco,power_mw,50.3995
+ifs_eco,setup_slack_ns,0.003155
+ifs_eco,synth_cells,100202
+ifs_eco,timed_endpoints,107880
+ifs_eco,wire_length_um,911587
 ifs_metal,bench_solve_latency_cycles,566
-ifs_metal,bench_switch_latency_cycles,3702
-ifs_metal,cell_area_um2,19383.3
+ifs_metal,bench_switch_latency_cycles,3711
+ifs_metal,cell_area_um2,19691.2
 ifs_metal,core_area_um2,43125.9
 ifs_metal,die_area_um2,44046.2
 ifs_metal,excepted_endpoints,8
 ifs_metal,exceptions,6
-ifs_metal,hold_slack_ns,0.002066
+ifs_metal,hold_slack_ns,0.000659
 ifs_metal,max_delays_ns,0.5
 ifs_metal,period_ns,1.041
-ifs_metal,power_mw,50.0929
-ifs_metal,setup_slack_ns,0.026878
-ifs_metal,synth_cells,97431
-ifs_metal,timed_endpoints,106376
-ifs_metal,wire_length_um,897044
+ifs_metal,power_mw,50.3995
+ifs_metal,setup_slack_ns,0.003155
+ifs_metal,synth_cells,99613
+ifs_metal,timed_endpoints,107880
+ifs_metal,wire_length_um,911610
