@@ -26,9 +26,9 @@ Clocks
   show them to the chip's timing run, so the limit is the integrator's to
   hold.
 - The mean clock arrival at the block's registers, from the pin at the slow
-  corner, is 296 ps for clk and 317 ps for aclk, and every port register is
-  within 13.1 ps of its clock's mean (release 1.4, the recorded ``make
-  signoff`` of commit c74590b). Release 1.3 had 274 and 293 ps, within
+  corner, is 292 ps for clk and 317 ps for aclk, and every port register is
+  within 13.4 ps of its clock's mean (release 1.4, the recorded ``make
+  signoff`` of commit cad7ef3). Release 1.3 had 274 and 293 ps, within
   30.2 ps, release 1.2 279 and 303 ps, within
   29.5 ps, release 1.1 270 and 280 ps, within 34.9 ps, and release 1.0 309
   and 327 ps, within 28.2 ps. The ECO round and the metal fix hold every
@@ -141,9 +141,9 @@ connection. The chip connects VDD and VSS to them from above and routes no
 signal over the block.
 
 On the bench's workload run (func, typical corner, 960 MHz) the block draws
-50.1 mW in the base (release 1.4, the recorded sign-offs of c74590b), 24 mW
+50.4 mW in the base (release 1.4, the recorded sign-offs of cad7ef3), 24 mW
 of it the specification's 1.2 mW a bank, and the ECO and metal-fix
-revisions draw the same. The speed grade draws 53.2 mW on the same
+revisions draw the same. The speed grade draws 54.3 mW on the same
 workload at 1,056 MHz. Release 1.3 drew 50.3 mW, release 1.2 50.1 mW and
 release 1.1 50.3 mW.
 The banks' clocks are gated, so a bank draws its clock pin's energy only in the cycles in which it is accessed, and the FMA pipelines'
@@ -254,21 +254,22 @@ hold uncertainty between clk and aclk      25 ps                   30 ps
 data-net transition limit                  160 ps                  120 ps
 clock-net transition limit                 100 ps                  100 ps
 setup uncertainty                          30 ps                   30 ps
-standard cells                             119,467                 119,517
-cell area                                  19,379.2 um2            19,383.3 um2
-hold buffers                               3,798 (1.56% of area)   3,836 (1.58% of area)
+standard cells                             121,820                 121,884
+cell area                                  19,685.3 um2            19,691.2 um2
+hold buffers                               3,675 (1.51% of area)   3,709 (1.52% of area)
 =========================================  ======================  ======================
 
 Standard cells leave out taps and fill and include the 918 spare cells,
 and the ECO revision's hold buffers include the base's. The figures are
-from the recorded ``make signoff`` of commit c74590b (release 1.4), whose
+from the recorded ``make signoff`` of commit cad7ef3 (release 1.4), whose
 round reports as follows.
 
-- 50 cells were added: 38 hold buffers and 12 buffers for slew.
-- 28 cells were resized and 3 moved, and no cell was removed.
-- 106 nets were routed again, and the 1,765 clock nets were held.
+- 64 cells were added: 34 hold buffers and 30 buffers for slew.
+- 65 cells were resized and 6 moved, and no cell was removed.
+- 138 nets were routed again, and the clock nets were held.
 
-Release 1.3 had 117,907 and 117,950 cells, and its round added 43 cells
+Release 1.4's build of c74590b had 119,467 and 119,517 cells, and its
+round added 50 cells (38 hold buffers). Release 1.3 had 117,907 and 117,950 cells, and its round added 43 cells
 (28 hold buffers). Release 1.2 had 117,851 and 117,948 cells, and its round added 97 cells
 (91 hold buffers) to a base whose hold was repaired on the global routes'
 estimate alone. Release 1.1 had 117,962 and 117,973 cells and 19,266.3 and 19,267.4 um2,
@@ -288,14 +289,14 @@ and all 322 pins, supplies included), and the same ports and behaviour. It
 is built by ``make grade-finish`` under build/ifs_1056/ and its views by
 ``make grade-views`` under build/ifs_1056/views/, with the same files as
 the base's. The figures below are from the recorded ``make signoff`` of
-commit c74590b (release 1.4).
+commit cad7ef3 (release 1.4).
 
 - The chip must read the grade with its own views. Its netlist, parasitics
   and timing models differ from the base's, and so does its clock latency:
-  the mean arrival at its registers is 301 ps for clk and 334 ps for aclk
-  at the slow corner, against 296 and 317 ps in the base, and its port
-  registers lie within 24.6 ps of the mean. A chip tree balanced to the
-  base's mean is 5 ps off for the grade's clk registers and 17 ps for its
+  the mean arrival at its registers is 288 ps for clk and 327 ps for aclk
+  at the slow corner, against 292 and 317 ps in the base, and its port
+  registers lie within 9.4 ps of the mean. A chip tree balanced to the
+  base's mean is 4 ps off for the grade's clk registers and 10 ps for its
   aclk registers, so it must be balanced to the grade's.
 - The outside budgets in ps are those of the 960 MHz block (Port budgets),
   so the exchange ports leave 237 ps inside the block after uncertainty.
@@ -314,15 +315,16 @@ commit c74590b (release 1.4).
 clk period                                 1,041 ps                947 ps
 hold uncertainty within a clock            5 ps                    10 ps
 data-net transition limit                  160 ps                  120 ps
-standard cells                             119,467                 129,937
-cell area                                  19,379.2 um2            20,116.3 um2
-hold buffers                               3,798 (1.56% of area)   5,486 (2.14% of area)
-SLVT share                                 6.4%                    10.0%
+standard cells                             121,820                 134,162
+cell area                                  19,685.3 um2            20,740.6 um2
+hold buffers                               3,675 (1.51% of area)   5,761 (2.17% of area)
+SLVT share                                 7.3%                    15.3%
 =========================================  ======================  ======================
 
-The grade draws 53.2 mW on the bench's workload at its period (Power). The
+The grade draws 54.3 mW on the bench's workload at its period (Power). The
 views of release 1.4 (``make views``, ``make grade-views``) were not
-written on the recorded run's build, so no clock-to-output figure of the
+written on the recorded run's build, beyond the LEF abstracts that the
+drop-in check compares, so no clock-to-output figure of the
 timing models is given here; release 1.3's were 434 / 309 / 236 ps for irq
 at SS / TT / FF in the base and 459 / 330 / 254 ps in the grade.
 
@@ -339,19 +341,19 @@ change made in metal alone (interface note, section "Metal-fix revision").
 - ID reads 0x49465302. The base, the ECO revision and the speed grade read
   0x49465301, so software can tell this revision by its ID.
 - No cell was added, removed, moved or resized, fill and taps included. One
-  spare NAND2 and one spare inverter of the fabric (17.6 and 19.6 um from
+  spare NAND2 and one spare inverter of the fabric (4.8 and 6.8 um from
   the logic) and the tie pairs of ID bits 0 and 1 were reconnected, and
-  nine nets were routed again.
-- Masks: M1 to M7 and V1 to V6 change. M8, M9, V7, V8 and every base
-  layer are those of the ECO revision. The LEF abstract, the pins and the
+  11 nets were touched.
+- Masks: the fix routes on M2 to M7, so layers up to M7 and V6 may change.
+  M8, M9, V7, V8 and every base layer are those of the ECO revision, as the
+  sign-off's [frozen] check compares. The LEF abstract, the pins and the
   pin order are unchanged.
 - The revision is timed under the ECO revision's rules (10 ps hold
   uncertainty within a clock, 120 ps on data nets) and has its own views
   (``make views``), which the chip must use in place of the ECO revision's.
 
-The change is that of the recorded ``make signoff`` of commit c74590b
-(release 1.4), whose metal-fix stage was run again at 99a7907 with the same
-result. Release 1.3's fix (run record "Metal-fix revision, first run") used
+The change is that of the recorded ``make signoff`` of commit cad7ef3
+(release 1.4). Release 1.3's fix (run record "Metal-fix revision, first run") used
 the NAND2 alone and changed M1 to M5, because repair had left a net of the
 register's true polarity there; on the new layout it did not. Its views are written under
 build/ifs_metal/views/ with the same files as the ECO revision's, and the
@@ -361,10 +363,10 @@ views' check holds them to the ECO revision's rules.
                                            ECO revision            metal-fix revision
 =========================================  ======================  ======================
 ID                                         0x49465301              0x49465302
-standard cells                             119,517                 119,517
-hold buffers                               3,836 (1.58% of area)   3,836 (1.58% of area)
-power, workload                            50.09 mW                50.09 mW
-worst setup and hold slack                 +26.9 / +2.1 ps         +26.9 / +2.1 ps
+standard cells                             121,884                 121,884
+hold buffers                               3,709 (1.52% of area)   3,709 (1.52% of area)
+power, workload                            50.40 mW                50.40 mW
+worst setup and hold slack                 +3.2 / +0.7 ps          +3.2 / +0.7 ps
 =========================================  ======================  ======================
 
 SRAM timing

@@ -202,3 +202,41 @@ mutants, control  17 of 20 (85.0%)
 lines             99.36%
 branches          98.07%
 ================  ================
+
+Two senders
+-----------
+
+The assembler with two senders (run record "Abandons and step latencies",
+section "Two senders") left neither assembly survivor of c74590b. The
+mutant check of the recorded sign-offs of commit cad7ef3, and that of
+``make ci`` on the same commit, caught 27 of 30 and 18 of 20 in control
+logic, with five survivors:
+
+===================  ===========================================  ==========================
+survivor             mutation                                     caught by
+===================  ===========================================  ==========================
+ifs_stream.sv:620    issue stuck at 1 in the held count           not caught, no change
+                     (ifs_stream.sv:629 before)
+ifs_lane.sv:172      lane 2 owned-column constant bit             not caught, timing only
+ifs_lane.sv:283      lane 1 context 0 opens on any block's        not caught, no change seen
+                     first row
+ifs_lane.sv:721      lane 1 vector bypass ignores to_vector       not caught, no change seen
+ifs_fma.sv:106       bit 28 of b stuck at 0 in the FMA's zero     ``tiny_values``
+                     test
+===================  ===========================================  ==========================
+
+The first four are the old ones, with the reasons given above. The fifth
+makes an operand whose exponent field is 32 (2^-95 to 2^-94) count as a
+zero, and no case had such a value. The case ``tiny_values`` (commit
+70541fc) takes a pivot from a tile entry in that range and a right-hand
+side from one voltage in it. With the mutation applied by hand to a scratch
+copy of the RTL, it fails at its first solve, with PIVOT_ERROR where
+currents are due.
+
+``make ci`` on a clean checkout of commit c81b70e, which adds the case to
+the second bench set, left four survivors (ifs_stream.sv:620,
+ifs_lane.sv:172, ifs_lane.sv:283 and ifs_lane.sv:721), so 28 of 30 were
+caught and 18 of 20 in control logic. The command notes that the twelve
+locked runs alone catch 27 of 30 (90.0%) and 18 of 20 (90.0%), which is
+the figure that binds at a release. Lines were 99.4% and branches 98.1%.
+
