@@ -80,6 +80,10 @@ grade sign-off 1.4   c74590b    whole, PASS     +6.5      0         +5.0       0
 base sign-off 1.4    c74590b    whole, FAIL     +26.9     0         +5.4       0         0    119,467  19,379 um2
 ECO sign-off 1.4     c74590b    whole, FAIL     +26.9     0         +2.1       n/a       0    119,517  19,383 um2
 metal sign-off 1.4   99a7907    whole, FAIL     +26.9     0         +2.1       n/a       0    119,517  19,383 um2
+grade sign-off 1.4b  cad7ef3    whole, FAIL     +2.8      0         +5.1       0         0    134,162  20,741 um2
+base sign-off 1.4b   cad7ef3    whole, FAIL     +6.2      0         +5.0       0         0    121,820  19,685 um2
+ECO sign-off 1.4b    cad7ef3    whole, FAIL     +3.2      0         +0.7       n/a       0    121,884  19,691 um2
+metal sign-off 1.4b  cad7ef3    whole, FAIL     +3.2      0         +0.7       n/a       0    121,884  19,691 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 The rows of 1.4 come after the mends of the RTL (runs/step-faults.rst).
@@ -101,6 +105,21 @@ fresh link, the lock folder beside it, make -j3, each judgement alone at -j
 (judged on its stage run again at 99a7907) passed 27 checks, frozen among
 them, failed the same goal, and its rtl check ended in an error because its
 reader was killed for memory while a partial sign-off ran beside it.
+
+The rows of 1.4b are the assembler with two senders (runs/step-faults.rst,
+section "Two senders"), the recorded ``make signoff`` of a clean checkout
+of cad7ef3 (build/ a fresh link, make -j3, each judgement alone at -j 8).
+The four configurations were built in about 40 minutes, and each judgement
+took 31 to 38 minutes. In all four the rtl check ended in an error: its
+reader was killed for memory (exit -9) while the other checks ran at
+eight jobs, with nothing else on the machine. The grade passed its 26 other
+checks, the base 26 and the ECO and metal-fix revisions 27 each, [frozen]
+among them, and the three 960 MHz revisions missed their listed cell-area
+goals (OPEN). Every own check passed but the targets' check, whose version
+of that commit did not yet read signoff/pending and failed the starting
+utilization and the spare fabric's room on each. Run alone afterwards on
+the same build, the grade's rtl check passed its 7 items in 1,829 s, and
+its lock check passed. The other three rtl checks were not run again.
 
 Placed rows give the synthesized cell count. The first routed run of
 51fedc8 failed the floorplan check, and its counts were not kept. The ECO
