@@ -118,8 +118,9 @@ among them, and the three 960 MHz revisions missed their listed cell-area
 goals (OPEN). Every own check passed but the targets' check, whose version
 of that commit did not yet read signoff/pending and failed the starting
 utilization and the spare fabric's room on each. Run alone afterwards on
-the same build, the grade's rtl check passed its 7 items in 1,829 s, and
-its lock check passed. The other three rtl checks were not run again.
+the same build, the grade's rtl check passed its 7 items in 1,829 s and
+the base's in 1,736 s, and the grade's lock check passed. The rtl checks of
+the ECO and metal-fix revisions were not run again.
 
 Placed rows give the synthesized cell count. The first routed run of
 51fedc8 failed the floorplan check, and its counts were not kept. The ECO
