@@ -2149,6 +2149,82 @@ def case_latency_draws():
     return case
 
 
+# Layouts with both ends of every link on one tile, four links to a tile, as
+# the links of tiles 8 to 15 and of tiles 0 to 7 in tile order, port 2m holding
+# link m's positive end and port 2m + 1 its negative end
+OWN_TILE_A = ((11, 22, 26, 20), (6, 28, 27, 19), (8, 30, 16, 13), (3, 29, 18, 23),
+              (25, 1, 31, 10), (0, 2, 4, 7), (15, 14, 5, 9), (17, 12, 21, 24))
+OWN_TILE_B = ((28, 6, 20, 17), (1, 25, 14, 0), (2, 15, 31, 22), (26, 3, 18, 13),
+              (30, 23, 19, 5), (7, 21, 24, 12), (9, 8, 4, 16), (10, 29, 11, 27))
+
+
+def own_tile_ends(links, first_tile):
+    ends = {}
+    for number, tile_links in enumerate(links):
+        for place, link in enumerate(tile_links):
+            ends[(first_tile + number, 2 * place)] = (link, False)
+            ends[(first_tile + number, 2 * place + 1)] = (link, True)
+    return ends
+
+
+def drawn_own_tile_ends(rng):
+    """Both ends of each link on one tile of eight, on neighbouring ports or on
+    any two ports, with random signs."""
+    first_tile = rng.choice((0, 8))
+    links = list(range(ifs.LINKS))
+    rng.shuffle(links)
+    neighbouring = rng.random() < 0.5
+    ends = {}
+    for number in range(8):
+        ports = list(range(ifs.PORTS))
+        if not neighbouring:
+            rng.shuffle(ports)
+        for place, link in enumerate(links[4 * number:4 * number + 4]):
+            negative = rng.random() < 0.5
+            ends[(first_tile + number, ports[2 * place])] = (link, negative)
+            ends[(first_tile + number, ports[2 * place + 1])] = (link, not negative)
+    return ends
+
+
+def case_latency_own_tiles():
+    case = Case("latency_own_tiles", 28)
+    base = case.base_matrix(ifs.LINKS)
+    layout_a = own_tile_ends(OWN_TILE_A, 8)
+    layout_b = own_tile_ends(OWN_TILE_B, 0)
+
+    case.comment("layout A, first switching step after the configuration")
+    latency_layout(case, layout_a, base, solves=1)
+    case.comment("layout B")
+    latency_layout(case, layout_b, base, solves=1)
+    case.comment("layout A after four steps of the ring of eight full tiles")
+    latency_layout(case, stride_ends(1), base, solves=3)
+    latency_layout(case, layout_a, base, solves=3)
+    case.comment("layout B after four steps of layout A, then new blocks of layout B")
+    latency_layout(case, layout_b, base, solves=0)
+    for _ in range(3):
+        case.run_step(case.blocks_for(case.mapped_tiles()), mark="switch", wait=SWITCH_WAIT)
+
+    # A layout's figure moves with the cycle at which its step starts, so the
+    # same steps are started one to four cycles later.
+    for name, ends in (("A", layout_a), ("B", layout_b)):
+        case.comment("layout %s, new blocks after one to four idle cycles" % name)
+        latency_layout(case, ends, base, solves=0)
+        for cycles in range(1, 5):
+            case.idle(cycles)
+            case.run_step(case.blocks_for(case.mapped_tiles()), mark="switch", wait=SWITCH_WAIT)
+    rng = random.Random(34)
+    for layout in range(OWN_TILE_DRAWS):
+        case.comment("drawn layout %d, both ends of each link on one tile" % layout)
+        latency_layout(case, drawn_own_tile_ends(rng), base, solves=0)
+    case.check_status(events=0)
+    case.read(STEP_COUNT)
+    case.end()
+    return case
+
+
+OWN_TILE_DRAWS = 24
+
+
 # Abandon offsets in cycles from the solve start of a switching step whose
 # factor would succeed, even rounds by overrun and odd ones by disable. The
 # step after each abandon has its pivot refused at row 1, and at row 29 in
@@ -2233,7 +2309,8 @@ CASES = [case_axi_regs, case_drops, case_partial, case_resets, case_overrun,
          case_factor, case_banks, case_links, case_masks, case_rewrites_numbers,
          case_coverage2, case_workload,
          case_latency_rings, case_latency_pairs, case_latency_gaps, case_latency_lanes,
-         case_latency_elements, case_latency_draws, case_abandon, case_tiny_values]
+         case_latency_elements, case_latency_draws, case_latency_own_tiles, case_abandon,
+         case_tiny_values]
 
 # Revision 2 reads another ID and keeps the first aborted row, so the cases
 # that read the ID have copies of their own, with the aborts added.
