@@ -243,20 +243,37 @@ tiles at strides 1 to 6, four random pairings of the 64 ports of tiles 0
 to 7, packed layouts with one or more links empty, every end of a lane's
 rows in one vector bank, every end on an even port, layouts that crowd a
 block's contributions into one lane's columns, the layout in which tile k
-holds links k, k + 8, k + 16 and k + 24 with both ends, and 60 random
-layouts of eight full tiles (run ``latency_draws``: tiles drawn from
-sixteen, the tiles of one parity, and the first block's rows meeting in
-one tile). The worst figure without switching is 582 cycles (run
-``latency_lanes``, one vector bank a lane), against 600, and the bound
-holds on any layout by the collect argument above. The worst figure with
-switching is 3,788 cycles (run ``latency_draws``), against 3,800, and the
-other layouts take 3,694 to 3,785 cycles (``banks`` 3,750, the workload
-3,711). The switching figure has no argument for every layout. It rests on
-the factor's first block, which waits on the base load of row 0 (one bank
-holds its 32 words and serves one a cycle) and on up to four contributions
-to one element, a round trip apart, so single layouts move it by about ten
-cycles. The levers left are to start the forward pass in the last block's
-pivot tail (about 80 cycles) and to shorten the pivot chain.
+holds links k, k + 8, k + 16 and k + 24 with both ends, 60 random layouts
+of eight full tiles (run ``latency_draws``: tiles drawn from sixteen, the
+tiles of one parity, and the first block's rows meeting in one tile), and
+layouts with both ends of every link on one tile, four links to a tile (run
+``latency_own_tiles``: two fixed layouts, each after other steps and with
+its steps started one to four cycles later, and 24 random ones). The worst
+figure without switching is 582 cycles (run ``latency_lanes``, one vector
+bank a lane), against 600, and the bound holds on any layout by the collect
+argument above.
+
+The switching bound is not met on every legal layout. With both ends of
+every link on one tile the worst figure is 3,838 cycles, and 15 of the 42
+switching steps of ``latency_own_tiles`` are over 3,800. The other layouts
+take 3,694 to 3,788 cycles (``latency_draws`` 3,788, ``banks`` 3,750, the
+workload 3,711), with no argument for every layout. In an own-tile layout
+each row's sixteen contributions fall four to an element on four elements,
+so a pass has four hits, each pass waits for the last pass's sums to come
+back from the FMA, and the row's other elements wait behind the element
+whose base word its lane reads last. Block 0 is then complete up to 119
+cycles after the factor starts, against about 70 on the ring, and the
+switching figure moves with block 1's completion. A
+layout's figure also moves by up to 35 cycles with the cycle at which the
+step starts, because that sets the phase of the base loads' bank rotation
+against the rows of block 0 (layout A of the case takes 3,803 to 3,838
+cycles). After the factor, the two substitutions and the drain take 546
+cycles, 70 of them the drain of 64 ports in tile and port order. The levers
+left are to start the forward pass in the last block's pivot tail (about
+80 cycles) and to shorten the pivot chain. Letting a row's next pass go on
+while one element of the last pass waits gives 3,813 cycles at worst on
+these layouts, but 4 to 8 cycles more on the others, so it does not meet
+the bound alone.
 
 Size
 ----

@@ -194,9 +194,51 @@ the bound, and the bench stopped at the first. A layout's figure moves by
 up to 4 cycles with the state that earlier steps leave (the bank rotation's
 phase at the factor's start and the order of the beats): the same layout as
 draw 5's slowest gave 3,784 to 3,786 over eight phases in latency_draws'
-setting, and 3,792 in the scratch run. The switching bound is met on every
-layout measured, by 8 cycles at least, and no bound is argued for every
-layout.
+setting, and 3,792 in the scratch run. On these layouts the switching bound
+is met by 8 cycles at least, and no bound is argued for every layout.
+
+Both ends on one tile
+---------------------
+
+Layouts with both ends of every link on one tile, four links to a tile,
+miss the switching bound on the RTL of cc8641f. The case
+``latency_own_tiles`` holds two fixed layouts (A on tiles 8 to 15, B on
+tiles 0 to 7), each after configuration, after four steps of another
+layout and with new blocks started one to four cycles later, the ring of
+eight full tiles between them, and 24 random layouts of the kind. Its 42 switching steps on cc8641f, with the bench's
+budget lifted in a scratch copy of the testbench:
+
+=======================================  ============  ============
+steps                                    cc8641f       row passes
+                                                       decoupled
+=======================================  ============  ============
+layout A, seven steps                    3,803-3,838   3,787-3,802
+layout B, ten steps                      3,798-3,829   3,796-3,813
+ring of eight full tiles, one step       3,776         3,784
+24 random layouts                        3,770-3,820   3,772-3,804
+steps over 3,800                         15 of 42      9 of 42
+=======================================  ============  ============
+
+A trace of block completion in the assembler shows the cause. Each row's
+sixteen contributions fall four to an element on the four links of its
+tile, so a pass has only four hits and each waits for the last pass's sum
+to the same element. The element in the highest column waits for its base
+word, which the lane reads last, and the held slot takes one element only,
+so the row's other elements wait with it. In layout A block 0's rows were
+complete 42, 101, 54 and 119 cycles after the factor started. The step's
+start cycle sets the phase of the base loads' bank rotation against block
+0's rows, and the same layout moved by 35 cycles over four start cycles.
+
+A scratch mend let each row keep two passes open, so that a late element
+holds back only its own later contributions (the held slot removed). Block
+0 of layout A was then complete at 85 cycles, and 164 steps of 82 random
+own-tile layouts gave 3,760 to 3,808 cycles, the figure moving with block
+1's completion at a slope of 0.86. Two variants of the senders' choice
+(alternate rows every cycle, highest column first for both senders) did not
+move the worst figure. The mend made the other families 4 to 8 cycles
+slower (``latency_rings`` 3,786, ``latency_draws`` 3,792, ``banks`` 3,758)
+and left 9 of the 42 steps over the bound, so it was not taken. The miss is
+listed in signoff/pending under the case's name.
 
 Not checked here
 ----------------
