@@ -11,6 +11,7 @@ module ifs_lane #(
   input  logic                      factor_clear,
 
   input  logic [5:0]                link_count,
+  input  logic                      factor_load,
   input  logic                      factor_start,
   input  logic                      rhs_start,
   input  logic                      solve_start,
@@ -309,7 +310,7 @@ module ifs_lane #(
       block_count <= '0;
       newer       <= 1'b0;
     end else begin
-      if (factor_start) begin
+      if (factor_load) begin
         factoring   <= 1'b1;
         next_block  <= '0;
         block_count <= '0;
@@ -320,7 +321,7 @@ module ifs_lane #(
       if (retired != 2'b00)
         block_count <= block_count + 4'(retired[0]) + 4'(retired[1]);
       // A finished factor allocates nothing more, even if the link count changes.
-      if (factoring && block_count == blocks && !factor_start)
+      if (factoring && block_count == blocks && !factor_load)
         factoring <= 1'b0;
     end
   end
@@ -340,7 +341,7 @@ module ifs_lane #(
 
   always_comb begin
     stream_start = '0;
-    if (factoring && !factor_start && next_block < blocks) begin
+    if (factoring && !factor_load && next_block < blocks) begin
       if (s_free[0] && !was_active[0])
         stream_start[0] = 1'b1;
       else if (s_free[1] && !was_active[1])

@@ -33,6 +33,7 @@ module ifs_seq #(
   // lanes
   output logic                        clear,
   output logic                        factor_clear,
+  output logic                        factor_load,  // lane contexts of a factor start
   output logic                        factor_start,
   output logic                        rhs_start,
   output logic                        solve_start,
@@ -87,6 +88,8 @@ module ifs_seq #(
   logic       enable_seen;
   logic [1:0] factor_age;                        // the lanes' block counts lag the start by three cycles
   logic       start_solve;
+  logic       prepared;                          // the collect phase has started the factor's lane contexts
+  logic       prepare;
 
   always_ff @(posedge clk) begin
     if (rst || start_solve)
@@ -121,7 +124,12 @@ module ifs_seq #(
 
   assign overrun     = step_begin && (phase == COLLECT || running);
   assign disable_now = enable_seen && !enable && phase != IDLE;
-  assign start_solve = phase == COLLECT && settle == 2'd3 && collect_done && flush == '0;
+  // A step that will need a factor starts its lane contexts as soon as it is
+  // seen, so that the base loads of blocks 0 and 1 go on during the collect
+  // phase. The solve then starts a cycle after them at the earliest, so that
+  // the assembler's clear below never meets its start.
+  assign prepare     = phase == COLLECT && settle == 2'd3 && flush == '0 && !factor_current && !prepared;
+  assign start_solve = phase == COLLECT && settle == 2'd3 && collect_done && flush == '0 && (factor_current || prepared);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -154,6 +162,8 @@ module ifs_seq #(
       drain_empty    <= 1'b0;
       abandon        <= 1'b0;
       clear          <= 1'b0;
+      factor_load    <= 1'b0;
+      prepared       <= 1'b0;
       factor_start   <= 1'b0;
       rhs_start      <= 1'b0;
       solve_start    <= 1'b0;
@@ -164,6 +174,7 @@ module ifs_seq #(
       drain_empty    <= 1'b0;
       abandon        <= 1'b0;
       clear          <= 1'b0;
+      factor_load    <= 1'b0;
       factor_start   <= 1'b0;
       rhs_start      <= 1'b0;
       solve_start    <= 1'b0;
@@ -174,18 +185,24 @@ module ifs_seq #(
       if (settle != 2'd3)
         settle <= settle + 1'b1;
 
+      // The contexts that a collect phase started have only read base words,
+      // so a clear without the flush ends them.
       if (disable_now) begin
         phase         <= IDLE;
         solve_started <= 1'b0;
         abandon       <= !ended;
+        prepared      <= 1'b0;
         if (running) begin
           clear <= 1'b1;
           flush <= 4'd12;
+        end else if (prepared) begin
+          clear <= 1'b1;
         end
       end else if (step_begin) begin
         phase         <= COLLECT;
         settle        <= '0;
         solve_started <= 1'b0;
+        prepared      <= 1'b0;
         if (overrun) begin
           ev_overrun <= 1'b1;
           abandon    <= 1'b1;
@@ -193,16 +210,20 @@ module ifs_seq #(
         if (running) begin
           clear <= 1'b1;
           flush <= 4'd12;
+        end else if (prepared) begin
+          clear <= 1'b1;
         end
       end else begin
         unique case (phase)
           COLLECT:
             if (start_solve) begin
               solve_started <= 1'b1;
+              prepared      <= 1'b0;
               if (!tiles_complete) begin
                 ev_no_solution <= 1'b1;
                 drain_go       <= 1'b1;
                 drain_empty    <= 1'b1;
+                clear          <= prepared;
                 phase          <= DRAIN;
               end else if (factor_current) begin
                 rhs_start   <= 1'b1;
@@ -213,6 +234,9 @@ module ifs_seq #(
                 factor_start <= 1'b1;
                 phase        <= FACTOR;
               end
+            end else if (prepare) begin
+              factor_load <= 1'b1;
+              prepared    <= 1'b1;
             end
           FACTOR:
             if (aborted) begin

@@ -56,6 +56,7 @@ module ifs_solver #(
 
   logic                       clear;
   logic                       factor_clear;
+  logic                       factor_load;
   logic                       factor_start;
   logic                       rhs_start;
   logic                       solve_start;
@@ -110,6 +111,7 @@ module ifs_solver #(
     .ev_overrun      (ev_overrun),
     .clear           (clear),
     .factor_clear    (factor_clear),
+    .factor_load     (factor_load),
     .factor_start    (factor_start),
     .rhs_start       (rhs_start),
     .solve_start     (solve_start),
@@ -168,7 +170,7 @@ module ifs_solver #(
   ) u_assemble (
     .clk              (clk),
     .rst              (rst),
-    .clear            (clear || factor_clear),
+    .clear            (clear || factor_clear || factor_load),
     .start            (factor_start),
     .link_count       (link_count),
     .end_valid        (end_valid),
@@ -233,6 +235,7 @@ module ifs_solver #(
       .clear          (clear),
       .factor_clear   (factor_clear),
       .link_count     (link_count),
+      .factor_load    (factor_load),
       .factor_start   (factor_start),
       .rhs_start      (rhs_start),
       .solve_start    (solve_start),
