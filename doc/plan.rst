@@ -233,9 +233,20 @@ the block's first steps. A contribution takes the FMA in the cycle it
 arrives, ahead of the factor's operations in either context. An abandon clears
 the assembler's registers and the lanes' intake, and the next solve starts
 after the 12-cycle flush, which is longer than the FMA's round trip, so no
-stale sum lands on a new base. Only the first blocks, whose factor work is
-short, wait on the assembly. On the layouts below, block 0's rows are all
-complete 10 to 84 cycles after the factor starts.
+stale sum lands on a new base.
+
+A switching step starts the lanes' two contexts on blocks 0 and 1 in its
+collect phase, as soon as the factor is seen to be not current, and clears
+the assembler at the same time. The base loads of the first two blocks then
+run while the voltages arrive, and the solve starts a cycle after the
+contexts at the earliest. A collect phase of 32 links lasts at least 32
+cycles, since a voltage beat carries two ports, which covers block 0's 32
+loads a lane, so no contribution of block 0 waits for its base. A collect
+phase that ends without a factor (overrun, disable, no solution) clears the
+contexts. They have only read base words, so no flush is needed, and BUSY
+keeps its meaning. Only the first blocks, whose factor work is short, wait
+on the assembly. On the layouts below, block 0's rows are all complete 10
+to 69 cycles after the factor starts, and block 1's 52 to 134 cycles.
 
 We measured both latencies on the bench over the locked cases and over
 layouts chosen to be the worst that we could construct: rings of eight full
@@ -253,27 +264,21 @@ figure without switching is 582 cycles (run ``latency_lanes``, one vector
 bank a lane), against 600, and the bound holds on any layout by the collect
 argument above.
 
-The switching bound is not met on every legal layout. With both ends of
-every link on one tile the worst figure is 3,838 cycles, and 15 of the 42
-switching steps of ``latency_own_tiles`` are over 3,800. The other layouts
-take 3,694 to 3,788 cycles (``latency_draws`` 3,788, ``banks`` 3,750, the
-workload 3,711), with no argument for every layout. In an own-tile layout
-each row's sixteen contributions fall four to an element on four elements,
-so a pass has four hits, each pass waits for the last pass's sums to come
-back from the FMA, and the row's other elements wait behind the element
-whose base word its lane reads last. Block 0 is then complete up to 119
-cycles after the factor starts, against about 70 on the ring, and the
-switching figure moves with block 1's completion. A
-layout's figure also moves by up to 35 cycles with the cycle at which the
-step starts, because that sets the phase of the base loads' bank rotation
-against the rows of block 0 (layout A of the case takes 3,803 to 3,838
-cycles). After the factor, the two substitutions and the drain take 546
-cycles, 70 of them the drain of 64 ports in tile and port order. The levers
-left are to start the forward pass in the last block's pivot tail (about
-80 cycles) and to shorten the pivot chain. Letting a row's next pass go on
-while one element of the last pass waits gives 3,813 cycles at worst on
-these layouts, but 4 to 8 cycles more on the others, so it does not meet
-the bound alone.
+The worst figure with switching is 3,788 cycles (run
+``latency_own_tiles``), against 3,800, and the other layouts take 3,682 to
+3,785 cycles (``latency_gaps`` 3,785, ``latency_draws`` 3,766, ``banks``
+3,754, the workload 3,682). A layout's figure moves by up to 11 cycles with
+the cycle at which its step starts, because that sets the phase of the
+lanes' bank rotation (the time slot) at the factor's start (layout A of
+``latency_own_tiles`` takes 3,767 to 3,778 cycles). The switching figure
+has no argument for every layout. With the base loaded, it rests on the
+chains of up to four contributions to one element, a round trip apart, in
+blocks 0 and 1, and on the factor's idle cycles that follow from them on
+the busiest lane (119 to 166 of its 3,008 operations and contributions on
+the layouts above). After the factor, the two substitutions and the drain
+take 546 cycles, 70 of them the drain of 64 ports in tile and port order.
+The levers left are to start the forward pass in the last block's pivot
+tail (about 80 cycles) and to shorten the pivot chain.
 
 Size
 ----
