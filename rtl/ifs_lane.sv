@@ -12,6 +12,7 @@ module ifs_lane #(
 
   input  logic [5:0]                link_count,
   input  logic                      factor_load,
+  input  logic                      load_clear,  // end the contexts of a step without a factor
   input  logic                      factor_start,
   input  logic                      rhs_start,
   input  logic                      solve_start,
@@ -233,7 +234,7 @@ module ifs_lane #(
     ) u_stream (
       .clk           (clk),
       .rst           (rst),
-      .clear         (clear || factor_clear),
+      .clear         (clear || factor_clear || load_clear),
       .link_count    (links),
       .own_columns   (owned),
       .start         (stream_start[c]),
@@ -304,7 +305,7 @@ module ifs_lane #(
   assign blocks = 4'((32'(links) + LANES - 1) / LANES);
 
   always_ff @(posedge clk) begin
-    if (rst || clear || factor_clear) begin
+    if (rst || clear || factor_clear || load_clear) begin
       factoring   <= 1'b0;
       next_block  <= '0;
       block_count <= '0;
@@ -331,7 +332,7 @@ module ifs_lane #(
   logic [1:0] retired;
 
   always_ff @(posedge clk) begin
-    if (rst || clear || factor_clear)
+    if (rst || clear || factor_clear || load_clear)
       was_active <= '0;
     else
       was_active <= s_active;

@@ -34,6 +34,7 @@ module ifs_seq #(
   output logic                        clear,
   output logic                        factor_clear,
   output logic                        factor_load,  // lane contexts of a factor start
+  output logic                        load_clear,   // and end without a factor
   output logic                        factor_start,
   output logic                        rhs_start,
   output logic                        solve_start,
@@ -88,7 +89,7 @@ module ifs_seq #(
   logic       enable_seen;
   logic [1:0] factor_age;                        // the lanes' block counts lag the start by three cycles
   logic       start_solve;
-  logic       prepared;                          // the collect phase has started the factor's lane contexts
+  logic       prepared;                          // the collect phase has started lane contexts
   logic       prepare;
 
   always_ff @(posedge clk) begin
@@ -124,12 +125,14 @@ module ifs_seq #(
 
   assign overrun     = step_begin && (phase == COLLECT || running);
   assign disable_now = enable_seen && !enable && phase != IDLE;
-  // A step that will need a factor starts its lane contexts as soon as it is
-  // seen, so that the base loads of blocks 0 and 1 go on during the collect
-  // phase. The solve then starts a cycle after them at the earliest, so that
-  // the assembler's clear below never meets its start.
-  assign prepare     = phase == COLLECT && settle == 2'd3 && flush == '0 && !factor_current && !prepared;
-  assign start_solve = phase == COLLECT && settle == 2'd3 && collect_done && flush == '0 && (factor_current || prepared);
+  // Every step starts the lanes' contexts on blocks 0 and 1 in its collect
+  // phase, once an abandoned step's flush has ended, because a factor may
+  // turn out to be needed as late as the last impedance beat. The base loads
+  // then go on while the beats arrive. The solve starts a cycle after the
+  // contexts at the earliest, so that the assembler's clear on factor_load
+  // never meets its start.
+  assign prepare     = phase == COLLECT && settle == 2'd3 && flush == '0 && !prepared;
+  assign start_solve = phase == COLLECT && settle == 2'd3 && collect_done && flush == '0 && prepared;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -163,6 +166,7 @@ module ifs_seq #(
       abandon        <= 1'b0;
       clear          <= 1'b0;
       factor_load    <= 1'b0;
+      load_clear     <= 1'b0;
       prepared       <= 1'b0;
       factor_start   <= 1'b0;
       rhs_start      <= 1'b0;
@@ -175,6 +179,7 @@ module ifs_seq #(
       abandon        <= 1'b0;
       clear          <= 1'b0;
       factor_load    <= 1'b0;
+      load_clear     <= 1'b0;
       factor_start   <= 1'b0;
       rhs_start      <= 1'b0;
       solve_start    <= 1'b0;
@@ -186,23 +191,23 @@ module ifs_seq #(
         settle <= settle + 1'b1;
 
       // The contexts that a collect phase started have only read base words,
-      // so a clear without the flush ends them.
+      // so they end without the flush.
       if (disable_now) begin
         phase         <= IDLE;
         solve_started <= 1'b0;
         abandon       <= !ended;
         prepared      <= 1'b0;
+        load_clear    <= prepared;
         if (running) begin
           clear <= 1'b1;
           flush <= 4'd12;
-        end else if (prepared) begin
-          clear <= 1'b1;
         end
       end else if (step_begin) begin
         phase         <= COLLECT;
         settle        <= '0;
         solve_started <= 1'b0;
         prepared      <= 1'b0;
+        load_clear    <= prepared;
         if (overrun) begin
           ev_overrun <= 1'b1;
           abandon    <= 1'b1;
@@ -210,8 +215,6 @@ module ifs_seq #(
         if (running) begin
           clear <= 1'b1;
           flush <= 4'd12;
-        end else if (prepared) begin
-          clear <= 1'b1;
         end
       end else begin
         unique case (phase)
@@ -223,11 +226,12 @@ module ifs_seq #(
                 ev_no_solution <= 1'b1;
                 drain_go       <= 1'b1;
                 drain_empty    <= 1'b1;
-                clear          <= prepared;
+                load_clear     <= 1'b1;
                 phase          <= DRAIN;
               end else if (factor_current) begin
                 rhs_start   <= 1'b1;
                 solve_start <= 1'b1;
+                load_clear  <= 1'b1;
                 phase       <= SOLVE;
               end else begin
                 rhs_start    <= 1'b1;

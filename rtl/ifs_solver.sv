@@ -57,6 +57,7 @@ module ifs_solver #(
   logic                       clear;
   logic                       factor_clear;
   logic                       factor_load;
+  logic                       load_clear;
   logic                       factor_start;
   logic                       rhs_start;
   logic                       solve_start;
@@ -112,6 +113,7 @@ module ifs_solver #(
     .clear           (clear),
     .factor_clear    (factor_clear),
     .factor_load     (factor_load),
+    .load_clear      (load_clear),
     .factor_start    (factor_start),
     .rhs_start       (rhs_start),
     .solve_start     (solve_start),
@@ -236,6 +238,7 @@ module ifs_solver #(
       .factor_clear   (factor_clear),
       .link_count     (link_count),
       .factor_load    (factor_load),
+      .load_clear     (load_clear),
       .factor_start   (factor_start),
       .rhs_start      (rhs_start),
       .solve_start    (solve_start),
