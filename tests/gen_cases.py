@@ -2212,6 +2212,28 @@ def case_latency_own_tiles():
         for cycles in range(1, 5):
             case.idle(cycles)
             case.run_step(case.blocks_for(case.mapped_tiles()), mark="switch", wait=SWITCH_WAIT)
+    # A factor that turns not current on the step's second-to-last beat: one
+    # end of each layout moves to a tile of its own, whose one-entry block
+    # goes just before that tile's voltages, after every other tile's.
+    for name, ends, lone in (("A", layout_a, 0), ("B", layout_b, 15)):
+        case.comment("layout %s with one end on tile %d, whose block comes last" % (name, lone))
+        moved = dict(ends)
+        last_tile = max(tile for tile, _ in ends)
+        moved[(lone, 3)] = moved.pop((last_tile, 7))
+        latency_layout(case, moved, base, solves=1)
+        tiles = case.mapped_tiles()
+        for cycles in range(1, 5):
+            case.idle(cycles)
+            voltages = case.random_voltages()
+            block = case.blocks_for([lone])[lone]
+            case.mark("switch")
+            case.step()
+            for tile in tiles:
+                if tile != lone:
+                    case.send(case.voltage_beats(tile, voltages[tile]))
+            case.send(case.block_beats(lone, block))
+            case.send(case.voltage_beats(lone, voltages[lone]))
+            case.wait_done(SWITCH_WAIT)
     rng = random.Random(34)
     for layout in range(OWN_TILE_DRAWS):
         case.comment("drawn layout %d, both ends of each link on one tile" % layout)
