@@ -404,3 +404,40 @@ on the RTL's side were questions of wording, and the plan now answers them.
                                                                                before the gate and a waiting proposal reads
                                                                                nothing.
 ===  ==============================================================  ========  ================================================  ==============================
+
+Review of the collect-phase contexts
+------------------------------------
+
+The lanes' contexts were moved into the collect phase for the switching
+bound, and one review read the requirements and the amended plan alone. It
+found no fault in the beats against the early loads, in the assembler's
+use of the tile banks, in a collect phase that ends without a factor, in a
+reset of either domain, or in the budget figures. Its first two findings
+changed the RTL before the layout was built.
+
+===  ==============================================================  ========  ================================================  ==============================
+#    failing case                                                    severity  fix                                               covered by
+===  ==============================================================  ========  ================================================  ==============================
+83   A step_start abandons a running factor and the next step        high      None needed in the RTL: the allocation waits for  cases ``abandon`` (24 abandons,
+     allocates its contexts a cycle later, so an update issued                 the abandoned step's flush, as the solve did;     each followed by a step),
+     before the abandon returns from the FMA onto a new base word.             the plan now says so. A factor never runs past    ``overrun``
+                                                                               a step_start, which abandons it.
+84   A step whose factor turns not current late (a one-entry block   high      Every step allocates its contexts in the collect  case ``latency_own_tiles``
+     sent on the second-to-last beat) loses the collect phase's                phase, whatever the factor's state, and releases  (steps with the block sent
+     overlap, since the contexts started only once the factor was              them when no factor follows. 3,817 cycles         last)
+     seen not to be current.                                                   before, 3,763 to 3,773 after.
+85   At n of 4 or less context 1 starts on a block that does not     medium    None needed: the lanes allocate only the blocks   cases ``partial``, ``links``
+     exist, and a LINK_COUNT write in the collect phase changes n              below n, and LINK_COUNT is refused while ENABLE
+     under the contexts.                                                       is 1 (interface note, SLVERR).
+86   A disable in the collect phase lets a register-window access    medium    The interface note's section Ordering gives the   case ``axi_regs``; the bench's
+     meet the lanes' last base reads, which nothing ordered.                   outcome: the window access has the bank and its   base writes after a disable
+                                                                               outcome is as if the solver were idle; the
+                                                                               solver discards what it read. A disable in the
+                                                                               cycle of the allocation wins over it.
+87   The latency claim did not name its events, and only two         low       The plan names the interface note's count and     scratch runs of 51 layouts at
+     layouts were swept over start cycles.                                     gives a sweep of 51 layouts at five start         five start cycles
+                                                                               cycles (up to 22 cycles apart, worst 3,788).
+88   "Starts" had two meanings, the solve had two start rules, and   low       Allocation and running are named apart, one       none needed
+     "the collect argument" pointed at the new paragraph.                      start rule is given, and the argument for the
+                                                                               solve-only bound is named.
+===  ==============================================================  ========  ================================================  ==============================

@@ -107,13 +107,6 @@ Exchange and step control
   until it has.
 - Output beats carry the parity of their own step.
 - xout_data is 0 whenever xout_valid is 0.
-- Release 1.4 misses the switching bound on layouts with both ends of every
-  link on one tile: such a step can take up to 3,838 cycles from its last
-  needed voltage beat, against 3,800. With a step_start every 4,800 cycles,
-  the chip must have a switching step's last voltage beat in by cycle 962
-  of the step on these layouts, or the next step_start overruns it and its
-  remaining currents are lost. Other layouts measured stay within 3,788
-  cycles.
 
 Pins
 ----

@@ -363,7 +363,11 @@ Where requests meet on one resource:
   overlap, because assembly starts only after the collect phase has ended and
   impedance beats after that point are dropped.
 - AXI and the solver share the base and tile banks. AXI reaches them only
-  while ENABLE and BUSY are 0, when the solver does not use them.
+  while ENABLE and BUSY are 0. The solver also reads the base banks during
+  a step's collect phase, and its last reads there may fall in the first
+  cycles after ENABLE is cleared. A window access in such a cycle has the
+  bank and its outcome is as if the solver were idle. The solver discards
+  what it read.
 - The drain reads the solved currents only after the backward substitution
   has ended.
 - An overrun or a disable during a factor discards the factor being built.

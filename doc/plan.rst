@@ -224,29 +224,38 @@ take turns, the row in the lowest pass first.
 
 A row is complete once its sender has walked its four passes, with or
 without hits, and nothing of the row is held, proposed or on its way to a
-lane, and the assembler tells all four lanes. A lane context starts its
-block once the block's first row is complete. An operation waits until the
+lane, and the assembler tells all four lanes. A lane context runs its
+block's operations once the block's first row is complete. An operation waits until the
 row of its word is complete and, as every operation does, until its word
 has no pending write. Every word of a context is pending from the
 context's start until its base is written, so the base loads go on beside
 the block's first steps. A contribution takes the FMA in the cycle it
 arrives, ahead of the factor's operations in either context. An abandon clears
-the assembler's registers and the lanes' intake, and the next solve starts
-after the 12-cycle flush, which is longer than the FMA's round trip, so no
-stale sum lands on a new base.
+the assembler's registers and the lanes' intake, and the next step
+allocates its contexts, and so starts its solve, only after the 12-cycle
+flush, which is longer than the FMA's round trip, so no stale sum lands on
+a new base.
 
-A switching step starts the lanes' two contexts on blocks 0 and 1 in its
-collect phase, as soon as the factor is seen to be not current, and clears
-the assembler at the same time. The base loads of the first two blocks then
-run while the voltages arrive, and the solve starts a cycle after the
-contexts at the earliest. A collect phase of 32 links lasts at least 32
-cycles, since a voltage beat carries two ports, which covers block 0's 32
-loads a lane, so no contribution of block 0 waits for its base. A collect
-phase that ends without a factor (overrun, disable, no solution) clears the
-contexts. They have only read base words, so no flush is needed, and BUSY
-keeps its meaning. Only the first blocks, whose factor work is short, wait
-on the assembly. On the layouts below, block 0's rows are all complete 10
-to 69 cycles after the factor starts, and block 1's 52 to 134 cycles.
+Every step loads the base words of blocks 0 and 1 during its collect
+phase, because a factor may turn out to be needed as late as the step's
+last impedance beat. Three cycles into the collect phase, and once the
+flush of an abandoned step has ended, the lanes allocate their two contexts
+to blocks 0 and 1 (only block 0 when n is 4 or less) and the assembler is
+cleared. The loads then run while the beats arrive, block 0's first, and
+the solve starts one cycle after the allocation at the earliest. A step
+whose factor is current, a step with no solution, and a collect phase cut by
+an overrun or a disable release the contexts again, and a disable or
+step_start in the cycle of the allocation wins over it. The contexts have
+only read base words, so the release needs no flush, and BUSY keeps its
+meaning. How much of the loads the collect phase hides depends on its
+length: 32 links with two ends each need at least 32 voltage beats, which
+covers block 0's 32 loads a lane but for the last few, while layouts with
+fewer ends have shorter collect phases but shallower sums, so their blocks
+wait on the base load but do little else (at most 3,649 cycles measured
+with one end a link or four links at n = 32). Only the first blocks, whose
+factor work is short, wait on the assembly. On the layouts below, block 0's
+rows are all complete 10 to 69 cycles after the factor starts, and block
+1's 52 to 134 cycles.
 
 We measured both latencies on the bench over the locked cases and over
 layouts chosen to be the worst that we could construct: rings of eight full
@@ -261,21 +270,26 @@ layouts with both ends of every link on one tile, four links to a tile (run
 ``latency_own_tiles``: two fixed layouts, each after other steps and with
 its steps started one to four cycles later, and 24 random ones). The worst
 figure without switching is 582 cycles (run ``latency_lanes``, one vector
-bank a lane), against 600, and the bound holds on any layout by the collect
-argument above.
+bank a lane), against 600, and the bound holds on any layout by the
+argument on the right-hand side's reads above.
 
 The worst figure with switching is 3,788 cycles (run
 ``latency_own_tiles``), against 3,800, and the other layouts take 3,682 to
 3,785 cycles (``latency_gaps`` 3,785, ``latency_draws`` 3,766, ``banks``
-3,754, the workload 3,682). A layout's figure moves by up to 11 cycles with
-the cycle at which its step starts, because that sets the phase of the
-lanes' bank rotation (the time slot) at the factor's start (layout A of
-``latency_own_tiles`` takes 3,767 to 3,778 cycles). The switching figure
+3,754, the workload 3,682). Both figures are counted as the interface note's
+section Latency defines them, from the last needed voltage beat, so the
+base loads of the collect phase are outside the count. A layout's figure
+moves with the cycle at which its step starts, because that sets the phase
+of the lanes' bank rotation (the time slot) at the factor's start. Over 51
+of the layouts above, each at five start cycles, it moved by up to 22
+cycles, and the worst was the same 3,788. A step whose factor turns not
+current on its second-to-last beat (a one-entry block sent last) took 3,763
+to 3,773 cycles on the own-tile layouts. The switching figure
 has no argument for every layout. With the base loaded, it rests on the
 chains of up to four contributions to one element, a round trip apart, in
-blocks 0 and 1, and on the factor's idle cycles that follow from them on
-the busiest lane (119 to 166 of its 3,008 operations and contributions on
-the layouts above). After the factor, the two substitutions and the drain
+blocks 0 and 1, and on the idle cycles that follow from them on the
+busiest lane, 119 to 166 beside its 3,008 operations and contributions on
+the layouts above. After the factor, the two substitutions and the drain
 take 546 cycles, 70 of them the drain of 64 ports in tile and port order.
 The levers left are to start the forward pass in the last block's pivot
 tail (about 80 cycles) and to shorten the pivot chain.

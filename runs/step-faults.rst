@@ -201,44 +201,85 @@ Both ends on one tile
 ---------------------
 
 Layouts with both ends of every link on one tile, four links to a tile,
-miss the switching bound on the RTL of cc8641f. The case
+missed the switching bound on the RTL of cc8641f. The case
 ``latency_own_tiles`` holds two fixed layouts (A on tiles 8 to 15, B on
 tiles 0 to 7), each after configuration, after four steps of another
 layout and with new blocks started one to four cycles later, the ring of
-eight full tiles between them, and 24 random layouts of the kind. Its 42 switching steps on cc8641f, with the bench's
-budget lifted in a scratch copy of the testbench:
+eight full tiles between them, and 24 random layouts of the kind. On
+cc8641f it fails at its first step (layout A, 3,838 cycles).
 
-=======================================  ============  ============
-steps                                    cc8641f       row passes
-                                                       decoupled
-=======================================  ============  ============
-layout A, seven steps                    3,803-3,838   3,787-3,802
-layout B, ten steps                      3,798-3,829   3,796-3,813
-ring of eight full tiles, one step       3,776         3,784
-24 random layouts                        3,770-3,820   3,772-3,804
-steps over 3,800                         15 of 42      9 of 42
-=======================================  ============  ============
-
-A trace of block completion in the assembler shows the cause. Each row's
+A trace of block completion in the assembler showed the cause. Each row's
 sixteen contributions fall four to an element on the four links of its
 tile, so a pass has only four hits and each waits for the last pass's sum
 to the same element. The element in the highest column waits for its base
-word, which the lane reads last, and the held slot takes one element only,
-so the row's other elements wait with it. In layout A block 0's rows were
-complete 42, 101, 54 and 119 cycles after the factor started. The step's
-start cycle sets the phase of the base loads' bank rotation against block
-0's rows, and the same layout moved by 35 cycles over four start cycles.
+word, which the lane reads last, about 32 cycles after the factor starts,
+and the held slot takes one element only, so the row's other elements wait
+with it. In layout A block 0's rows were complete 42, 101, 54 and 119
+cycles after the factor started. The step's start cycle sets the phase of
+the base loads' bank rotation against block 0's rows, and the same layout
+moved by 35 cycles over four start cycles.
 
-A scratch mend let each row keep two passes open, so that a late element
-holds back only its own later contributions (the held slot removed). Block
-0 of layout A was then complete at 85 cycles, and 164 steps of 82 random
-own-tile layouts gave 3,760 to 3,808 cycles, the figure moving with block
-1's completion at a slope of 0.86. Two variants of the senders' choice
-(alternate rows every cycle, highest column first for both senders) did not
-move the worst figure. The mend made the other families 4 to 8 cycles
-slower (``latency_rings`` 3,786, ``latency_draws`` 3,792, ``banks`` 3,758)
-and left 9 of the 42 steps over the bound, so it was not taken. The miss is
-listed in signoff/pending under the case's name.
+Three mends were tried, the first two on scratch copies of the RTL, with
+the bench's budget lifted in a scratch copy of the testbench. The first let
+each row keep two passes open, so that a late element holds back only its
+own later contributions (the held slot removed). Block 0 of layout A was
+then complete at 85 cycles, but the other families became 4 to 8 cycles
+slower and the bound was still missed. The second (39cad3a) allocated the
+lanes' contexts on blocks 0 and 1 in the collect phase once the factor was
+seen not to be current, so that the base loads were done before the factor
+started. A review of that plan found the step whose factor turns not
+current late, on a one-entry block sent as the second-to-last beat, which
+then lost the overlap, and the case got such steps. The third (8a6cdb3),
+which was taken, allocates the contexts in every step's collect phase and
+releases them when no factor follows. Block 0 is then complete 45 to 68
+cycles after the factor starts on these layouts.
+
+=======================================  ============  ============  ============  ============
+steps of ``latency_own_tiles``           cc8641f       two passes    contexts      contexts in
+                                                       open a row    when not      every
+                                                                     current       collect
+                                                                     (39cad3a)     (8a6cdb3)
+=======================================  ============  ============  ============  ============
+layout A, seven steps                    3,803-3,838   3,787-3,802   3,767-3,778   3,767-3,778
+layout B, ten steps                      3,798-3,829   3,796-3,813   3,774-3,781   3,774-3,781
+ring of eight full tiles, one step       3,776         3,784         3,744         3,744
+one-entry block last, ten steps          3,786-3,834   3,781-3,802   3,766-3,817   3,763-3,774
+24 random layouts                        3,774-3,820   3,772-3,806   3,754-3,788   3,754-3,788
+steps over 3,800                         21 of 52      12 of 52      6 of 52       none
+=======================================  ============  ============  ============  ============
+
+Worst switching step of the other cases, before and after the taken mend:
+
+===================  =======  =======
+case                 cc8641f  8a6cdb3
+===================  =======  =======
+latency_draws        3,788    3,766
+latency_elements     3,784    3,760
+latency_gaps         3,785    3,785
+latency_lanes        3,778    3,758
+latency_pairs        3,778    3,764
+latency_rings        3,780    3,750
+banks (locked)       3,750    3,754
+workload (locked)    3,711    3,682
+===================  =======  =======
+
+Scratch searches on 8a6cdb3 besides the case:
+
+- 82 random own-tile layouts, each as a first switching step and with three
+  steps of new blocks (328 steps): 3,740 to 3,782 cycles.
+- 51 layouts (the case's 24 random own-tile layouts, the seven packed
+  layouts of ``latency_gaps`` and the 20 pairings of ``latency_draws``'
+  draw 5), each at five start cycles (255 steps): 3,693 to 3,788 cycles,
+  with up to 22 cycles between the start cycles of one layout.
+- Nine layouts (A, B, the ring and six random own-tile layouts), each as a
+  first switching step and four times as a switching step with voltages
+  only after a LINK_COUNT write, which gives the shortest collect phase of
+  full tiles (32 beats), at four start cycles (45 steps): 3,743 to 3,781.
+- Layouts at n = 32 with one end a link (16 voltage beats) or with four
+  links alone, as above (20 switching steps): at most 3,649 cycles.
+
+The searches were not kept as cases. ``latency_gaps`` did not move, and the
+cause of its 3,785 cycles (link 5 empty) was not traced.
 
 Not checked here
 ----------------
