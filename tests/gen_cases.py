@@ -2294,6 +2294,177 @@ def case_abandon():
     return case
 
 
+def case_collect_abandons():
+    case = Case("collect_abandons", 29)
+    base = case.base_matrix(ifs.LINKS)
+
+    def cut_step(tile=None, block=None, impedance=None, voltage=0, gap=0):
+        """A step with the first beats of a new block and of its voltages, then idle cycles."""
+        case.step()
+        if tile is not None:
+            case.send(case.block_beats(tile, block)[:impedance])
+        voltages = case.random_voltages()
+        beats = [bits for mapped in case.mapped_tiles() for bits in case.voltage_beats(mapped, voltages[mapped])]
+        case.send(beats[:voltage])
+        case.idle(gap)
+        assert case.model.phase == "collect", case.name
+
+    def switch_step(sent=None):
+        case.run_step(sent, mark="switch", wait=SWITCH_WAIT)
+        assert case.model.step.switching and case.model.step.beats, case.name
+
+    def no_solution_step(sent=None):
+        case.run_step(sent)
+        assert case.model.step.no_solution and not case.model.step.switching, case.name
+
+    def rewrite_base(pairs):
+        """New Zb values of link pairs, kept symmetric."""
+        for i, j in pairs:
+            value = from_float(case.rng.uniform(0.5, 3.0) if i == j else case.rng.uniform(0.05, 0.2))
+            for row, column in sorted({(i, j), (j, i)}):
+                base[row][column] = value
+                case.write(base_address(row, column), value)
+
+    case.comment("ring of eight full tiles, tile 7 never sends its block")
+    case.configure(ifs.LINKS, stride_ends(1), base)
+    case.write(CONTROL, 1)
+    blocks = case.blocks_for(range(8))
+    no_solution_step({tile: blocks[tile] for tile in range(7)})
+    no_solution_step()
+    case.check_status(events=NO_SOLUTION)
+    case.clear_events()
+    switch_step({7: blocks[7]})
+    solve_step(case)
+    case.check_status(events=0)
+
+    # The first step stores a new block and is cut at once, so the second
+    # starts with the factor not current.
+    case.comment("overrun 1 to 8 cycles after a step start with the factor not current, then voltages alone")
+    for offset in range(8):
+        tile = 3 * offset % 8
+        blocks[tile] = case.blocks_for([tile])[tile]
+        cut_step(tile, blocks[tile])
+        cut_step(gap=offset)
+        switch_step()
+        case.check_status(events=OVERRUN)
+        case.clear_events()
+
+    case.comment("overrun after the first beats of a new block, then the whole block")
+    for number, (sent, gap) in enumerate(((1, 0), (1, 2), (1, 3), (1, 4), (1, 6), (6, 1), (17, 3))):
+        tile = (5 * number + 1) % 8
+        blocks[tile] = case.blocks_for([tile])[tile]
+        cut_step(tile, blocks[tile], impedance=sent, gap=gap)
+        switch_step({tile: blocks[tile]})
+        case.check_status(events=OVERRUN)
+        case.clear_events()
+
+    case.comment("overrun after a new block and some of the voltages, then voltages alone")
+    for tile, sent, gap in ((6, 1, 0), (0, 16, 4), (3, 31, 2)):
+        blocks[tile] = case.blocks_for([tile])[tile]
+        cut_step(tile, blocks[tile], voltage=sent, gap=gap)
+        switch_step()
+        case.check_status(events=OVERRUN)
+        case.clear_events()
+    case.read(STEP_COUNT)
+
+    case.comment("half of a new block of tile 5 while the factor is current, no solution until it is resent")
+    new = case.blocks_for([5])[5]
+    half = [row[:] if p < 4 else [None] * ifs.PORTS for p, row in enumerate(new)]
+    no_solution_step({5: half})
+    no_solution_step()
+    case.check_status(events=NO_SOLUTION)
+    case.clear_events()
+    blocks[5] = new
+    switch_step({5: new})
+
+    case.comment("new block of tile 6 cut by a step start, no solution until it is resent")
+    new = case.blocks_for([6])[6]
+    cut_step(6, new, impedance=10, gap=5)
+    no_solution_step()
+    case.check_status(events=OVERRUN | NO_SOLUTION)
+    case.clear_events()
+    blocks[6] = new
+    switch_step({6: new})
+    solve_step(case)
+    case.check_status(events=0)
+
+    # A step that needs a factor reads the Zb rows of links 0 to 7 during its
+    # collect phase, so the rewrites after a disable fall in those rows.
+    case.comment("disable after a new block of tile 2 and half the voltages, Zb of links 0 to 7 rewritten at once")
+    blocks[2] = case.blocks_for([2])[2]
+    cut_step(2, blocks[2], voltage=16, gap=3)
+    case.write(CONTROL, 0)
+    rewrite_base(((0, 0), (0, 1), (5, 5), (6, 7), (3, 4)))
+    case.read(STATUS)
+    case.write(CONTROL, 1)
+    switch_step()
+    case.check_status(events=0)
+
+    case.comment("disable and enable at once after the first beats of a new block of tile 4")
+    blocks[4] = case.blocks_for([4])[4]
+    cut_step(4, blocks[4], impedance=3, gap=4)
+    case.write(CONTROL, 0)
+    case.write(CONTROL, 1)
+    switch_step({4: blocks[4]})
+    case.check_status(events=0)
+
+    case.comment("disable before the last voltage, tile 1 port 2 rewritten with the other sign")
+    blocks[1] = case.blocks_for([1])[1]
+    cut_step(1, blocks[1], voltage=31, gap=1)
+    case.write(CONTROL, 0)
+    case.write(incidence_address(1, 2), incidence_entry(case.mapped(1, 2), True))
+    case.write(CONTROL, 1)
+    switch_step({1: blocks[1]})
+    case.check_status(events=0)
+
+    case.comment("Zb rewritten, disable right after the next step start and Zb rewritten again")
+    case.write(CONTROL, 0)
+    rewrite_base(((2, 2),))
+    case.write(CONTROL, 1)
+    cut_step()
+    case.write(CONTROL, 0)
+    rewrite_base(((3, 3), (2, 3)))
+    case.write(CONTROL, 1)
+    switch_step()
+    case.check_status(events=0)
+
+    case.comment("Zb rewritten, disable six cycles after the next step start and link count 28 written")
+    case.write(CONTROL, 0)
+    rewrite_base(((4, 4),))
+    case.write(CONTROL, 1)
+    cut_step(gap=6)
+    case.write(CONTROL, 0)
+    case.write(LINK_COUNT, 28)
+    case.write(CONTROL, 1)
+    switch_step()
+    solve_step(case)
+    case.check_status(events=0)
+
+    case.comment("link 0 alone, its two voltage beats right after the step start")
+    case.write(CONTROL, 0)
+    case.write(LINK_COUNT, 1)
+    case.write(CONTROL, 1)
+    switch_step()
+    solve_step(case)
+
+    case.comment("both ends of link 0 on tile 0, one voltage beat, before and after a Zb rewrite")
+    case.write(CONTROL, 0)
+    case.write(incidence_address(1, 4), 0)
+    case.write(incidence_address(0, 1), incidence_entry(0, True))
+    case.write(CONTROL, 1)
+    switch_step({0: blocks[0]})
+    case.write(CONTROL, 0)
+    rewrite_base(((0, 0),))
+    case.write(CONTROL, 1)
+    switch_step()
+    solve_step(case)
+    case.check_status(events=0)
+    case.read(STEP_COUNT)
+    case.check_counters()
+    case.end()
+    return case
+
+
 def case_tiny_values():
     case = Case("tiny_values", 28)
 
@@ -2332,7 +2503,7 @@ CASES = [case_axi_regs, case_drops, case_partial, case_resets, case_overrun,
          case_coverage2, case_workload,
          case_latency_rings, case_latency_pairs, case_latency_gaps, case_latency_lanes,
          case_latency_elements, case_latency_draws, case_latency_own_tiles, case_abandon,
-         case_tiny_values]
+         case_tiny_values, case_collect_abandons]
 
 # Revision 2 reads another ID and keeps the first aborted row, so the cases
 # that read the ID have copies of their own, with the aborts added.

@@ -10,8 +10,8 @@ GENERATOR = os.path.join(ROOT, "tests", "gen_cases.py")
 LOCKED = ("axi_regs", "banks", "coverage2", "drops", "factor", "links", "masks", "overrun", "partial",
           "resets", "rewrites_numbers", "workload")
 REVISION_TWO = ("axi_regs_rev2", "resets_rev2")
-OTHERS = ("abandon", "latency_draws", "latency_elements", "latency_gaps", "latency_lanes", "latency_own_tiles",
-          "latency_pairs", "latency_rings", "tiny_values")
+OTHERS = ("abandon", "collect_abandons", "latency_draws", "latency_elements", "latency_gaps", "latency_lanes",
+          "latency_own_tiles", "latency_pairs", "latency_rings", "tiny_values")
 
 
 def generate(revision, folder):
