@@ -27,7 +27,7 @@ files = ["tb/fakeram7_256x32.sv", "tb/ICGx1_ASAP7_75t_R.sv", "tb/TIEHIx1_ASAP7_7
 timescale = "1ns/1ps"
 plusargs = ["+case=latency_rings", "+case=latency_pairs", "+case=latency_gaps", "+case=latency_lanes",
             "+case=latency_elements", "+case=latency_draws", "+case=latency_own_tiles", "+case=abandon",
-            "+case=tiny_values"]
+            "+case=collect_abandons", "+case=tiny_values"]
 
 # SCAN
 [[inserted]]
