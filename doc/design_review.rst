@@ -420,7 +420,7 @@ changed the RTL before the layout was built.
 ===  ==============================================================  ========  ================================================  ==============================
 83   A step_start abandons a running factor and the next step        high      None needed in the RTL: the allocation waits for  cases ``abandon`` (24 abandons,
      allocates its contexts a cycle later, so an update issued                 the abandoned step's flush, as the solve did;     each followed by a step),
-     before the abandon returns from the FMA onto a new base word.             the plan now says so. A factor never runs past    ``overrun``
+     before the abandon returns from the FMA onto a new base word.             the plan now says so. A factor never runs past    ``overrun``, ``collect_abandons``
                                                                                a step_start, which abandons it.
 84   A step whose factor turns not current late (a one-entry block   high      Every step allocates its contexts in the collect  case ``latency_own_tiles``
      sent on the second-to-last beat) loses the collect phase's                phase, whatever the factor's state, and releases  (steps with the block sent
@@ -429,9 +429,9 @@ changed the RTL before the layout was built.
 85   At n of 4 or less context 1 starts on a block that does not     medium    None needed: the lanes allocate only the blocks   cases ``partial``, ``links``
      exist, and a LINK_COUNT write in the collect phase changes n              below n, and LINK_COUNT is refused while ENABLE
      under the contexts.                                                       is 1 (interface note, SLVERR).
-86   A disable in the collect phase lets a register-window access    medium    The interface note's section Ordering gives the   case ``axi_regs``; the bench's
-     meet the lanes' last base reads, which nothing ordered.                   outcome: the window access has the bank and its   base writes after a disable
-                                                                               outcome is as if the solver were idle; the
+86   A disable in the collect phase lets a register-window access    medium    The interface note's section Ordering gives the   case ``collect_abandons``
+     meet the lanes' last base reads, which nothing ordered.                   outcome: the window access has the bank and its   (base writes at once after a
+                                                                               outcome is as if the solver were idle; the        disable in the collect phase)
                                                                                solver discards what it read. A disable in the
                                                                                cycle of the allocation wins over it.
 87   The latency claim did not name its events, and only two         low       The plan names the interface note's count and     scratch runs of 51 layouts at
