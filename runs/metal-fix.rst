@@ -103,3 +103,25 @@ Scan
 The NAND2 is combinational and no spare flop was used, so the chains are unchanged. A fix that
 uses a spare flop leaves it out of scan, since the fabric's flops are plain flops outside the
 chains (plan, section "Spare cells").
+
+Release 1.5
+-----------
+
+On the layout of the recorded ``make signoff`` of commit cc2cc91 the stage ran unchanged and
+took the spare inverter spare_r2_c2_inv_2 (INVx4, 19.7 um from the centre of the logic) and the
+spare NAND2 spare_r2_c2_nand2_2 (NAND2x1, 18.0 um), and touched 11 nets. Its own report at the
+slow corner then shows three data pins over the revision's 120 ps:
+
+::
+
+  spare_r2_c2_nand2_2/B                 120.00  131.18  -11.18 (VIOLATED)
+  u_regs._1535_/A2                      120.00  130.99  -10.99 (VIOLATED)
+  u_regs._1534_/Y                       120.00  130.99  -10.99 (VIOLATED)
+
+The hold term's gate (u_regs._1534_) now drives a wire to the NAND2 about 18 um away. In release
+1.4 the nearest spares were 4.8 and 6.8 um from the logic. A scratch run of the stage that took
+the NAND2 nearest the hold term's gate instead (spare_r2_c1_nand2_0, 7.5 um from the logic)
+moved the fault to the NAND2's own output, which drives the six inputs of the row registers'
+cones: 166.7 ps at five of them. Neither stage meets the limit, so the revision's judgement was
+not run on this layout. Re-driving the long net with a spare buffer of the same cluster, which
+the fabric has, is the next step, and it was not tried.

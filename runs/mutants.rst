@@ -240,3 +240,32 @@ caught and 18 of 20 in control logic. The command notes that the twelve
 locked runs alone catch 27 of 30 (90.0%) and 18 of 20 (90.0%), which is
 the figure that binds at a release. Lines were 99.4% and branches 98.1%.
 
+
+Collect-phase contexts
+----------------------
+
+The lanes' contexts now start in every step's collect phase, and the
+sequencer releases them when no factor follows (commit 8a6cdb3). Four hand
+mutations of that release, each run against every case on a scratch copy
+of the RTL, were all caught, each by a hang of the next switching step:
+
+===========================================  ===================================================
+mutation in ifs_seq.sv                       failing cases
+===========================================  ===================================================
+no release on a step with no solution        ``collect_abandons``, ``coverage2``, ``drops``,
+                                             ``factor``, ``masks``, ``resets``
+no release on an overrun in the collect      ``collect_abandons``
+phase
+no release on a disable in the collect       ``collect_abandons``
+phase
+no release on a step whose factor is         fourteen cases, ``banks`` and the workload among
+current                                      them
+===========================================  ===================================================
+
+The mutant check of the speed grade's judgement in the recorded sign-off of
+commit cc2cc91, with ``latency_own_tiles`` and ``collect_abandons`` in the
+second bench set, caught 28 of 30 and 18 of 20 in control logic. The
+survivors are the four old ones, whose lines in ifs_lane.sv moved by two
+(ifs_stream.sv:620, ifs_lane.sv:174, ifs_lane.sv:285 and ifs_lane.sv:723),
+with the reasons given above. The twelve locked runs alone catch 27 of 30
+and 18 of 20 (90.0%). Lines were 99.38% and branches 98.10%.
