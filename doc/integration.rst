@@ -26,9 +26,10 @@ Clocks
   show them to the chip's timing run, so the limit is the integrator's to
   hold.
 - The mean clock arrival at the block's registers, from the pin at the slow
-  corner, is 292 ps for clk and 317 ps for aclk, and every port register is
-  within 13.4 ps of its clock's mean (release 1.4, the recorded ``make
-  signoff`` of commit cad7ef3). Release 1.3 had 274 and 293 ps, within
+  corner, is 273 ps for clk and 297 ps for aclk, and every port register is
+  within 8.5 ps of its clock's mean (release 1.5, the recorded ``make
+  signoff`` of commit cc2cc91). Release 1.4 had 292 and 317 ps, within
+  13.4 ps, release 1.3 274 and 293 ps, within
   30.2 ps, release 1.2 279 and 303 ps, within
   29.5 ps, release 1.1 270 and 280 ps, within 34.9 ps, and release 1.0 309
   and 327 ps, within 28.2 ps. The ECO round and the metal fix hold every
@@ -141,11 +142,11 @@ connection. The chip connects VDD and VSS to them from above and routes no
 signal over the block.
 
 On the bench's workload run (func, typical corner, 960 MHz) the block draws
-50.4 mW in the base (release 1.4, the recorded sign-offs of cad7ef3), 24 mW
-of it the specification's 1.2 mW a bank, and the ECO and metal-fix
-revisions draw the same. The speed grade draws 54.3 mW on the same
-workload at 1,056 MHz. Release 1.3 drew 50.3 mW, release 1.2 50.1 mW and
-release 1.1 50.3 mW.
+50.5 mW in the base (release 1.5, the recorded sign-offs of cc2cc91), 24 mW
+of it the specification's 1.2 mW a bank, and the ECO revision draws the
+same. The speed grade draws
+53.5 mW on the same workload at 1,056 MHz. Release 1.4 drew 50.4 mW,
+release 1.3 50.3 mW, release 1.2 50.1 mW and release 1.1 50.3 mW.
 The banks' clocks are gated, so a bank draws its clock pin's energy only in the cycles in which it is accessed, and the FMA pipelines'
 registers are clocked only while an operation passes. Power therefore
 follows the solver's activity: an idle block draws little more than
@@ -254,21 +255,22 @@ hold uncertainty between clk and aclk      25 ps                   30 ps
 data-net transition limit                  160 ps                  120 ps
 clock-net transition limit                 100 ps                  100 ps
 setup uncertainty                          30 ps                   30 ps
-standard cells                             121,820                 121,884
-cell area                                  19,685.3 um2            19,691.2 um2
-hold buffers                               3,675 (1.51% of area)   3,709 (1.52% of area)
+standard cells                             123,692                 123,742
+cell area                                  19,720.9 um2            19,725.1 um2
+hold buffers                               3,409 (1.36% of area)   3,443 (1.37% of area)
 =========================================  ======================  ======================
 
 Standard cells leave out taps and fill and include the 918 spare cells,
 and the ECO revision's hold buffers include the base's. The figures are
-from the recorded ``make signoff`` of commit cad7ef3 (release 1.4), whose
+from the recorded ``make signoff`` of commit cc2cc91 (release 1.5), whose
 round reports as follows.
 
-- 64 cells were added: 34 hold buffers and 30 buffers for slew.
-- 65 cells were resized and 6 moved, and no cell was removed.
-- 138 nets were routed again, and the clock nets were held.
+- 50 cells were added: 34 hold buffers and 16 buffers for slew.
+- 54 cells were resized and 7 moved, and no cell was removed.
+- 112 nets were routed again, and the clock nets were held.
 
-Release 1.4's build of c74590b had 119,467 and 119,517 cells, and its
+Release 1.4 had 121,820 and 121,884 cells, and its round added 64 cells
+(34 hold buffers). Its build of c74590b had 119,467 and 119,517 cells, and its
 round added 50 cells (38 hold buffers). Release 1.3 had 117,907 and 117,950 cells, and its round added 43 cells
 (28 hold buffers). Release 1.2 had 117,851 and 117,948 cells, and its round added 97 cells
 (91 hold buffers) to a base whose hold was repaired on the global routes'
@@ -289,14 +291,14 @@ and all 322 pins, supplies included), and the same ports and behaviour. It
 is built by ``make grade-finish`` under build/ifs_1056/ and its views by
 ``make grade-views`` under build/ifs_1056/views/, with the same files as
 the base's. The figures below are from the recorded ``make signoff`` of
-commit cad7ef3 (release 1.4).
+commit cc2cc91 (release 1.5).
 
 - The chip must read the grade with its own views. Its netlist, parasitics
   and timing models differ from the base's, and so does its clock latency:
-  the mean arrival at its registers is 288 ps for clk and 327 ps for aclk
-  at the slow corner, against 292 and 317 ps in the base, and its port
-  registers lie within 9.4 ps of the mean. A chip tree balanced to the
-  base's mean is 4 ps off for the grade's clk registers and 10 ps for its
+  the mean arrival at its registers is 276 ps for clk and 293 ps for aclk
+  at the slow corner, against 273 and 297 ps in the base, and its port
+  registers lie within 7.8 ps of the mean. A chip tree balanced to the
+  base's mean is 3 ps off for the grade's clk registers and 4 ps for its
   aclk registers, so it must be balanced to the grade's.
 - The outside budgets in ps are those of the 960 MHz block (Port budgets),
   so the exchange ports leave 237 ps inside the block after uncertainty.
@@ -315,14 +317,14 @@ commit cad7ef3 (release 1.4).
 clk period                                 1,041 ps                947 ps
 hold uncertainty within a clock            5 ps                    10 ps
 data-net transition limit                  160 ps                  120 ps
-standard cells                             121,820                 134,162
-cell area                                  19,685.3 um2            20,740.6 um2
-hold buffers                               3,675 (1.51% of area)   5,761 (2.17% of area)
-SLVT share                                 7.3%                    15.3%
+standard cells                             123,692                 133,349
+cell area                                  19,720.9 um2            20,573.3 um2
+hold buffers                               3,409 (1.36% of area)   4,785 (1.84% of area)
+SLVT share                                 7.9%                    12.9%
 =========================================  ======================  ======================
 
-The grade draws 54.3 mW on the bench's workload at its period (Power). The
-views of release 1.4 (``make views``, ``make grade-views``) were not
+The grade draws 53.5 mW on the bench's workload at its period (Power). The
+views of release 1.5 (``make views``, ``make grade-views``) were not
 written on the recorded run's build, beyond the LEF abstracts that the
 drop-in check compares, so no clock-to-output figure of the
 timing models is given here; release 1.3's were 434 / 309 / 236 ps for irq
@@ -353,7 +355,11 @@ change made in metal alone (interface note, section "Metal-fix revision").
   (``make views``), which the chip must use in place of the ECO revision's.
 
 The change is that of the recorded ``make signoff`` of commit cad7ef3
-(release 1.4). Release 1.3's fix (run record "Metal-fix revision, first run") used
+(release 1.4), and so are the figures below. On release 1.5's layout (the
+recorded run of cc2cc91) the same stage took the fabric's spares 18 and
+20 um from the logic, and the nets that it rerouted to them leave three
+data pins at 131 ps against the revision's 120 ps, so that revision is not
+signed off. Release 1.3's fix (run record "Metal-fix revision, first run") used
 the NAND2 alone and changed M1 to M5, because repair had left a net of the
 register's true polarity there; on the new layout it did not. Its views are written under
 build/ifs_metal/views/ with the same files as the ECO revision's, and the

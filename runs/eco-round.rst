@@ -369,3 +369,26 @@ at FF before the repair, and the round's counts none after its 91 hold
 buffers (its estimate, before routing). The sign-off's column is
 the revision's layout, whose rerouted neighbours differ from the base's,
 so it is not the same comparison.
+
+Release 1.5 round
+-----------------
+
+The round ran unchanged on the base of the recorded ``make signoff`` of commit cc2cc91. It added
+50 cells (34 hold buffers and 16 buffers for slew), resized 54, moved 7 and rerouted 112 nets
+(build/ifs_eco/reports/eco_changes.txt). The revision's judgement in the same run passed 28
+checks, [frozen] among them, and its only open item is the listed cell-area goal:
+
+======================  ===========  ============
+figure                  base         ECO revision
+======================  ===========  ============
+worst setup             +22.4 ps     +22.4 ps
+worst hold (FF)         +5.4 ps      +2.2 ps
+hold uncertainty        5 ps         10 ps
+data-net transition SS  153.9 ps     113.8 ps
+hold buffers            1.36%        1.37%
+cells                   123,692      123,742
+======================  ===========  ============
+
+The worst hold, +2.2 ps against 10 ps of uncertainty, is below the 3 ps margin that the round
+repairs to, as in release 1.4 (+0.7 ps). Which endpoint it is and why the round left it were not
+traced.

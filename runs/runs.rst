@@ -84,6 +84,10 @@ grade sign-off 1.4b  cad7ef3    whole, FAIL     +2.8      0         +5.1       0
 base sign-off 1.4b   cad7ef3    whole, FAIL     +6.2      0         +5.0       0         0    121,820  19,685 um2
 ECO sign-off 1.4b    cad7ef3    whole, FAIL     +3.2      0         +0.7       n/a       0    121,884  19,691 um2
 metal sign-off 1.4b  cad7ef3    whole, FAIL     +3.2      0         +0.7       n/a       0    121,884  19,691 um2
+grade sign-off 1.5   cc2cc91    whole, PASS     +4.9      0         +5.1       0         0    133,349  20,573 um2
+base sign-off 1.5    cc2cc91    whole, OPEN     +22.4     0         +5.4       0         0    123,692  19,721 um2
+ECO sign-off 1.5     cc2cc91    whole, OPEN     +22.4     0         +2.2       n/a       0    123,742  19,725 um2
+metal sign-off 1.5   cc2cc91    stopped         n/a       n/a       n/a        n/a       n/a  123,742  19,725 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 The rows of 1.4 come after the mends of the RTL (runs/step-faults.rst).
@@ -121,6 +125,23 @@ utilization and the spare fabric's room on each. Run alone afterwards on
 the same build, the grade's rtl check passed its 7 items in 1,829 s and
 the base's in 1,736 s, and the grade's lock check passed. The rtl checks of
 the ECO and metal-fix revisions were not run again.
+
+The rows of 1.5 are the lanes' contexts allocated in the collect phase
+(runs/step-faults.rst, section "Both ends on one tile"), the recorded
+``make signoff`` of a clean checkout of cc2cc91 (build/ a fresh link, the
+lock folder beside it, make -j3, each judgement alone at the Makefile's
+three jobs). Three earlier starts of the same run, on commits aca8222,
+8a6cdb3 and 483abd6, were stopped during the build because the RTL or the
+case changed, and none of their results is kept. The build took about 25
+minutes and each judgement about 90. The grade passed all 28 checks, its
+rtl check among them. The base passed 27, and its cell-area goal, which
+signoff/pending lists, reads OPEN. The ECO revision passed 28, [frozen]
+among them, with the same goal OPEN. The metal-fix stage left three data
+pins at 131 ps against 120 ps (runs/metal-fix.rst), and its judgement was
+stopped before it ended. Every own check passed on the three judged, the
+floorplan and targets checks with their two listed misses. runs/signoff.csv
+holds the run's figures of the grade, the base and the ECO revision, and
+its metal-fix rows are still release 1.4's.
 
 Placed rows give the synthesized cell count. The first routed run of
 51fedc8 failed the floorplan check, and its counts were not kept. The ECO

@@ -1,49 +1,49 @@
 name,figure,value
 ifs,bench_solve_latency_cycles,566
-ifs,bench_switch_latency_cycles,3711
-ifs,cell_area_um2,19685.3
+ifs,bench_switch_latency_cycles,3682
+ifs,cell_area_um2,19720.9
 ifs,core_area_um2,43125.9
 ifs,die_area_um2,44046.2
 ifs,excepted_endpoints,8
 ifs,exceptions,6
-ifs,hold_slack_ns,0.004965
+ifs,hold_slack_ns,0.005356
 ifs,max_delays_ns,0.5
 ifs,period_ns,1.041
-ifs,power_mw,50.3988
-ifs,setup_slack_ns,0.006175
-ifs,synth_cells,100202
-ifs,timed_endpoints,107880
-ifs,wire_length_um,911717
+ifs,power_mw,50.51
+ifs,setup_slack_ns,0.022369
+ifs,synth_cells,101139
+ifs,timed_endpoints,107892
+ifs,wire_length_um,924004
 ifs_1056,bench_solve_latency_cycles,566
-ifs_1056,bench_switch_latency_cycles,3711
-ifs_1056,cell_area_um2,20740.6
+ifs_1056,bench_switch_latency_cycles,3682
+ifs_1056,cell_area_um2,20573.3
 ifs_1056,core_area_um2,43125.9
 ifs_1056,die_area_um2,44046.2
 ifs_1056,excepted_endpoints,8
 ifs_1056,exceptions,6
-ifs_1056,hold_slack_ns,0.005065
+ifs_1056,hold_slack_ns,0.005059
 ifs_1056,max_delays_ns,0.5
 ifs_1056,period_ns,0.947
-ifs_1056,power_mw,54.2899
-ifs_1056,setup_slack_ns,0.002826
-ifs_1056,synth_cells,102667
-ifs_1056,timed_endpoints,107880
-ifs_1056,wire_length_um,916786
+ifs_1056,power_mw,53.5163
+ifs_1056,setup_slack_ns,0.004861
+ifs_1056,synth_cells,102107
+ifs_1056,timed_endpoints,107892
+ifs_1056,wire_length_um,883603
 ifs_eco,bench_solve_latency_cycles,566
-ifs_eco,bench_switch_latency_cycles,3711
-ifs_eco,cell_area_um2,19691.2
+ifs_eco,bench_switch_latency_cycles,3682
+ifs_eco,cell_area_um2,19725.1
 ifs_eco,core_area_um2,43125.9
 ifs_eco,die_area_um2,44046.2
 ifs_eco,excepted_endpoints,8
 ifs_eco,exceptions,6
-ifs_eco,hold_slack_ns,0.000659
+ifs_eco,hold_slack_ns,0.002234
 ifs_eco,max_delays_ns,0.5
 ifs_eco,period_ns,1.041
-ifs_eco,power_mw,50.3995
-ifs_eco,setup_slack_ns,0.003155
-ifs_eco,synth_cells,100202
-ifs_eco,timed_endpoints,107880
-ifs_eco,wire_length_um,911587
+ifs_eco,power_mw,50.5105
+ifs_eco,setup_slack_ns,0.022369
+ifs_eco,synth_cells,101139
+ifs_eco,timed_endpoints,107892
+ifs_eco,wire_length_um,923687
 ifs_metal,bench_solve_latency_cycles,566
 ifs_metal,bench_switch_latency_cycles,3711
 ifs_metal,cell_area_um2,19691.2
