@@ -247,7 +247,15 @@ if {$pivot_error_net eq "NULL"} {
 puts "metal: pivot_error_q taken from [$pivot_error_net getName]"
 set nand [nearest_spare NAND2x* $logic_centre]
 reconnect [$nand findITerm A] $pivot_error_net
-reconnect [$nand findITerm B] $hold_term
+
+# The hold term's gate is a small gate of the EVENTS register's cone, which can sit some 20 um from
+# the row registers. A spare buffer beside it drives the wire to the NAND2, so that the gate keeps
+# its own load and the wire's slew stays within the revision's 120 ps.
+set hold_gate [[$hold_term getFirstOutput] getInst]
+set buffer [nearest_spare BUFx* [centre [list $hold_gate]]]
+reconnect [$buffer findITerm A] $hold_term
+set hold_term_net [new_output $buffer Y metal_hold_term]
+reconnect [$nand findITerm B] $hold_term_net
 set capture_n_net [new_output $nand Y metal_pivot_capture_n]
 foreach iterm $targets {
   puts "metal: [$iterm getName] from [[$iterm getNet] getName] to metal_pivot_capture_n"
@@ -334,9 +342,9 @@ set changes [open $reports/metal_changes.txt w]
 puts $changes "spares [join [lsort -unique $used] { }]"
 puts $changes "nets [join $touched { }]"
 close $changes
-report_checks -path_delay max -through [get_nets {metal_pivot_error metal_pivot_capture_n}] \
+report_checks -path_delay max -through [get_nets {metal_pivot_error metal_hold_term metal_pivot_capture_n}] \
   -format full_clock_expanded -fields {slew cap fanout} > $reports/metal_paths_setup.rpt
-report_checks -path_delay min -through [get_nets {metal_pivot_error metal_pivot_capture_n}] \
+report_checks -path_delay min -through [get_nets {metal_pivot_error metal_hold_term metal_pivot_capture_n}] \
   -format full_clock_expanded -fields {slew cap fanout} > $reports/metal_paths_hold.rpt
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
