@@ -390,5 +390,21 @@ cells                   123,692      123,742
 ======================  ===========  ============
 
 The worst hold, +2.2 ps against 10 ps of uncertainty, is below the 3 ps margin that the round
-repairs to, as in release 1.4 (+0.7 ps). Which endpoint it is and why the round left it were not
-traced.
+repairs to, as in release 1.4 (+0.7 ps). It is a scan link in lane 3's multiplier registers
+(``g_mult[1].u_mult.g_word[8].word[0]`` QN straight to ``g_word[10].word[0]`` SI, in the
+functional mode's FF report). The two words sit behind different clock gates on different
+leaves, and the capturing flop's clock arrives 28 ps after the launching one's. We timed this
+path on the ECO revision's database in scratch sessions of the router's timer, reported at the FF
+corner:
+
+==========================================  ==========
+parasitics                                  hold slack
+==========================================  ==========
+the flow's extraction, FF alone             +3.17 ps
+the flow's extraction, three corners        +3.17 ps
+the sign-off's FF extraction, FF alone      +2.22 ps
+==========================================  ==========
+
+The round's repair reads the flow's own extraction, in which the path has 3.2 ps and needs no
+buffer. The sign-off's extraction of the same wires gives it about 1 ps less, which is the
+whole difference. The number of corners loaded changes nothing on this path.
