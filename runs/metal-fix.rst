@@ -123,5 +123,69 @@ The hold term's gate (u_regs._1534_) now drives a wire to the NAND2 about 18 um 
 the NAND2 nearest the hold term's gate instead (spare_r2_c1_nand2_0, 7.5 um from the logic)
 moved the fault to the NAND2's own output, which drives the six inputs of the row registers'
 cones: 166.7 ps at five of them. Neither stage meets the limit, so the revision's judgement was
-not run on this layout. Re-driving the long net with a spare buffer of the same cluster, which
-the fabric has, is the next step, and it was not tried.
+not run on that stage.
+
+Buffer on the hold term
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold term's gate is an AO32x1 at (47.4, 65.9) um, and the row registers' cones sit about
+23 um east of it, so one of the two wires must span that distance whichever NAND2 is taken. The
+stage (commit 636877f) now keeps the NAND2 nearest the logic's centre and takes the spare buffer
+nearest the hold term's gate, which drives the long wire to the NAND2's B input. The gate then
+keeps its own load and a short stub to the buffer.
+
+===================  ===================  ==============================================================
+spare cell           master               connection
+===================  ===================  ==============================================================
+spare_r2_c2_inv_2    INVx4_ASAP7_75t_L    A = u_regs._0204_ (pivot_error_q's QN), Y = metal_pivot_error
+spare_r2_c1_buf_1    BUFx4_ASAP7_75t_L    A = u_regs._0507_ (the hold term), Y = metal_hold_term
+spare_r2_c2_nand2_2  NAND2x1_ASAP7_75t_R  A = metal_pivot_error, B = metal_hold_term,
+                                          Y = metal_pivot_capture_n
+===================  ===================  ==============================================================
+
+The buffer lies 6.3 um from the gate, the inverter and the NAND2 19.7 and 18.0 um from the
+logic's centre. The stage touched 13 nets. Its own report, with the three corners loaded, lists
+no slew or capacitance violator, and the router ended with no DRC. ``make metal-paths`` on the
+same build gives the touched paths, a corner a session:
+
+=========================  =================  =================  ================  ================
+endpoint                   setup, ECO (ps)    setup, fix (ps)    hold, ECO (ps)    hold, fix (ps)
+=========================  =================  =================  ================  ================
+last_pivot_row[0]          +571.2             +230.3             +38.0             +38.0
+last_pivot_row[1]          +573.5             +232.6             +41.4             +41.6
+last_pivot_row[2]          +573.5             +232.6             +41.9             +41.9
+last_pivot_row[3]          +571.0             +230.1             +39.4             +39.4
+last_pivot_row[4]          +571.7             +222.7             +44.2             +44.2
+read_q[0]                  +489.5             +489.4             +38.1             +38.1
+read_q[1]                  +511.9             +511.9             +37.1             +37.1
+=========================  =================  =================  ================  ================
+
+The rows' worst setup path now starts at the AXI slave's request register and runs through the
+register file's write decode into the hold term, the buffer and the NAND2. flow/metal_layers.py
+against the ECO revision's DEF finds 12 nets with other wires and changes on M1 to M7 and V1 to
+V6. One of the 12, net2895, has the same pins as before. Its wires moved when the router cleared the
+one fault of its first pass (a metal spacing on M3). M8, M9, V7 and V8 are unchanged.
+
+The revision was then judged on the same build, with no other judgement beside it (``make signoff-metal
+SIGNOFF_FLAGS=--record``, three jobs): 28 checks passed, [frozen] among them, and its one open
+item is the listed cell-area goal (SIGNOFF OPEN). Every own check passed: floorplan and targets
+with their two listed misses, the spare check with the three spares used (104 checks), scan shift
+of all 16 chains and the four-state reset.
+
+======================================  ==========================================
+check                                   result
+======================================  ==========================================
+frozen                                  9 of 9, 0 cells added, moved, removed or
+                                        resized, 12 nets rerouted
+bench                                   16 items, axi_regs_rev2 and resets_rev2
+                                        among the runs, largest latencies 574 and
+                                        3,754 cycles
+mutants                                 28 of 30 and 18 of 20 caught
+coverage                                99.38% lines, 98.10% branches
+setup, hold (worst, all corners)        +22.4 ps, +2.2 ps (FF, 10 ps uncertainty)
+data-net transition at SS               113.8 ps, limit 120 ps
+power, workload                         50.51 mW
+static IR drop                          0.70%
+======================================  ==========================================
+
+The worst setup and hold paths are the ECO revision's own and lie far from the fix.

@@ -45,17 +45,17 @@ ifs_eco,synth_cells,101139
 ifs_eco,timed_endpoints,107892
 ifs_eco,wire_length_um,923687
 ifs_metal,bench_solve_latency_cycles,566
-ifs_metal,bench_switch_latency_cycles,3711
-ifs_metal,cell_area_um2,19691.2
+ifs_metal,bench_switch_latency_cycles,3682
+ifs_metal,cell_area_um2,19725.1
 ifs_metal,core_area_um2,43125.9
 ifs_metal,die_area_um2,44046.2
 ifs_metal,excepted_endpoints,8
 ifs_metal,exceptions,6
-ifs_metal,hold_slack_ns,0.000659
+ifs_metal,hold_slack_ns,0.002234
 ifs_metal,max_delays_ns,0.5
 ifs_metal,period_ns,1.041
-ifs_metal,power_mw,50.3995
-ifs_metal,setup_slack_ns,0.003155
-ifs_metal,synth_cells,99613
-ifs_metal,timed_endpoints,107880
-ifs_metal,wire_length_um,911610
+ifs_metal,power_mw,50.5106
+ifs_metal,setup_slack_ns,0.022369
+ifs_metal,synth_cells,100995
+ifs_metal,timed_endpoints,107892
+ifs_metal,wire_length_um,923757
