@@ -324,11 +324,11 @@ SLVT share                                 7.9%                    12.9%
 =========================================  ======================  ======================
 
 The grade draws 53.5 mW on the bench's workload at its period (Power). The
-views of release 1.5 (``make views``, ``make grade-views``) were not
-written on the recorded run's build, beyond the LEF abstracts that the
-drop-in check compares, so no clock-to-output figure of the
-timing models is given here; release 1.3's were 434 / 309 / 236 ps for irq
-at SS / TT / FF in the base and 459 / 330 / 254 ps in the grade.
+views of release 1.5 were written on the recorded run's build (``make
+views``, ``make grade-views``) and pass the views' check. In their timing
+models irq's clock-to-output is 433 / 310 / 238 ps at SS / TT / FF in the
+base, 435 / 309 / 236 ps in the grade, and within 0.02 ps of the base's in
+the ECO and metal-fix revisions.
 
 Metal-fix revision
 ------------------
@@ -343,9 +343,10 @@ change made in metal alone (interface note, section "Metal-fix revision").
 - ID reads 0x49465302. The base, the ECO revision and the speed grade read
   0x49465301, so software can tell this revision by its ID.
 - No cell was added, removed, moved or resized, fill and taps included. One
-  spare NAND2 and one spare inverter of the fabric (4.8 and 6.8 um from
-  the logic) and the tie pairs of ID bits 0 and 1 were reconnected, and
-  11 nets were touched.
+  spare NAND2 and one spare inverter of the fabric (18.0 and 19.7 um from
+  the logic), one spare buffer beside the gate that it re-drives (6.3 um)
+  and the tie pairs of ID bits 0 and 1 were reconnected, and 13 nets were
+  touched.
 - Masks: the fix routes on M2 to M7, so layers up to M7 and V6 may change.
   M8, M9, V7, V8 and every base layer are those of the ECO revision, as the
   sign-off's [frozen] check compares. The LEF abstract, the pins and the
@@ -354,14 +355,14 @@ change made in metal alone (interface note, section "Metal-fix revision").
   uncertainty within a clock, 120 ps on data nets) and has its own views
   (``make views``), which the chip must use in place of the ECO revision's.
 
-The change is that of the recorded ``make signoff`` of commit cad7ef3
-(release 1.4), and so are the figures below. On release 1.5's layout (the
-recorded run of cc2cc91) the same stage took the fabric's spares 18 and
-20 um from the logic, and the nets that it rerouted to them leave three
-data pins at 131 ps against the revision's 120 ps, so that revision is not
-signed off. Release 1.3's fix (run record "Metal-fix revision, first run") used
-the NAND2 alone and changed M1 to M5, because repair had left a net of the
-register's true polarity there; on the new layout it did not. Its views are written under
+The change and the figures below are those of release 1.5: the stage run at
+commit 636877f on the build of the recorded ``make signoff`` of commit
+cc2cc91, and its judgement on that build (run record "Metal-fix revision, first run",
+section "Buffer on the hold term"). On this layout the hold term's gate lies
+about 23 um from the row registers' cones, and the spare buffer drives that
+wire, so every data pin stays within 120 ps. Release 1.3's fix used the
+NAND2 alone and changed M1 to M5, because repair had left a net of the
+register's true polarity there. Its views are written under
 build/ifs_metal/views/ with the same files as the ECO revision's, and the
 views' check holds them to the ECO revision's rules.
 
@@ -369,10 +370,10 @@ views' check holds them to the ECO revision's rules.
                                            ECO revision            metal-fix revision
 =========================================  ======================  ======================
 ID                                         0x49465301              0x49465302
-standard cells                             121,884                 121,884
-hold buffers                               3,709 (1.52% of area)   3,709 (1.52% of area)
-power, workload                            50.40 mW                50.40 mW
-worst setup and hold slack                 +3.2 / +0.7 ps          +3.2 / +0.7 ps
+standard cells                             123,742                 123,742
+hold buffers                               3,443 (1.37% of area)   3,443 (1.37% of area)
+power, workload                            50.51 mW                50.51 mW
+worst setup and hold slack                 +22.4 / +2.2 ps         +22.4 / +2.2 ps
 =========================================  ======================  ======================
 
 SRAM timing

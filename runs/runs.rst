@@ -88,6 +88,7 @@ grade sign-off 1.5   cc2cc91    whole, PASS     +4.9      0         +5.1       0
 base sign-off 1.5    cc2cc91    whole, OPEN     +22.4     0         +5.4       0         0    123,692  19,721 um2
 ECO sign-off 1.5     cc2cc91    whole, OPEN     +22.4     0         +2.2       n/a       0    123,742  19,725 um2
 metal sign-off 1.5   cc2cc91    stopped         n/a       n/a       n/a        n/a       n/a  123,742  19,725 um2
+metal sign-off 1.5b  636877f    whole, OPEN     +22.4     0         +2.2       n/a       0    123,742  19,725 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 The rows of 1.4 come after the mends of the RTL (runs/step-faults.rst).
@@ -139,9 +140,17 @@ signoff/pending lists, reads OPEN. The ECO revision passed 28, [frozen]
 among them, with the same goal OPEN. The metal-fix stage left three data
 pins at 131 ps against 120 ps (runs/metal-fix.rst), and its judgement was
 stopped before it ended. Every own check passed on the three judged, the
-floorplan and targets checks with their two listed misses. runs/signoff.csv
-holds the run's figures of the grade, the base and the ECO revision, and
-its metal-fix rows are still release 1.4's.
+floorplan and targets checks with their two listed misses.
+
+Row 1.5b is the metal-fix stage run again at commit 636877f, with a spare
+buffer beside the hold term's gate, on the same build (``make metal`` in
+the same clean checkout, moved forward to that commit, then ``make
+signoff-metal SIGNOFF_FLAGS=--record`` at three jobs, with no other
+judgement beside it, about 85 minutes). It passed 28 checks, [frozen]
+among them, with the listed cell-area goal OPEN, and every own check passed
+(runs/metal-fix.rst, section "Buffer on the hold term"). runs/signoff.csv
+holds the figures of the grade, the base and the ECO revision from the
+recorded run and those of the metal-fix revision from this judgement.
 
 Placed rows give the synthesized cell count. The first routed run of
 51fedc8 failed the floorplan check, and its counts were not kept. The ECO
