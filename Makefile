@@ -99,7 +99,7 @@ signoff: finish eco metal
 # The latency and abandon cases on RTL, with the bench's own budgets: the command's bench takes
 # the twelve locked cases alone, so its latency goals do not see these layouts.
 LATENCY_CASES := latency_rings latency_pairs latency_gaps latency_lanes latency_elements latency_draws latency_own_tiles abandon \
-  collect_abandons
+  collect_abandons latency_mixed_tiles
 signoff-latency:
 	bash tests/run_bench.sh $(LATENCY_CASES)
 

@@ -2247,6 +2247,56 @@ def case_latency_own_tiles():
 OWN_TILE_DRAWS = 24
 
 
+# Found by a local search over legal layouts for the longest switching step.
+# Most links have both ends on one tile, the rest join two full tiles, and
+# links 2 and 29 each have one end alone on a tile. Ports are listed 0 to 7,
+# None where unmapped, and a link's first end in tile and port order is the
+# positive one.
+MIXED_TILES = {
+    1: (12, 31, 24, 4, 24, 26, 11, 31),
+    3: (14, 5, 23, 14, 16, 6, 5, 13),
+    5: (19, 28, 27, 19, 28, 20, 27, 20),
+    6: (30, 1, 3, 22, 3, 1, 30, 22),
+    8: (17, 25, 25, 17, 2, None, 4, 11),
+    9: (7, 8, 8, 15, 16, 13, 7, 15),
+    10: (10, 9, 0, 0, 6, 10, 23, 9),
+    11: (None, None, None, None, 29, None, None, None),
+    12: (None, None, 2, None, None, None, None, None),
+    14: (29, 18, 18, 26, 12, 21, 21, None),
+}
+
+
+def mixed_tile_ends():
+    ends = {}
+    seen = set()
+    for tile in sorted(MIXED_TILES):
+        for port, link in enumerate(MIXED_TILES[tile]):
+            if link is None:
+                continue
+            ends[(tile, port)] = (link, link in seen)
+            seen.add(link)
+    return ends
+
+
+def case_latency_mixed_tiles():
+    case = Case("latency_mixed_tiles", 30)
+    base = case.base_matrix(ifs.LINKS)
+
+    case.comment("mixed layout, first switching step after the configuration")
+    latency_layout(case, mixed_tile_ends(), base, solves=1)
+
+    # The figure moves with the cycle at which the step starts, so new blocks
+    # follow after zero to three idle cycles.
+    for cycles in range(4):
+        case.comment("new blocks of every mapped tile after %d idle cycles" % cycles)
+        case.idle(cycles)
+        case.run_step(case.blocks_for(case.mapped_tiles()), mark="switch", wait=SWITCH_WAIT)
+    case.check_status(events=0)
+    case.read(STEP_COUNT)
+    case.end()
+    return case
+
+
 # Abandon offsets in cycles from the solve start of a switching step whose
 # factor would succeed, even rounds by overrun and odd ones by disable. The
 # step after each abandon has its pivot refused at row 1, and at row 29 in
@@ -2503,7 +2553,7 @@ CASES = [case_axi_regs, case_drops, case_partial, case_resets, case_overrun,
          case_coverage2, case_workload,
          case_latency_rings, case_latency_pairs, case_latency_gaps, case_latency_lanes,
          case_latency_elements, case_latency_draws, case_latency_own_tiles, case_abandon,
-         case_tiny_values, case_collect_abandons]
+         case_tiny_values, case_collect_abandons, case_latency_mixed_tiles]
 
 # Revision 2 reads another ID and keeps the first aborted row, so the cases
 # that read the ID have copies of their own, with the aborts added.

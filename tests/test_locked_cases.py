@@ -11,7 +11,7 @@ LOCKED = ("axi_regs", "banks", "coverage2", "drops", "factor", "links", "masks",
           "resets", "rewrites_numbers", "workload")
 REVISION_TWO = ("axi_regs_rev2", "resets_rev2")
 OTHERS = ("abandon", "collect_abandons", "latency_draws", "latency_elements", "latency_gaps", "latency_lanes",
-          "latency_own_tiles", "latency_pairs", "latency_rings", "tiny_values")
+          "latency_mixed_tiles", "latency_own_tiles", "latency_pairs", "latency_rings", "tiny_values")
 
 
 def generate(revision, folder):
