@@ -396,9 +396,9 @@ on the RTL's side were questions of wording, and the plan now answers them.
      the old word, and the base lands on its result.                           from the context's start until its base is
                                                                                written; the plan says so.
 81   The switching claim of 3,788 cycles has a margin of 12 cycles,  medium    None in this release: the plan gives the worst    case ``latency_draws``
-     no bound, and single layouts move it by several cycles.                   figures, says that no bound is argued, and names
-                                                                               the levers left; contributions take the FMA
-                                                                               ahead of the factor's operations, as stated.
+     no bound, and single layouts move it by several cycles.                   figures, says that no bound is argued, and names  and ``latency_mixed_tiles``
+                                                                               the levers left; contributions take the FMA       (a later search: 3,850 cycles,
+                                                                               ahead of the factor's operations, as stated.      a listed miss)
 82   The senders' arbitration on the tile banks' enable path,        low       None needed: the send is registered as the        the sign-off's timing of the
      already one leaf buffer short, or a losing proposal's read.               bank's read, so the bank decode alone stays       banks' gate enables
                                                                                before the gate and a waiting proposal reads

@@ -273,9 +273,9 @@ figure without switching is 582 cycles (run ``latency_lanes``, one vector
 bank a lane), against 600, and the bound holds on any layout by the
 argument on the right-hand side's reads above.
 
-The worst figure with switching is 3,788 cycles (run
-``latency_own_tiles``), against 3,800, and the other layouts take 3,682 to
-3,785 cycles (``latency_gaps`` 3,785, ``latency_draws`` 3,766, ``banks``
+The layouts drawn from these families take 3,788 cycles at worst with
+switching (run ``latency_own_tiles``), against 3,800, and the other runs
+3,682 to 3,785 cycles (``latency_gaps`` 3,785, ``latency_draws`` 3,766, ``banks``
 3,754, the workload 3,682). Both figures are counted as the interface note's
 section Latency defines them, from the last needed voltage beat, so the
 base loads of the collect phase are outside the count. A layout's figure
@@ -284,9 +284,13 @@ of the lanes' bank rotation (the time slot) at the factor's start. Over 51
 of the layouts above, each at five start cycles, it moved by up to 22
 cycles, and the worst was the same 3,788. A step whose factor turns not
 current on its second-to-last beat (a one-entry block sent last) took 3,763
-to 3,773 cycles on the own-tile layouts. The switching figure
-has no argument for every layout. With the base loaded, it rests on the
-chains of up to four contributions to one element, a round trip apart, in
+to 3,773 cycles on the own-tile layouts. A local search over legal
+layouts found layouts that miss the bound. The worst (run
+``latency_mixed_tiles``) takes 3,850 cycles, with most links on one tile,
+the rest across two full tiles and two lone ends, and its blocks are
+assembled 15 to 64 cycles later than on the own-tile layouts. The switching
+bound is therefore not met on every layout by this RTL. On the drawn
+layouts, with the base loaded, the figure rests on the chains of up to four contributions to one element, a round trip apart, in
 blocks 0 and 1, and on the idle cycles that follow from them on the
 busiest lane, 119 to 166 beside its 3,008 operations and contributions on
 the layouts above. After the factor, the two substitutions and the drain

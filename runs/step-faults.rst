@@ -281,6 +281,64 @@ Scratch searches on 8a6cdb3 besides the case:
 The searches were not kept as cases. ``latency_gaps`` did not move, and the
 cause of its 3,785 cycles (link 5 empty) was not traced.
 
+Layouts found by search
+-----------------------
+
+The sweeps above drew layouts from families. A local search then looked
+for the longest switching step over every legal layout, on the RTL of
+8a6cdb3, in a scratch copy of the bench with its switching budget lifted
+and a command that starts a step at a chosen cycle modulo 4. Each layout
+was scored by its worst step over the four start cycles. Moves swapped two
+ends, moved an end to an empty port, swapped link numbers, and swapped two
+tiles or two ports of a tile. The search ran from the families below and
+from its own best layouts, about 42,800 layouts and 172,000 switching
+steps in two hours, and no step failed the bench's comparison of currents.
+
+====================================  =========  ============  ============
+family searched from                  layouts    best drawn    best after
+                                                               moves
+====================================  =========  ============  ============
+rings of stride 1 to 6                624        3,750         3,781
+random pairings of full tiles         1,288      3,765         3,809
+the ``latency_elements`` layout       304        3,770         3,811
+tiles of one parity                   2,952      3,775         3,816
+own-tile layouts A and B, variants    3,912      3,793         3,840
+random own-tile layouts               6,736      3,786         3,843
+the search's best layouts             22,932     n/a           3,850
+n = 30 and 31                         968        3,677         3,686
+====================================  =========  ============  ============
+
+The table counts the 39,716 layouts scored at all four start cycles. The
+first 3,072 layouts of the search were scored on four steps that did not
+cover every start cycle, and none of them was longer.
+
+The drawn layouts stay within the bound, as in the sweeps above, but a few
+moves from almost any of them go over it, and in every family but the
+rings. The worst found is 3,850 cycles, and none of its 3,262 neighbours
+by one move is longer. It is now the case ``latency_mixed_tiles``, which
+fails the bench and is listed in signoff/pending:
+
+::
+
+  latency_mixed_tiles      MISS    712 ms  BENCH FAIL step at line 1094: switch latency 3850 cycles, over 3800
+
+Its 32 links fill eight tiles with seven or eight ports each. About 22 of
+them have both ends on one tile, the rest join two full tiles, and links 2
+and 29 each have one end alone on a tile of its own. Its steps take 3,835
+to 3,850 cycles, moving with the start cycle alone. Steps after other
+layouts, after overruns and disables, with gaps, with other tile orders and
+with only some blocks sent (about 650 steps) gave no more.
+
+Traces of the lanes in the scratch bench show the same work as on layout A
+of ``latency_own_tiles`` (2,995 to 3,021 operations a lane) but 283 to 309
+idle cycles instead of 208 to 232. Each of the eight blocks is complete
+15 to 64 cycles later than on layout A, and block 0's rows complete out of
+order (rows 0, 2, 1 and 3 at 39, 40, 54 and 77 cycles after the factor
+starts, against 36, 45, 54 and 59). The factor then takes 3,289 to 3,304
+cycles against 3,221 to 3,232, and the substitutions and the drain are the
+same. The cause of the late blocks in the assembler was not isolated, and
+no mend was tried in the RTL of this release.
+
 Not checked here
 ----------------
 
