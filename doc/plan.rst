@@ -287,16 +287,20 @@ current on its second-to-last beat (a one-entry block sent last) took 3,763
 to 3,773 cycles on the own-tile layouts. A local search over legal
 layouts found layouts that miss the bound. The worst (run
 ``latency_mixed_tiles``) takes 3,850 cycles, with most links on one tile,
-the rest across two full tiles and two lone ends, and its blocks are
-assembled 15 to 64 cycles later than on the own-tile layouts. The switching
+the rest across two full tiles and two lone ends. One lane there owns
+about half of a block's contributions, which take its FMA ahead of the
+factor while the block before finishes its updates, so the pivot chain
+waits for that lane. The switching
 bound is therefore not met on every layout by this RTL. On the drawn
 layouts, with the base loaded, the figure rests on the chains of up to four contributions to one element, a round trip apart, in
 blocks 0 and 1, and on the idle cycles that follow from them on the
 busiest lane, 119 to 166 beside its 3,008 operations and contributions on
 the layouts above. After the factor, the two substitutions and the drain
 take 546 cycles, 70 of them the drain of 64 ports in tile and port order.
-The levers left are to start the forward pass in the last block's pivot
-tail (about 80 cycles) and to shorten the pivot chain.
+The levers left are to take the contributions off the factor's FMA (a
+scratch second FMA a lane gave 3,668 cycles on the worst layout found, at
+about 2,090 um2), to start the forward pass in the last block's pivot tail
+(about 80 cycles) and to shorten the pivot chain.
 
 Size
 ----

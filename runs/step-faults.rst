@@ -329,15 +329,69 @@ to 3,850 cycles, moving with the start cycle alone. Steps after other
 layouts, after overruns and disables, with gaps, with other tile orders and
 with only some blocks sent (about 650 steps) gave no more.
 
-Traces of the lanes in the scratch bench show the same work as on layout A
-of ``latency_own_tiles`` (2,995 to 3,021 operations a lane) but 283 to 309
-idle cycles instead of 208 to 232. Each of the eight blocks is complete
-15 to 64 cycles later than on layout A, and block 0's rows complete out of
+We traced the lanes in a scratch build of this RTL with trace prints, on
+the worst layout, layout A of ``latency_own_tiles`` and the ring, on the
+first step at one start cycle. Every lane issues the same factor
+operations on all three (2,872 to 2,896), but idles 284 to 310 cycles on
+the worst layout, against 209 to 233 on layout A and 177 to 201 on the
+ring. The factor takes 3,305 cycles against 3,233, and the substitutions
+and the drain are the same.
+
+The assembler is not the cause. A contribution takes an FMA issue slot in
+the lane that owns its column, ahead of the factor's operations. On the
+worst layout one lane owns about half of a block's contributions, and they
+arrive while the block before it is still doing its updates ahead of its
+pivots. That lane finishes those updates last, the pivot chain waits for
+it, and the other three lanes idle. Blocks are numbered from 0:
+
+=======  ======================  ======================  ======================  ======================
+block    contributions, lanes    contributions, lanes    last update before the  last update before the
+         0 to 3, worst           0 to 3, layout A        block's pivots, lanes   block's pivots, lanes
+                                                         0 to 3, worst           0 to 3, layout A
+=======  ======================  ======================  ======================  ======================
+0        6 / 34 / 6 / 10         24 / 8 / 20 / 12
+1        27 / 16 / 15 / 5        20 / 12 / 12 / 20       373 / 358 / 349 / 346   323 / 334 / 333 / 332
+2        30 / 16 / 12 / 5        16 / 24 / 16 / 8        706 / 683 / 683 / 683   645 / 656 / 644 / 633
+3        31 / 9 / 19 / 4         20 / 24 / 16 / 4
+=======  ======================  ======================  ======================  ======================
+
+On the ring every lane takes 16 contributions of every block. Lane 0 ends
+block 1's updates 15 cycles after the next lane, while it takes 30 of
+block 2's contributions, and block 2's 23 cycles after, while it takes 31
+of block 3's. Block 1's pivots take 127 cycles against 95 on layout A, and
+the gap before block 2's first pivot adds 15. From then on the lag moves
+by only a few cycles a block, and reaches 71 cycles at the last pivot. The
+later blocks are assembled in 62 to 84 cycles from their context's start,
+as on layout A (67 to 87), but their contexts start later, since a context
+opens when the block two earlier retires. Block 0's rows complete out of
 order (rows 0, 2, 1 and 3 at 39, 40, 54 and 77 cycles after the factor
-starts, against 36, 45, 54 and 59). The factor then takes 3,289 to 3,304
-cycles against 3,221 to 3,232, and the substitutions and the drain are the
-same. The cause of the late blocks in the assembler was not isolated, and
-no mend was tried in the RTL of this release.
+starts, against 36, 45, 54 and 59), because its two heaviest rows share one
+sender, which loses every clash to the other, but its pivots have nearly
+caught up by pivot 3.
+
+Two scratch variants of the lanes tested the cause on the same three
+layouts:
+
+=====================================================  =============  =============  =============
+variant                                                worst          layout A       ring
+=====================================================  =============  =============  =============
+this RTL                                               3,835-3,850    3,767-3,778    3,743-3,749
+contributions on a second FMA a lane                   3,659-3,668    3,641-3,650    3,627-3,634
+older block's updates ahead of contributions           3,840-3,847    3,784-3,793    3,723-3,730
+=====================================================  =============  =============  =============
+
+Taking the contributions off the factor's FMA removes the difference
+between the layouts almost whole, and changing their order removes little.
+A second FMA a lane, used as an adder, passed every case bit for bit, gave
+3,669 cycles at most over 1,336 layouts (the search's best layouts and
+draws from its families) and 3,664 over the bench's cases, and left the
+solve-only figure at 582. Unit synthesis gives it about 4,000 cells and
+520 um2 a lane, so about 2,090 um2 for four, which would raise the starting
+utilization in the fixed outline from 0.532 to about 0.58. It was
+therefore not taken. A plain FP32 adder, or contributions spread over the
+lanes that are idle then, would cost less, and neither was written. Any
+mend changes the plan's schedule (a contribution no longer takes the FMA
+ahead of the factor) and needs a review of the amended plan.
 
 Not checked here
 ----------------
