@@ -312,9 +312,8 @@ The table counts the 39,716 layouts scored at all four start cycles. The
 first 3,072 layouts of the search were scored on four steps that did not
 cover every start cycle, and none of them was longer.
 
-The drawn layouts stay within the bound, as in the sweeps above, but a few
-moves from almost any of them go over it, and in every family but the
-rings. The worst found is 3,850 cycles, and none of its 3,262 neighbours
+The drawn layouts stay within the bound, as in the sweeps above, but the
+search finds layouts over it from every family but the rings. The worst found is 3,850 cycles, and none of its 3,262 neighbours
 by one move is longer. It is now the case ``latency_mixed_tiles``, which
 fails the bench and is listed in signoff/pending:
 
@@ -377,7 +376,7 @@ variant                                                worst          layout A  
 =====================================================  =============  =============  =============
 this RTL                                               3,835-3,850    3,767-3,778    3,743-3,749
 contributions on a second FMA a lane                   3,659-3,668    3,641-3,650    3,627-3,634
-older block's updates ahead of contributions           3,840-3,847    3,784-3,793    3,723-3,730
+older block first, intake queue without limit          3,840-3,847    3,784-3,793    3,723-3,730
 =====================================================  =============  =============  =============
 
 Taking the contributions off the factor's FMA removes the difference
