@@ -298,8 +298,8 @@ busiest lane, 119 to 166 beside its 3,008 operations and contributions on
 the layouts above. After the factor, the two substitutions and the drain
 take 546 cycles, 70 of them the drain of 64 ports in tile and port order.
 The levers left are to take the contributions off the factor's FMA (a
-scratch second FMA a lane gave 3,668 cycles on the worst layout found, at
-about 2,090 um2), to start the forward pass in the last block's pivot tail
+scratch FP32 adder a lane gave 3,668 cycles on the worst layout found, and
+with one sender in the assembler about 460 um2 more than today), to start the forward pass in the last block's pivot tail
 (about 80 cycles) and to shorten the pivot chain.
 
 Size

@@ -387,10 +387,44 @@ draws from its families) and 3,664 over the bench's cases, and left the
 solve-only figure at 582. Unit synthesis gives it about 4,000 cells and
 520 um2 a lane, so about 2,090 um2 for four, which would raise the starting
 utilization in the fixed outline from 0.532 to about 0.58. It was
-therefore not taken. A plain FP32 adder, or contributions spread over the
-lanes that are idle then, would cost less, and neither was written. Any
-mend changes the plan's schedule (a contribution no longer takes the FMA
-ahead of the factor) and needs a review of the amended plan.
+therefore not taken.
+
+A dedicated FP32 adder a lane, in scratch, then took the second FMA's
+place: three stages that order, align and add, normalize, and round with
+the FMA's flush, NaN and overflow rules, and three stages that only delay
+the result, so that the round trip stays at seven cycles. A unit bench
+compared it with the FMA at a = 1 and a = -1 over about 125 million
+operations, weighted towards subnormals, cancellation and overflow, with no
+mismatch, and it caught four planted faults. An equivalence proof of the
+adder against the FMA was tried and ended undecided, so it stands on
+simulation alone. Every step of every case took exactly the cycles that it took
+with the second FMA, 3,668 at worst, and every case passed the bench with
+its own 3,800 budget. The same synthesis of one lane and of the block gave
+these estimates:
+
+===========================================  ===========  ============  ==============  ===============
+variant                                      lane (um2)   block, added  worst switch,   block's worst
+                                                          (um2)         cases and       path at
+                                                                        searches        synthesis
+===========================================  ===========  ============  ==============  ===============
+this RTL                                     2,617.9                    3,850           +5 ps
+second FMA a lane                            3,147.5      +2,305        3,668           -16 ps
+dedicated adder a lane                       2,821.8      +965          3,668 / 3,668   -16 ps
+adder, one sender in the assembler           2,821.8      +461          3,676 / 3,685   -44 ps
+adder, the assembler before its second       2,821.8      +498          3,746 / 3,758   +5 ps
+sender (f767b2d)
+===========================================  ===========  ============  ==============  ===============
+
+With the adder the second sender buys little, and one sender keeps the
+bound with about 115 cycles of margin on the cases and the short searches
+run. Even then the block gains about 460 um2, so the starting utilization
+in the fixed outline would rise from 0.532 to about 0.542, against its
+ceiling of 0.53. One adder shared by the four lanes, which one sender
+would allow, might save another 400 um2, but it was not written. Any of
+these changes the plan's schedule (a contribution no longer takes the FMA
+ahead of the factor), needs a review of the amended plan and closure of the
+new paths, and trades the switching bound against a larger miss of the
+starting utilization. The choice was not made here.
 
 Not checked here
 ----------------
