@@ -6,6 +6,7 @@
     "rtl/ifs_clock_gate.sv",
     "rtl/ifs_sram.sv",
     "rtl/ifs_fma.sv",
+    "rtl/ifs_add.sv",
     "rtl/ifs_recip.sv",
     "rtl/ifs_regfile.sv",
     "rtl/ifs_queue.sv",

@@ -265,7 +265,8 @@ module ifs_lane #(
       .load_want     (s_load_want[c]),
       .load_address  (s_load_address[c]),
       .load_grant    (s_load_grant[c]),
-      .load_hold     (tags[3].valid && tags[3].to_context && tags[3].context_id == 1'(c)),
+      .load_hold     ((tags[3].valid && tags[3].to_context && tags[3].context_id == 1'(c))
+                      || (add_tags[3].valid && add_tags[3].context_id == 1'(c))),
       .load_write    (s_load_write[c]),
       .load_word     (s_load_word[c]),
       .load_count    (s_load_count[c]),
@@ -585,7 +586,7 @@ module ifs_lane #(
   // ASSEMBLY DELIVERIES
 
   // The assembler sends a contribution only to a word that will be free when
-  // it arrives, so the intake holds one and issues it at once.
+  // it arrives, so the intake holds one and issues it at once to the adder.
   logic           d_valid;
   logic [WB+32:0] d_entry;                       // word, sign, value
   logic           asm_context;
@@ -642,7 +643,6 @@ module ifs_lane #(
 
   // ISSUE
 
-  logic          pick_asm;
   logic [1:0]    pick_stream;
   logic          pick_sweep;
   logic [1:0]    ready;
@@ -733,15 +733,18 @@ module ifs_lane #(
                     && (w_op_b != 2'd1 || bus_ok)
                     && sweep_guard;
 
+  // A contribution takes its context's read port, so that context's stream
+  // waits a cycle. It takes no FMA slot.
+  logic [1:0] port_free;
+
   always_comb begin
-    pick_asm    = 1'b0;
+    for (int c = 0; c < 2; c++)
+      port_free[c] = !(asm_ok && asm_context == 1'(c));
     pick_stream = '0;
     pick_sweep  = 1'b0;
-    if (asm_ok)
-      pick_asm = 1'b1;
-    else if (ready[older])
+    if (ready[older] && port_free[older])
       pick_stream[older] = 1'b1;
-    else if (ready[newer])
+    else if (ready[newer] && port_free[newer])
       pick_stream[newer] = 1'b1;
     else if (sweep_ok)
       pick_sweep = 1'b1;
@@ -780,18 +783,10 @@ module ifs_lane #(
   logic        x_valid;
 
   always_comb begin
-    a_next    = c_read_data[asm_context];
-    b_next    = d_entry[31:0];
-    c_next    = c_read_data[asm_context];
+    a_next    = ONE;
+    b_next    = ONE;
+    c_next    = NEG_ZERO;
     issue_tag = '0;
-    if (pick_asm) begin
-      a_next               = d_entry[32] ? MINUS_ONE : ONE;
-      issue_tag.valid      = 1'b1;
-      issue_tag.factor     = 1'b1;
-      issue_tag.to_context = 1'b1;
-      issue_tag.context_id = asm_context;
-      issue_tag.word       = d_word;
-    end
     for (int c = 0; c < 2; c++) begin
       if (pick_stream[c]) begin
         logic [1:0]  want_slot;
@@ -887,6 +882,57 @@ module ifs_lane #(
 
   assign finish = fma_valid && done_tag.valid && !(factor_clear && done_tag.factor);
 
+  // CONTRIBUTION ADDER
+
+  // The adder's round trip equals the FMA's, and a context's read port serves
+  // one of them in a cycle, so they never write one context together.
+  typedef struct packed {
+    logic          valid;
+    logic          context_id;
+    logic [WB-1:0] word;
+  } add_tag_t;
+
+  add_tag_t       add_issue;
+  add_tag_t [6:0] add_tags;
+  add_tag_t       add_done;
+  logic           add_valid;
+  logic [31:0]    add_x;
+  logic [31:0]    add_c;
+  logic           add_out_valid;
+  logic [31:0]    add_y;
+  logic           add_finish;
+
+  assign add_issue = asm_ok ? '{valid: 1'b1, context_id: asm_context, word: d_word} : '0;
+  assign add_done  = add_tags[6];
+
+  always_ff @(posedge clk) begin
+    add_x <= {d_entry[32] ^ d_entry[31], d_entry[30:0]};
+    add_c <= c_read_data[asm_context];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear || factor_clear) begin
+      add_valid <= 1'b0;
+      add_tags  <= '0;
+    end else begin
+      add_valid <= asm_ok;
+      add_tags  <= {add_tags[5:0], add_issue};
+    end
+  end
+
+  ifs_add u_add (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .in_valid  (add_valid),
+    .x         (add_x),
+    .c         (add_c),
+    .out_valid (add_out_valid),
+    .y         (add_y)
+  );
+
+  assign add_finish = add_out_valid && add_done.valid && !factor_clear;
+
   // BROADCASTS OUT
 
   assign out_value   = fma_y;
@@ -915,8 +961,12 @@ module ifs_lane #(
         c_pending <= '0;
       if (finish && done_tag.to_context)
         c_pending[done_tag.context_id][done_tag.word] <= 1'b0;
+      if (add_finish)
+        c_pending[add_done.context_id][add_done.word] <= 1'b0;
       if (issue_tag.valid && issue_tag.to_context && !(factor_clear && issue_tag.factor))
         c_pending[issue_tag.context_id][issue_tag.word] <= 1'b1;
+      if (add_issue.valid && !factor_clear)
+        c_pending[add_issue.context_id][add_issue.word] <= 1'b1;
       if (finish && done_tag.to_vector)
         vector_pending[32'(done_tag.row) % COLS] <= 1'b0;
       if (issue_tag.valid && issue_tag.to_vector)
@@ -924,7 +974,7 @@ module ifs_lane #(
     end
   end
 
-  assign quiet = tags == '0 && !x_valid;
+  assign quiet = tags == '0 && !x_valid && add_tags == '0 && !add_valid;
 
   // CONTEXT WRITES
 
@@ -933,12 +983,22 @@ module ifs_lane #(
       c_write[c]      = s_load_write[c];
       c_write_word[c] = s_load_word[c];
       c_write_data[c] = base_rdata;
+      if (add_finish && add_done.context_id == 1'(c)) begin
+        c_write[c]      = 1'b1;
+        c_write_word[c] = add_done.word;
+        c_write_data[c] = add_y;
+      end
       if (finish && done_tag.to_context && done_tag.context_id == 1'(c)) begin
         c_write[c]      = 1'b1;
         c_write_word[c] = done_tag.word;
         c_write_data[c] = fma_y;
       end
     end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && !rst)
+      assert (!(add_finish && finish && done_tag.to_context && done_tag.context_id == add_done.context_id));
   end
 
   assign x_data = vector[32'(x_row) % COLS];

@@ -156,16 +156,16 @@ module ifs_solver #(
   logic [LANES-1:0]   asm_idle;
   logic [LANES-1:0][LANES-1:0][3:0] asm_loaded;
   logic [LANES-1:0]   asm_deliver;
-  logic [LANES-1:0][WB-1:0] asm_word;
-  logic [LANES-1:0]   asm_negative;
-  logic [LANES-1:0][31:0] asm_value;
+  logic [WB-1:0]      asm_word;
+  logic               asm_negative;
+  logic [31:0]        asm_value;
   logic [3:0]         asm_current;
   logic [3:0]         asm_finished;
   logic [LANES-1:0]   asm_rows;
-  logic [1:0]         tile_ce;
-  logic [1:0][1:0]    tile_bank;
-  logic [1:0][7:0]    tile_addr;
-  logic [1:0][31:0]   tile_rdata;
+  logic               tile_ce;
+  logic [1:0]         tile_bank;
+  logic [7:0]         tile_addr;
+  logic [31:0]        tile_rdata;
 
   ifs_assemble #(
     .LANES (LANES)
@@ -257,9 +257,9 @@ module ifs_solver #(
       .sweep_done     (sweep_done[l]),
       .quiet          (quiet[l]),
       .asm_valid      (asm_deliver[l]),
-      .asm_word       (asm_word[l]),
-      .asm_negative   (asm_negative[l]),
-      .asm_value      (asm_value[l]),
+      .asm_word       (asm_word),
+      .asm_negative   (asm_negative),
+      .asm_value      (asm_value),
       .asm_finished   (asm_finished),
       .asm_current    (asm_current),
       .asm_rows       (asm_rows),

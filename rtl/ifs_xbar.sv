@@ -22,11 +22,11 @@ module ifs_xbar #(
   input  logic [LANES-1:0][7:0]  vector_addr,
   output logic [LANES-1:0][31:0] vector_rdata,
 
-  // assembler, two read ports on different banks
-  input  logic [1:0]             tile_ce,
-  input  logic [1:0][1:0]        tile_bank,
-  input  logic [1:0][7:0]        tile_addr,
-  output logic [1:0][31:0]       tile_rdata,
+  // assembler
+  input  logic                   tile_ce,
+  input  logic [1:0]             tile_bank,
+  input  logic [7:0]             tile_addr,
+  output logic [31:0]            tile_rdata,
 
   // exchange input
   input  logic [3:0]             vin_we,
@@ -230,20 +230,19 @@ module ifs_xbar #(
 
   // tile blocks: impedance entries from the exchange input, assembly reads, window
   for (genvar b = 0; b < 4; b++) begin : g_tile
-    logic [1:0]  asm_here;
+    logic        asm_here;
     logic        window_here;
     logic [31:0] rdata;
 
-    assign asm_here[0] = tile_ce[0] && tile_bank[0] == 2'(b);
-    assign asm_here[1] = tile_ce[1] && tile_bank[1] == 2'(b);
+    assign asm_here    = tile_ce && tile_bank == 2'(b);
     assign window_here = win_go && win_go_tile && win_bank == 2'(b);
 
     ifs_sram u_bank (
       .clk     (clk),
       .scan_en (scan_en),
-      .ce      (tin_we[b] || asm_here != '0 || window_here),
+      .ce      (tin_we[b] || asm_here || window_here),
       .we      (tin_we[b] || (window_here && win_go_we)),
-      .addr    (tin_we[b] ? tin_addr[b] : asm_here[0] ? tile_addr[0] : asm_here[1] ? tile_addr[1] : win_addr),
+      .addr    (tin_we[b] ? tin_addr[b] : asm_here ? tile_addr : win_addr),
       .wdata   (tin_we[b] ? tin_data[b] : win_data),
       .rdata   (rdata)
     );
@@ -255,16 +254,15 @@ module ifs_xbar #(
 
   // READ DATA
 
-  logic [1:0][1:0] tile_bank_delay;
-  logic [1:0][1:0] tile_bank_late;
+  logic [1:0] tile_bank_delay;
+  logic [1:0] tile_bank_late;
 
   always_ff @(posedge clk) begin
     tile_bank_delay <= tile_bank;
     tile_bank_late  <= tile_bank_delay;
   end
 
-  assign tile_rdata[0] = tile_out[tile_bank_late[0]];
-  assign tile_rdata[1] = tile_out[tile_bank_late[1]];
+  assign tile_rdata = tile_out[tile_bank_late];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin

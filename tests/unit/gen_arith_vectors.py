@@ -205,6 +205,92 @@ CLASSES = [
 ]
 
 
+# ADDER VECTORS
+
+# The lane's adder takes s * v + c for s = +1 or -1, which the vectors give
+# as the FMA's a, b and c.
+
+def add_directed():
+    for s in (fp32.ONE, fp32.MINUS_ONE):
+        for v in SPECIALS:
+            for c in SPECIALS:
+                yield s, v, c
+
+    # differences near the smallest normal, flushed or kept
+    for fraction_v in (0, 1, 2, 0x400000, 0x7FFFFF):
+        for fraction_c in (0, 1, 0x3FFFFF, 0x7FFFFE, 0x7FFFFF):
+            for field_c in (1, 2):
+                yield fp32.ONE, pack(0, 1, fraction_v), pack(1, field_c, fraction_c)
+                yield fp32.MINUS_ONE, pack(1, 2, fraction_v), pack(0, field_c, fraction_c)
+
+    # overflow boundary
+    for delta in range(-2, 3):
+        yield fp32.ONE, 0x7F7FFFFF, (0x73800000 + delta) & 0xFFFFFFFF
+        yield fp32.ONE, 0x7F7FFFFF, (0x73000000 + delta) & 0xFFFFFFFF
+        yield fp32.MINUS_ONE, 0xFF7FFFFF, (0x7F7FFFFF + delta) & 0xFFFFFFFF
+
+
+def add_sign(rng):
+    return fp32.ONE if rng.randrange(2) else fp32.MINUS_ONE
+
+
+def add_random(rng):
+    return add_sign(rng), rng.getrandbits(32), rng.getrandbits(32)
+
+
+def add_near(rng):
+    """c close to -(s v), so most of the sum cancels."""
+    s = add_sign(rng)
+    v = pack(rng.getrandbits(1), rng.randrange(1, 255), fraction_pattern(rng))
+    c = (fp32.mul(s, v) ^ 0x80000000) + rng.randrange(-4, 5)
+    if rng.randrange(4) == 0:
+        c ^= rng.getrandbits(rng.randrange(1, 24))
+    return s, v, c & 0xFFFFFFFF
+
+
+def add_gap(rng):
+    """Exponents a set distance apart, around the ends of the guard bits."""
+    field_v = rng.randrange(1, 255)
+    gap = rng.choice([rng.randrange(-3, 4), rng.randrange(-30, 31), rng.randrange(-80, 81)])
+    field_c = min(max(field_v + gap, 1), 254)
+    return (add_sign(rng), pack(rng.getrandbits(1), field_v, fraction_pattern(rng)),
+            pack(rng.getrandbits(1), field_c, fraction_pattern(rng)))
+
+
+def add_tie(rng):
+    """v's last set bit at half of c's last bit, or next to it."""
+    field_c = rng.randrange(30, 220)
+    bits_v = rng.randrange(0, 24)
+    field_v = field_c - 1 + rng.choice([0, 0, 0, -1, 1, -2]) - (23 - bits_v)
+    if not 1 <= field_v <= 254:
+        return add_gap(rng)
+    fraction_v = short_fraction(rng, bits_v) | ((1 << (23 - bits_v)) if bits_v else 0)
+    return (add_sign(rng), pack(rng.getrandbits(1), field_v, fraction_v),
+            pack(rng.getrandbits(1), field_c, fraction_pattern(rng)))
+
+
+def add_range(rng):
+    """Operands at either end of the exponent range."""
+    field_v = rng.choice([rng.randrange(0, 5), rng.randrange(250, 256)])
+    field_c = min(max(field_v + rng.randrange(-2, 3), 0), 255)
+    return (add_sign(rng), pack(rng.getrandbits(1), field_v, fraction_pattern(rng)),
+            pack(rng.getrandbits(1), field_c, fraction_pattern(rng)))
+
+
+def add_exact(rng):
+    """Short fractions, so that sums are often exact and signed zeros appear."""
+    s = add_sign(rng)
+    v = pack(rng.getrandbits(1), rng.randrange(110, 145), short_fraction(rng, rng.randrange(0, 6)))
+    c = fp32.mul(s, v) ^ 0x80000000 if rng.randrange(2) else pack(
+        rng.getrandbits(1), rng.randrange(100, 160), short_fraction(rng, rng.randrange(0, 8)))
+    return s, v, c & 0xFFFFFFFF
+
+
+ADD_CLASSES = [
+    (add_random, 2), (add_near, 3), (add_gap, 4), (add_tie, 3), (add_range, 2), (add_exact, 1),
+]
+
+
 def recip_vectors(rng, count):
     """Accepted pivots: the exponent ends, powers of two and random ones."""
     for field in (1, 2, 126, 127, 128, 251, 252):
@@ -216,7 +302,7 @@ def recip_vectors(rng, count):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("unit", choices=["fma", "recip"])
+    parser.add_argument("unit", choices=["fma", "add", "recip"])
     parser.add_argument("--count", type=int, default=200000, help="random vectors")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("output")
@@ -224,9 +310,10 @@ def main():
 
     rng = random.Random(args.seed)
     lines = []
-    if args.unit == "fma":
-        generators = [g for g, weight in CLASSES for _ in range(weight)]
-        vectors = list(directed())
+    if args.unit in ("fma", "add"):
+        classes = CLASSES if args.unit == "fma" else ADD_CLASSES
+        generators = [g for g, weight in classes for _ in range(weight)]
+        vectors = list(directed() if args.unit == "fma" else add_directed())
         for _ in range(args.count):
             vectors.append(rng.choice(generators)(rng))
         for a, b, c in vectors:

@@ -18,7 +18,7 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-T
   "$root/tests/unit/solver_tb.sv" \
   "$rtl"/ifs_solver.sv "$rtl"/ifs_seq.sv "$rtl"/ifs_lane.sv "$rtl"/ifs_stream.sv "$rtl"/ifs_sweep.sv \
   "$rtl"/ifs_regfile.sv "$rtl"/ifs_queue.sv "$rtl"/ifs_xbar.sv "$rtl"/ifs_assemble.sv \
-  "$rtl"/ifs_fma.sv "$rtl"/ifs_recip.sv "$rtl"/ifs_sram.sv "$rtl"/ifs_clock_gate.sv \
+  "$rtl"/ifs_fma.sv "$rtl"/ifs_add.sv "$rtl"/ifs_recip.sv "$rtl"/ifs_sram.sv "$rtl"/ifs_clock_gate.sv \
   "$root"/tb/ICGx1_ASAP7_75t_R.sv "$root"/tb/fakeram7_256x32.sv > "$out/build.log" 2>&1 || {
   echo "FAIL engine unit test: build, see $out/build.log"
   exit 1
