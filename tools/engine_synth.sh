@@ -13,6 +13,6 @@ SYNTH_DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DL
 SYNTH_THREADS=4 \
 gatesyn tools/engine_synth.tcl "$out" \
   rtl/ifs_solver.sv rtl/ifs_seq.sv rtl/ifs_lane.sv rtl/ifs_stream.sv rtl/ifs_sweep.sv rtl/ifs_regfile.sv \
-  rtl/ifs_queue.sv rtl/ifs_xbar.sv rtl/ifs_assemble.sv rtl/ifs_fma.sv rtl/ifs_recip.sv rtl/ifs_sram.sv \
+  rtl/ifs_queue.sv rtl/ifs_xbar.sv rtl/ifs_assemble.sv rtl/ifs_fma.sv rtl/ifs_add.sv rtl/ifs_recip.sv rtl/ifs_sram.sv \
   rtl/ifs_clock_gate.sv > "$out/synth.log" 2>&1
 python3 tools/cell_counts.py "$out/cell_usage.txt" > "$out/cell_counts.txt" 2>&1 || true
