@@ -167,9 +167,8 @@ class Engine:
         step_of = [[{} for _ in range(lanes)] for _ in range(2)]
         asm = [contributions(self.ends, n, b, lanes) for b in range(self.blocks)]
         asm_block, asm_index = 0, 0
-        delivery = [None] * lanes      # one waiting contribution per lane
         asm_done = [NEVER] * self.blocks
-        in_flight = []
+        in_flight = []                 # (lane, cell, cycle it reaches the lane's adder)
         load_left = {}
         next_pivot = 0
         cycle = start
@@ -241,16 +240,20 @@ class Engine:
                         s["phase"] = "asm"
                     break
 
-            # assembly contributions, one tile-bank read per cycle
+            # assembly contributions, one tile-bank read per cycle, each to a word
+            # that is free when it reaches the lane's adder, which leaves the FMA
+            # to the factor
             if asm_block < self.blocks:
                 todo = asm[asm_block]
                 if asm_index < len(todo):
                     row, column, _ = todo[asm_index]
                     lane = lane_of(column, lanes)
+                    cell = (row, column)
+                    arrive = cycle + 2
                     has = any(s["block"] == asm_block and s["phase"] == "asm" for s in streams[lane])
-                    pending = any(f[0] == lane for f in in_flight)
-                    if has and delivery[lane] is None and not pending:
-                        in_flight.append((lane, (row, column), cycle + 2))
+                    free = ready.get(cell, NEVER) <= arrive and not any(f[1] == cell for f in in_flight)
+                    if has and free:
+                        in_flight.append((lane, cell, arrive))
                         asm_index += 1
                 if asm_index >= len(todo) and not in_flight:
                     asm_done[asm_block] = cycle
@@ -258,11 +261,11 @@ class Engine:
                     asm_index = 0
             for entry in list(in_flight):
                 if entry[2] <= cycle:
-                    delivery[entry[0]] = entry[1]
+                    ready[entry[1]] = cycle + RESULT
                     in_flight.remove(entry)
             for lane in range(lanes):
                 for s in streams[lane]:
-                    if s["phase"] == "asm" and asm_done[s["block"]] <= cycle and delivery[lane] is None \
+                    if s["phase"] == "asm" and asm_done[s["block"]] <= cycle \
                             and not any(f[0] == lane for f in in_flight):
                         s["phase"] = "run"
 
@@ -293,18 +296,9 @@ class Engine:
                         used = True
                         break
 
-            # issue: an assembly contribution first, since the assembler waits on it,
-            # then the older context
+            # issue: the older context first
             for lane in range(lanes):
                 issued = None
-                for s in streams[lane]:
-                    if s["phase"] == "asm" and delivery[lane] is not None:
-                        cell = delivery[lane]
-                        if ready.get(cell, NEVER) <= cycle:
-                            ready[cell] = cycle + RESULT
-                            delivery[lane] = None
-                            issued = s
-                        break
                 for s in streams[lane]:
                     if issued is not None:
                         break
