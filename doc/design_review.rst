@@ -395,10 +395,9 @@ on the RTL's side were questions of wording, and the plan now answers them.
 80   An update of a word whose base read is not yet issued reads     medium    None needed: every word of a context is pending   every bench case, bit for bit
      the old word, and the base lands on its result.                           from the context's start until its base is
                                                                                written; the plan says so.
-81   The switching claim of 3,788 cycles has a margin of 12 cycles,  medium    None in this release: the plan gives the worst    case ``latency_draws``
-     no bound, and single layouts move it by several cycles.                   figures, says that no bound is argued, and names  and ``latency_mixed_tiles``
-                                                                               the levers left; contributions take the FMA       (a later search: 3,850 cycles,
-                                                                               ahead of the factor's operations, as stated.      a listed miss)
+81   The switching claim of 3,788 cycles has a margin of 12 cycles,  medium    The plan gives the worst figures and says that    case ``latency_draws``
+     no bound, and single layouts move it by several cycles.                   no bound is argued. A later search found 3,850    and ``latency_mixed_tiles``,
+                                                                               cycles, mended by the lanes' adders (row 89).     the local search
 82   The senders' arbitration on the tile banks' enable path,        low       None needed: the send is registered as the        the sign-off's timing of the
      already one leaf buffer short, or a losing proposal's read.               bank's read, so the bank decode alone stays       banks' gate enables
                                                                                before the gate and a waiting proposal reads
@@ -440,4 +439,43 @@ changed the RTL before the layout was built.
 88   "Starts" had two meanings, the solve had two start rules, and   low       Allocation and running are named apart, one       none needed
      "the collect argument" pointed at the new paragraph.                      start rule is given, and the argument for the
                                                                                solve-only bound is named.
+===  ==============================================================  ========  ================================================  ==============================
+
+Review of the contribution adder
+--------------------------------
+
+The tile contributions were moved off the lanes' FMAs onto an adder of each
+lane's own, and the assembler went back to one sender, because on a layout
+in which one lane owns about half of a block's contributions they held back
+the block before and the switching step took 3,850 cycles. One review read
+the requirements and the amended plan alone. It found no fault in the
+context's write port (an adder result and an FMA result never meet on one
+context, since the contribution takes its context's read port in its issue
+cycle and both round trips are seven cycles), in the order of contributions
+to one element, in the held slot, in the adder's results against fma(s, v,
+c) for s = 1 and -1 (flushed sums, signs of zero, infinity minus
+infinity), in the 12-cycle flush against a stale sum, or in the schedule
+model's new figures.
+
+===  ==============================================================  ========  ================================================  ==============================
+#    failing case                                                    severity  fix                                               covered by
+===  ==============================================================  ========  ================================================  ==============================
+89   The amended plan gave no figure for the layout that it was      high      The plan gives that case's figure on the new RTL  cases ``latency_mixed_tiles``
+     made for (``latency_mixed_tiles``, 3,850 cycles before) nor               at four start cycles, the worst of a new local    (four start cycles),
+     for a search, and dropped the start-cycle sweep and the step              search over every family and its best layouts,    ``latency_own_tiles`` (steps
+     that turns not current late. Its 3,676 cycles covered only                and the own-tile runs with late and shifted       started later, a block sent
+     the drawn families.                                                       steps.                                            last), the local search
+90   The area text blamed the miss of the starting utilization on    medium    The synthesized figures are restated (0.543 in    the floorplan check and the
+     the second sender, which is gone, and left out the adders:                the base, 0.550 in the speed grade) with their    row ``starting_utilization``
+     by the plan's own estimate the figure rises to about 0.541                cause, in the plan and in signoff/pending. No     of signoff/pending
+     and 0.544.                                                                area was recovered: about half of the adders'
+                                                                               cells are the delay stages that keep the round
+                                                                               trip equal to the FMA's.
+91   The clock-gating section still named the assembly unit's two    low       Now one tile read.                                none needed
+     tile reads.
+92   "Rounds, flushes and saturates as the FMA does" contradicts     low       The plan lists the rules: inputs flushed with     the adder's unit bench
+     the number format: the largest finite number added to itself              their sign, one rounding to nearest even,         (``tests/unit/run_arith.sh``),
+     is an infinity, and a NaN with a payload (0xFFFFFFFF) gives               results below the range flushed, above it         whose special operands hold
+     0x7FC00000. Input flushing and the sign of a zero sum were not            infinite, every NaN 0x7FC00000, a zero sum -0     both cases
+     stated.                                                                   only from two -0 addends.
 ===  ==============================================================  ========  ================================================  ==============================

@@ -29,6 +29,8 @@ ifs_solver                step phases, factor flags, busy, the engine below
 ifs_seq                   schedule of assembly, factor and substitution
 ifs_lane, ifs_fma         one FP32 fused multiply-add of six stages and its operand
                           collector
+ifs_add                   the lane's FP32 adder for tile contributions, three stages
+                          and three of delay
 ifs_recip                 correctly rounded reciprocal of each pivot
 ifs_assemble              builds the rows of M from the base and tile banks
 ifs_xbar                  the 20 banks and their ports
@@ -186,55 +188,68 @@ buffers. Its report, at n = 32:
 ======  ===========================  ============  ==========  ============
 lanes   configuration                no switching  switching   busiest lane
 ======  ===========================  ============  ==========  ============
-4       8 tiles, 512 contributions   567           3,840       3,008 ops
-4       16 tiles, 256 contributions  564           3,720       2,944 ops
-5       8 tiles, 512 contributions   571           3,812       2,712 ops
-5       16 tiles, 256 contributions  573           3,697       2,656 ops
+4       8 tiles, 512 contributions   567           3,708       2,880 ops
+4       16 tiles, 256 contributions  564           3,648       2,880 ops
+5       8 tiles, 512 contributions   571           3,697       2,600 ops
+5       16 tiles, 256 contributions  573           3,632       2,600 ops
 ======  ===========================  ============  ==========  ============
 
 The figures are at the pins, with 5 cycles of input pipeline and 70 of drain
-(64 beats). The model's assembly keeps one delivery in flight a lane, which
-the RTL no longer does, so its switching figures are pessimistic.
+(64 beats). The model's assembly sends one contribution a cycle, each to a
+word that is free when it arrives, and applies it on the lane's adder, as
+the RTL does. It sends a block's contributions in row order, without the
+RTL's passes, held slot and turns, and runs a block only once its whole
+assembly has issued, so its switching figures are pessimistic. The busiest
+lane's count is of FMA operations alone.
 
 The assembler reads each contribution from its tile bank and sends it to the
-lane that owns its column. Two senders work side by side, one on the
-block's even rows and one on its odd rows, so that rows 0 and 1 are built
-first. Each has a read port of its own on the tile banks and delivers to
-one lane in a cycle. A row is sent in four passes, one for each pair of ends
-(ei, ej) = 00, 01, 10, 11, and each pass runs through the links upward,
-behind the row's base load. The hits of one pass fall on different
-elements, so they may go in any order, and the contributions to one element
-are a whole pass apart and keep the specified order.
+lane that owns its column, one contribution a cycle. A row is sent in four
+passes, one for each pair of ends (ei, ej) = 00, 01, 10, 11, and each pass
+runs through the links upward, behind the row's base load. The hits of one
+pass fall on different elements, so they may go in any order, and the
+contributions to one element are a whole pass apart and keep the specified
+order.
 
-The lane applies a contribution on arrival, so a sender only takes one whose
-word will be free then: the lane has read its base, and the last sum sent to
-that word is back from the FMA, whose round trip is seven cycles. A
-contribution taken goes into the sender's proposal register and is sent
-from there in the next cycle, unless the other sender's proposal wants the
-same tile bank or lane, in which case the sender whose first unfinished row
-is lower goes. The send is registered as the tile bank's read, so a proposal
-that waits reads nothing. No other user meets the senders on the tile banks:
-impedance beats after the collect phase are dropped, a step_start that brings
-new ones abandons the factor first, and the register window reaches the
-banks only while ENABLE and BUSY are 0 (interface note, Ordering). The last contribution of a pass, if its word is not free,
-waits in one held slot while its row goes on to its next pass, and nothing
-later to its element passes it. The first unfinished row of a sender keeps
-the sender while it has free contributions, and otherwise the sender's rows
-take turns, the row in the lowest pass first.
+The lane applies a contribution on arrival, so the assembler only takes one
+whose word will be free then: the lane has read its base, and the last sum
+sent to that word is back from the lane's adder, whose round trip is seven
+cycles. A contribution taken goes into the proposal register and is sent
+from there in the next cycle. The send is registered as the tile bank's
+read. No other user meets the assembler on the tile banks: impedance beats
+after the collect phase are dropped, a step_start that brings new ones
+abandons the factor first, and the register window reaches the banks only
+while ENABLE and BUSY are 0 (interface note, Ordering). The lowest free hit
+of a pass is taken first. The last contribution of a pass, if its word is
+not free, waits in one held slot while its row goes on to its next pass,
+and nothing later to its element passes it. The block's first unfinished
+row keeps the assembler while it has free contributions, and otherwise the
+rows take turns, the row in the lowest pass first.
 
-A row is complete once its sender has walked its four passes, with or
+A row is complete once the assembler has walked its four passes, with or
 without hits, and nothing of the row is held, proposed or on its way to a
 lane, and the assembler tells all four lanes. A lane context runs its
 block's operations once the block's first row is complete. An operation waits until the
 row of its word is complete and, as every operation does, until its word
 has no pending write. Every word of a context is pending from the
 context's start until its base is written, so the base loads go on beside
-the block's first steps. A contribution takes the FMA in the cycle it
-arrives, ahead of the factor's operations in either context. An abandon clears
-the assembler's registers and the lanes' intake, and the next step
-allocates its contexts, and so starts its solve, only after the 12-cycle
-flush, which is longer than the FMA's round trip, so no stale sum lands on
-a new base.
+the block's first steps.
+
+A contribution goes to the lane's adder in the cycle it arrives, not to the
+FMA. For s × v + c with s = 1 or -1 the adder follows the number format
+of the interface note as the FMA does: subnormal inputs are read as zeros
+of their sign, the sum is rounded once to nearest even, a result below the
+normal range is flushed to a zero of its sign, one above it becomes an
+infinity, every NaN result is 0x7FC00000, and an exact zero sum is -0 only
+when both addends are -0. Each sum is therefore bit for bit the one that
+the specified order gives. The contribution reads its word through its context's read
+port, so that context issues no FMA operation in that cycle, while the
+other context and the substitution keep the FMA. The adder's three stages
+are followed by three of delay, so its result is written in the cycle in
+which an FMA operation issued with it would be, and the two never write one
+context in the same cycle. An abandon clears the assembler's registers, the
+lanes' intake and the adder's pending sums, and the next step allocates its
+contexts, and so starts its solve, only after the 12-cycle flush, which is
+longer than the round trip, so no stale sum lands on a new base.
 
 Every step loads the base words of blocks 0 and 1 during its collect
 phase, because a factor may turn out to be needed as late as the step's
@@ -251,11 +266,8 @@ meaning. How much of the loads the collect phase hides depends on its
 length: 32 links with two ends each need at least 32 voltage beats, which
 covers block 0's 32 loads a lane but for the last few, while layouts with
 fewer ends have shorter collect phases but shallower sums, so their blocks
-wait on the base load but do little else (at most 3,649 cycles measured
-with one end a link or four links at n = 32). Only the first blocks, whose
-factor work is short, wait on the assembly. On the layouts below, block 0's
-rows are all complete 10 to 69 cycles after the factor starts, and block
-1's 52 to 134 cycles.
+wait on the base load but do little else. Only the first blocks, whose
+factor work is short, wait on the assembly.
 
 We measured both latencies on the bench over the locked cases and over
 layouts chosen to be the worst that we could construct: rings of eight full
@@ -273,34 +285,28 @@ figure without switching is 582 cycles (run ``latency_lanes``, one vector
 bank a lane), against 600, and the bound holds on any layout by the
 argument on the right-hand side's reads above.
 
-The layouts drawn from these families take 3,788 cycles at worst with
-switching (run ``latency_own_tiles``), against 3,800, and the other runs
-3,682 to 3,785 cycles (``latency_gaps`` 3,785, ``latency_draws`` 3,766, ``banks``
-3,754, the workload 3,682). Both figures are counted as the interface note's
-section Latency defines them, from the last needed voltage beat, so the
-base loads of the collect phase are outside the count. A layout's figure
-moves with the cycle at which its step starts, because that sets the phase
-of the lanes' bank rotation (the time slot) at the factor's start. Over 51
-of the layouts above, each at five start cycles, it moved by up to 22
-cycles, and the worst was the same 3,788. A step whose factor turns not
-current on its second-to-last beat (a one-entry block sent last) took 3,763
-to 3,773 cycles on the own-tile layouts. A local search over legal
-layouts found layouts that miss the bound. The worst (run
-``latency_mixed_tiles``) takes 3,850 cycles, with most links on one tile,
-the rest across two full tiles and two lone ends. One lane there owns
-about half of a block's contributions, which take its FMA ahead of the
-factor while the block before finishes its updates, so the pivot chain
-waits for that lane. The switching
-bound is therefore not met on every layout by this RTL. On the drawn
-layouts, with the base loaded, the figure rests on the chains of up to four contributions to one element, a round trip apart, in
-blocks 0 and 1, and on the idle cycles that follow from them on the
-busiest lane, 119 to 166 beside its 3,008 operations and contributions on
-the layouts above. After the factor, the two substitutions and the drain
-take 546 cycles, 70 of them the drain of 64 ports in tile and port order.
-The levers left are to take the contributions off the factor's FMA (a
-scratch FP32 adder a lane gave 3,668 cycles on the worst layout found, and
-with one sender in the assembler about 460 um2 more than today), to start the forward pass in the last block's pivot tail
-(about 80 cycles) and to shorten the pivot chain.
+The layouts drawn from these families take 3,676 cycles at worst with
+switching (run ``latency_draws``), against 3,800, and the other runs 3,646
+to 3,674 cycles (``latency_own_tiles`` and ``latency_pairs`` 3,674,
+``banks`` and ``latency_lanes`` 3,670, the workload 3,646). Both figures
+are counted as the interface note's section Latency defines them, from the
+last needed voltage beat, so the base loads of the collect phase are
+outside the count. A layout's figure moves with the cycle at which its step
+starts, because that sets the phase of the lanes' bank rotation (the time
+slot) at the factor's start. The case ``latency_mixed_tiles``, a layout
+found by a search on the RTL before the adders, with most links on one tile,
+the rest across two full tiles and two lone ends, takes 3,664 to 3,670
+cycles as the first switching step after the configuration and at four
+start cycles. A local search from every family above and
+from its own best layouts scored 22,325 legal layouts, each at three or
+four start cycles, and found 3,688 cycles at worst (run record of the step
+faults, section "Contributions on an adder"). The bound is therefore met
+on every layout run, with no argument that covers all of them.
+
+After the factor come the two substitutions and the drain, 70 cycles of
+which are the drain of 64 ports in tile and port order. The levers left are
+to start the forward pass in the last block's pivot tail (about 80 cycles)
+and to shorten the pivot chain.
 
 Size
 ----
@@ -323,7 +329,10 @@ into the operand registers (24 gate stages). The change costs 1,117 cells a
 context, 8,936 in all. The lanes' index maps (lane of a row, column of a
 block, word of a row and column) are constant tables filled at elaboration,
 so that a reader that does not fold constants builds no divider for them.
-The block synthesizes to 97,785 cells and 25,939 registers.
+The block synthesizes to 97,785 cells and 25,939 registers. With the
+lanes' contribution adders and one sender in the assembler it synthesizes
+to 105,085 cells and 27,522 registers, each adder 1,244 cells and the
+assembler 4,067.
 
 Floorplan
 ---------
@@ -479,7 +488,7 @@ so the macro gets an edge only in a cycle in which it is read or written.
 
 - ce is decoded from registers. The lanes register their factor, base and
   vector requests together with the address and write data, the assembly
-  unit its two tile reads, the exchange input its voltage and impedance writes,
+  unit its tile reads, the exchange input its voltage and impedance writes,
   and the crossbar the register window's request. The crossbar's bank
   select, driven by the sequencer's slot, phase and in-use registers, is
   the only logic between those registers and the gate. ce is therefore
@@ -766,10 +775,13 @@ figure does not move, and the floorplan check holds it to the room that
 0.52 within 0.01 leaves, as if it had come from synthesis. When the fabric
 was added the starting utilization was 0.519 for the base and 0.525 for the
 speed grade, which left it 495.7 and 226.0 um2. The assembler's second
-sender (section Schedule) has since raised it to 0.530 and 0.533, beyond
-the bound in both and with no room for the fabric. Both misses are listed
-in signoff/pending, because the outline is fixed and the switching bound
-needs the sender. The floorplan and targets checks name the fabric apart
+sender of release 1.4 raised it to 0.530 and 0.533, and the lanes' adders
+with one sender (section Schedule) to 0.543 and 0.550 (synthesized cells
+16,414.0 and 16,710.1 um2), beyond the bound in both and with no room for
+the fabric. The four adders take 4,978 of the block's 105,085 synthesized
+cells, about half of them the flops of the three delay stages. Both misses
+are listed in signoff/pending, because the outline is fixed and the
+switching bound needs the adders. The floorplan and targets checks name the fabric apart
 and leave it out of the SLVT and hold-buffer shares so that it cannot
 dilute them. In the regions it takes
 13.2 um2 of the west band, 43.4 um2 of the lane area and at most 3.1 um2

@@ -269,3 +269,30 @@ survivors are the four old ones, whose lines in ifs_lane.sv moved by two
 (ifs_stream.sv:620, ifs_lane.sv:174, ifs_lane.sv:285 and ifs_lane.sv:723),
 with the reasons given above. The twelve locked runs alone catch 27 of 30
 and 18 of 20 (90.0%). Lines were 99.38% and branches 98.10%.
+
+
+Contribution adder
+------------------
+
+``make test`` at commit fee2ac1, with the lanes' adders and one sender,
+passed the mutant bars and left seven survivors in a new draw: three of 30
+in all logic and four of 20 in control logic, so 27 of 30 and 16 of 20 were
+caught, all by the twelve locked runs alone. Five are the old ones above
+(ifs_stream.sv:620, ifs_lane.sv:174, ifs_lane.sv:286, ifs_lane.sv:723 and
+ifs_axi.sv:140, the lane's lines moved by one). Two are new, and neither
+can change an output:
+
+- ifs_add.sv:106, bit 0 of the sum inverted as the condition of the
+  leading-zero count. The count then differs only for a sum of 0 or 1. A
+  sum of 0 gives a zero result whatever the count, and a sum of 1 cannot
+  occur: with equal exponents both terms are multiples of 8, with
+  exponents one apart multiples of 4, and further apart the difference is
+  at least 2^25, while a zero operand leaves the other one's significand.
+- ifs_assemble.sv:273, the held slot's row match inverted in a word's
+  freedom. A hit of the held element in the held row stays blocked, since
+  its word is busy with the pass before (the reason it was held) and the
+  held contribution goes first once the word is free. Other rows' hits of
+  the held column are blocked while the slot is full, which moves only the
+  cycles.
+
+Lines were 99.0% and branches 97.5%.

@@ -426,9 +426,108 @@ ahead of the factor), needs a review of the amended plan and closure of the
 new paths, and trades the switching bound against a larger miss of the
 starting utilization. The choice was not made here.
 
+Contributions on an adder
+-------------------------
+
+The switching bound is a target to be met in RTL simulation, and a miss
+loses currents, while the outline's area is fixed and a higher starting
+utilization in it is reported as measured. We therefore took the adder with
+one sender (commit d123d92). Each lane issues a contribution to its own
+FP32 adder (``ifs_add``) instead of its FMA. The contribution still reads
+its word through its context's read port, so that context waits a cycle,
+but the other context and the substitution keep the FMA. The adder's three
+stages and three of delay give the FMA's round trip, so the two never write
+one context in the same cycle, and the lane asserts this in simulation. The
+assembler went back to one sender and one tile-bank read port, and now
+broadcasts the word and value to the lanes with a deliver bit for each.
+
+The first build hung every switching step: the adder's tag pipeline kept
+the word and context of cycles with no contribution, so no lane ever read
+as quiet and the factor never ended. The engine's unit bench and every
+solving case of the bench failed on a timeout. The tag is now zero unless
+a contribution issues, as the FMA's is.
+
+The adder's unit bench (``tests/unit/run_arith.sh``) compares it with the
+reference model's s * v + c for s = 1 and -1 on 200,763 vectors (special
+operands at every combination, cancellation, exponent gaps around the
+guard bits, ties, both ends of the range and short fractions). It passed,
+and a planted fault (round half up instead of half to even) failed 13,180
+of them. The bench, ``bash tests/run_bench.sh``, before and after:
+
+======================  ==============  ==============
+run                     99192d4         d123d92
+======================  ==============  ==============
+latency_mixed_tiles     3,850 (fails)   3,670
+latency_own_tiles       3,788           3,674
+latency_gaps            3,785           3,669
+latency_draws           3,766           3,676
+latency_pairs           3,764           3,674
+latency_elements        3,760           3,670
+latency_lanes           3,758           3,670
+banks                   3,754           3,670
+rewrites_numbers        3,752           3,668
+latency_rings           3,750           3,668
+collect_abandons        3,749           3,663
+workload                3,682           3,646
+links                   3,682           3,646
+worst solve-only step   582             582
+======================  ==============  ==============
+
+Every run passed with its own budgets, and every current matched the
+model bit for bit. The spread between layouts fell from 168 cycles to 30.
+
+We ran the local search of the section above again on the RTL of
+bb4ac20, in a scratch copy of the bench with its switching budget lifted,
+with the same moves, from the same families and then from its own best
+layouts. Each layout was scored by its worst step over the first switching
+step after the configuration and four more after 0 to 3 idle cycles, as in
+``latency_mixed_tiles``, whose own layout scored 3,670 there as in the
+bench. It scored 22,325 layouts and 111,625 switching steps in about three
+hours, and no step failed the bench's comparison of currents:
+
+====================================  =========  ============  ============
+family searched from                  layouts    best drawn    best after
+                                                               moves
+====================================  =========  ============  ============
+rings of stride 1 to 6                599        3,670         3,678
+random pairings of full tiles         665        3,680         3,681
+the ``latency_elements`` layout       763        3,670         3,684
+tiles of one parity                   1,338      3,679         3,683
+own-tile layouts A and B, variants    979        3,674         3,680
+random own-tile layouts               956        3,674         3,683
+the ``latency_mixed_tiles`` layout    337        3,670         3,681
+n = 30 and 31                         1,643      3,580         3,581
+the search's best layouts             15,045     n/a           3,688
+====================================  =========  ============  ============
+
+The worst is 3,688 cycles, 112 inside the bound, on a layout of ten tiles
+(six full, two with six ports, two with one end each), whose steps take
+3,682 to 3,688 cycles. 2,016 layouts reached 3,688, every one of them in a
+step that starts at cycle 0 modulo 4, and every scored layout lies between
+3,572 and 3,688, so the start cycle now moves the figure more than the
+layout does. The search did not cover everything:
+
+- Idle gaps of 0 to 3 cycles reached all four start cycles in only 2,604
+  layouts. Rescoring 180 layouts with gaps of 0 to 7 raised 18 of them by
+  3 cycles, to at most 3,687, so the table's figures may be up to about 3
+  cycles low.
+- About 29% of the worst layout's 6,678 one-move neighbours were left
+  unscored. The 6,677 neighbours of the 3,687 layout that it came from
+  were all scored.
+- No move flipped the sign of an end, layouts with an empty link at n = 32
+  and the ``latency_lanes`` layouts were not searched, and steps after
+  other layouts, overruns, disables, gaps or partial blocks were not tried.
+
+Synthesis of the block at d123d92 gives 105,085 cells and 16,414.0 um2 of
+standard cells before scan in the base (15,909 um2 before), which puts the
+starting utilization in the fixed outline at 0.543, and 16,710.1 um2 and
+0.550 in the speed grade (15,968 um2 and 0.533 before). Each adder is 1,244
+cells, and the assembler 4,067.
+
 Not checked here
 ----------------
 
 Timing, area and equivalence of the new RTL are judged in the sign-off of
-the new layouts (runs.rst). The schedule model still counts one delivery in
-flight a lane and gives 3,840 cycles for 512 contributions.
+the new layouts (runs.rst). No proof of the adder against the FMA was
+made, so their agreement rests on the unit bench and on the bench's
+bit-exact currents.
