@@ -26,9 +26,10 @@ Clocks
   show them to the chip's timing run, so the limit is the integrator's to
   hold.
 - The mean clock arrival at the block's registers, from the pin at the slow
-  corner, is 273 ps for clk and 297 ps for aclk, and every port register is
-  within 8.5 ps of its clock's mean (release 1.5, the recorded ``make
-  signoff`` of commit cc2cc91). Release 1.4 had 292 and 317 ps, within
+  corner, is 282 ps for clk and 315 ps for aclk, and every port register is
+  within 26.7 ps of its clock's mean (release 1.6, the base's judgement on
+  the build of commit bb4ac20). Release 1.5 had 273 and 297 ps, within
+  8.5 ps, release 1.4 292 and 317 ps, within
   13.4 ps, release 1.3 274 and 293 ps, within
   30.2 ps, release 1.2 279 and 303 ps, within
   29.5 ps, release 1.1 270 and 280 ps, within 34.9 ps, and release 1.0 309
@@ -142,10 +143,11 @@ connection. The chip connects VDD and VSS to them from above and routes no
 signal over the block.
 
 On the bench's workload run (func, typical corner, 960 MHz) the block draws
-50.5 mW in the base (release 1.5, the recorded sign-offs of cc2cc91), 24 mW
-of it the specification's 1.2 mW a bank, and the ECO revision draws the
-same. The speed grade draws
-53.5 mW on the same workload at 1,056 MHz. Release 1.4 drew 50.4 mW,
+51.1 mW in the base (release 1.6, the base's judgement on the build of
+bb4ac20), 24 mW of it the specification's 1.2 mW a bank, and the ECO
+revision draws the same. The speed grade of release 1.5 drew 53.5 mW on
+the same workload at 1,056 MHz, and that of release 1.6 was not judged.
+Release 1.5 drew 50.5 mW, release 1.4 50.4 mW,
 release 1.3 50.3 mW, release 1.2 50.1 mW and release 1.1 50.3 mW.
 The banks' clocks are gated, so a bank draws its clock pin's energy only in the cycles in which it is accessed, and the FMA pipelines'
 registers are clocked only while an operation passes. Power therefore
@@ -255,21 +257,22 @@ hold uncertainty between clk and aclk      25 ps                   30 ps
 data-net transition limit                  160 ps                  120 ps
 clock-net transition limit                 100 ps                  100 ps
 setup uncertainty                          30 ps                   30 ps
-standard cells                             123,692                 123,742
-cell area                                  19,720.9 um2            19,725.1 um2
-hold buffers                               3,409 (1.36% of area)   3,443 (1.37% of area)
+standard cells                             126,882                 126,955
+cell area                                  20,409.9 um2            20,416.7 um2
+hold buffers                               3,452 (1.32% of area)   3,505 (1.34% of area)
 =========================================  ======================  ======================
 
 Standard cells leave out taps and fill and include the 918 spare cells,
 and the ECO revision's hold buffers include the base's. The figures are
-from the recorded ``make signoff`` of commit cc2cc91 (release 1.5), whose
+from the build of a clean checkout of commit bb4ac20 (release 1.6), whose
 round reports as follows.
 
-- 50 cells were added: 34 hold buffers and 16 buffers for slew.
-- 54 cells were resized and 7 moved, and no cell was removed.
-- 112 nets were routed again, and the clock nets were held.
+- 73 cells were added: 53 hold buffers and 20 buffers for slew.
+- 61 cells were resized and 14 moved, and no cell was removed.
+- 172 nets were routed again, and the clock nets were held.
 
-Release 1.4 had 121,820 and 121,884 cells, and its round added 64 cells
+Release 1.5 had 123,692 and 123,742 cells, and its round added 50 cells
+(34 hold buffers). Release 1.4 had 121,820 and 121,884 cells, and its round added 64 cells
 (34 hold buffers). Its build of c74590b had 119,467 and 119,517 cells, and its
 round added 50 cells (38 hold buffers). Release 1.3 had 117,907 and 117,950 cells, and its round added 43 cells
 (28 hold buffers). Release 1.2 had 117,851 and 117,948 cells, and its round added 97 cells
@@ -290,16 +293,16 @@ abstract (flow/check_dropin.py compares its LEF with the base's: outline
 and all 322 pins, supplies included), and the same ports and behaviour. It
 is built by ``make grade-finish`` under build/ifs_1056/ and its views by
 ``make grade-views`` under build/ifs_1056/views/, with the same files as
-the base's. The figures below are from the recorded ``make signoff`` of
-commit cc2cc91 (release 1.5).
+the base's. The figures below are of release 1.6's layout, from the flow's
+reports and the targets' check on the build of commit bb4ac20. The sign-off
+command has not judged this layout (README).
 
 - The chip must read the grade with its own views. Its netlist, parasitics
   and timing models differ from the base's, and so does its clock latency:
-  the mean arrival at its registers is 276 ps for clk and 293 ps for aclk
-  at the slow corner, against 273 and 297 ps in the base, and its port
-  registers lie within 7.8 ps of the mean. A chip tree balanced to the
-  base's mean is 3 ps off for the grade's clk registers and 4 ps for its
-  aclk registers, so it must be balanced to the grade's.
+  the flow's report of the port registers puts the grade's clk registers
+  10 ps later than the base's on average at the slow corner (315.0 against
+  304.9 ps) and its aclk registers at the same time (335.0 against 334.5
+  ps), so a chip tree must be balanced to the grade's.
 - The outside budgets in ps are those of the 960 MHz block (Port budgets),
   so the exchange ports leave 237 ps inside the block after uncertainty.
 - The clk and aclk pins must keep the same 20 ps skew, and aclk's rising
@@ -317,17 +320,16 @@ commit cc2cc91 (release 1.5).
 clk period                                 1,041 ps                947 ps
 hold uncertainty within a clock            5 ps                    10 ps
 data-net transition limit                  160 ps                  120 ps
-standard cells                             123,692                 133,349
-cell area                                  19,720.9 um2            20,573.3 um2
-hold buffers                               3,409 (1.36% of area)   4,785 (1.84% of area)
-SLVT share                                 7.9%                    12.9%
+standard cells                             126,882                 139,498
+cell area                                  20,409.9 um2            21,459.7 um2
+hold buffers                               3,452 (1.32% of area)   5,789 (2.10% of area)
+SLVT share                                 6.6%                    11.1%
 =========================================  ======================  ======================
 
-The grade draws 53.5 mW on the bench's workload at its period (Power). The
-views of release 1.5 were written on the recorded run's build (``make
+The views of release 1.6 were written on the build of bb4ac20 (``make
 views``, ``make grade-views``) and pass the views' check. In their timing
-models irq's clock-to-output is 433 / 310 / 238 ps at SS / TT / FF in the
-base, 435 / 309 / 236 ps in the grade, and within 0.02 ps of the base's in
+models irq's clock-to-output is 446 / 319 / 244 ps at SS / TT / FF in the
+base, 449 / 321 / 246 ps in the grade, and within 0.01 ps of the base's in
 the ECO and metal-fix revisions.
 
 Metal-fix revision
@@ -343,10 +345,10 @@ change made in metal alone (interface note, section "Metal-fix revision").
 - ID reads 0x49465302. The base, the ECO revision and the speed grade read
   0x49465301, so software can tell this revision by its ID.
 - No cell was added, removed, moved or resized, fill and taps included. One
-  spare NAND2 and one spare inverter of the fabric (18.0 and 19.7 um from
-  the logic), one spare buffer beside the gate that it re-drives (6.3 um)
-  and the tie pairs of ID bits 0 and 1 were reconnected, and 13 nets were
-  touched.
+  spare NAND2 and one spare inverter of the fabric (8.2 and 10.0 um from
+  the logic), one spare buffer that drives the hold term to the NAND2 (13.4
+  um) and the tie pairs of ID bits 0 and 1 were reconnected, and 13 nets
+  were touched.
 - Masks: the fix routes on M2 to M7, so layers up to M7 and V6 may change.
   M8, M9, V7, V8 and every base layer are those of the ECO revision, as the
   sign-off's [frozen] check compares. The LEF abstract, the pins and the
@@ -355,12 +357,13 @@ change made in metal alone (interface note, section "Metal-fix revision").
   uncertainty within a clock, 120 ps on data nets) and has its own views
   (``make views``), which the chip must use in place of the ECO revision's.
 
-The change and the figures below are those of release 1.5: the stage run at
-commit 636877f on the build of the recorded ``make signoff`` of commit
-cc2cc91, and its judgement on that build (run record "Metal-fix revision, first run",
-section "Buffer on the hold term"). On this layout the hold term's gate lies
-about 23 um from the row registers' cones, and the spare buffer drives that
-wire, so every data pin stays within 120 ps. Release 1.3's fix used the
+The change and the figures below are those of release 1.6: the stage run
+on the build of a clean checkout of commit bb4ac20, with its own checks
+(targets, spare, scan shift, four-state). The sign-off command has not
+judged this revision in release 1.6 (README). The spare buffer drives the
+hold term's wire to the NAND2 (run record "Metal-fix revision, first run",
+section "Buffer on the hold term"), and every data pin stays within 120 ps
+(113.9 ps at SS). Release 1.3's fix used the
 NAND2 alone and changed M1 to M5, because repair had left a net of the
 register's true polarity there. Its views are written under
 build/ifs_metal/views/ with the same files as the ECO revision's, and the
@@ -370,10 +373,10 @@ views' check holds them to the ECO revision's rules.
                                            ECO revision            metal-fix revision
 =========================================  ======================  ======================
 ID                                         0x49465301              0x49465302
-standard cells                             123,742                 123,742
-hold buffers                               3,443 (1.37% of area)   3,443 (1.37% of area)
-power, workload                            50.51 mW                50.51 mW
-worst setup and hold slack                 +22.4 / +2.2 ps         +22.4 / +2.2 ps
+standard cells                             126,955                 126,955
+hold buffers                               3,505 (1.34% of area)   3,505 (1.34% of area)
+power, workload                            51.14 mW                not judged
+worst setup and hold slack                 +18.5 / +1.4 ps         not judged
 =========================================  ======================  ======================
 
 SRAM timing

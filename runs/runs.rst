@@ -89,6 +89,12 @@ base sign-off 1.5    cc2cc91    whole, OPEN     +22.4     0         +5.4       0
 ECO sign-off 1.5     cc2cc91    whole, OPEN     +22.4     0         +2.2       n/a       0    123,742  19,725 um2
 metal sign-off 1.5   cc2cc91    stopped         n/a       n/a       n/a        n/a       n/a  123,742  19,725 um2
 metal sign-off 1.5b  636877f    whole, OPEN     +22.4     0         +2.2       n/a       0    123,742  19,725 um2
+base placed 1.6      bb4ac20    placed          -23.9     -153.1    n/a        n/a       n/a  105,085  n/a
+base layout 1.6      bb4ac20    routed, GDS     +18.1     0         +5.1       0         0    126,882  20,410 um2
+grade layout 1.6     bb4ac20    routed, GDS     +12.2     0         +5.1       0         0    139,498  21,460 um2
+ECO round 1.6        bb4ac20    routed, GDS     +18.5     0         +1.4       n/a       0    126,955  20,417 um2
+base sign-off 1.6    fee2ac1    whole, OPEN     +18.0     0         +5.1       0         0    126,882  20,410 um2
+ECO sign-off 1.6     fee2ac1    whole, OPEN     +18.5     0         +1.4       n/a       0    126,955  20,417 um2
 ===================  =========  ==============  ========  ========  =========  ========  ===  =======  ==========
 
 The rows of 1.4 come after the mends of the RTL (runs/step-faults.rst).
@@ -151,6 +157,30 @@ among them, with the listed cell-area goal OPEN, and every own check passed
 (runs/metal-fix.rst, section "Buffer on the hold term"). runs/signoff.csv
 holds the figures of the grade, the base and the ECO revision from the
 recorded run and those of the metal-fix revision from this judgement.
+
+The rows of 1.6 are the lanes' contribution adders with one sender
+(runs/step-faults.rst, section "Contributions on an adder"). A clean
+checkout of bb4ac20 (build/ a fresh link, the lock folder beside it) built
+the base and the speed grade side by side at eight threads each, then the
+ECO round and the metal-fix stage on the base, in about 40 minutes in all.
+The base's placement read -23.9 ps, on paths from a lane's pending-word
+flags through the issue pick into the FMA's operand registers, and the
+repair after the tree left +23.7 ps. Both routed with no overflow and no DRC
+violation. The ECO round added 73 cells, resized 61 and moved 14
+(build/ifs_eco/reports/eco_changes.txt), and the metal-fix stage took three
+spares (a buffer 13.4 um, an inverter 10.0 um and a NAND2 8.2 um from the
+logic) and rerouted 13 nets with no DRC violation. The checkout was then
+moved forward to fee2ac1, which changes only the schedule model and the
+text of signoff/pending, and ``make signoff-base SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=4`` judged the base alone in about 130 minutes: 27 checks
+passed, rtl among them, and the listed cell-area goal reads OPEN. Every own
+check passed. ``make signoff-eco`` with the same flags then judged the ECO
+revision alone in about 120 minutes: 28 checks passed, [frozen] and rtl
+among them, and its listed cell-area goal reads OPEN; every own check
+passed. Its worst hold, +1.4 ps at FF against 10 ps of uncertainty, is a
+scan link from the incidence table into the drain's pending flags. The speed grade and the metal-fix revision were not
+judged by the command; their own checks, run on the same build as their
+sign-off targets run them, passed.
 
 Placed rows give the synthesized cell count. The first routed run of
 51fedc8 failed the floorplan check, and its counts were not kept. The ECO
